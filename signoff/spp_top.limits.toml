@@ -67,3 +67,8 @@ min = 2.17
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: eight tiles at 52% utilization, 10 um channels, the planned spine and margins
+[[goal]]
+figure = "die_area_um2"
+max = 158000
