@@ -26,50 +26,138 @@ Levels and sizes
      - Module
      - Instances
      - Planned cells
-     - Flops (estimate)
+     - Synthesized cells
+     - Registers
    * - tile
      - ``spp_tile``
      - ``u_tile0`` to ``u_tile7``
      - 27,000
-     - about 8,800
+     - 23,458
+     - 10,379
    * - top
      - ``spp_top``
      - one
      - 20,000 of its own
-     - about 3,200
+     - 25,766 of its own
+     - 4,031
 
-The tile is hardened once and placed eight times. The group places about
-236,000 cells (8 × 27,000 + 20,000), of which 47,000 are unique. There are no
-macros. The sign-off configurations are ``spp_tile`` and ``spp_top``.
+The tile is hardened once and placed eight times. There are no macros. The
+synthesized counts come from ``make tile-synth`` and ``make top-synth`` at SS
+with ``SKID_DEPTH`` at 7, and the top's synthesis reports 25,774 cells because
+it counts the eight tile instances as well. The group synthesizes to
+8 × 23,458 + 25,766 = 213,430 cells against the 236,000 planned, of which
+49,224 are unique against 47,000. The sign-off configurations are ``spp_tile``
+and ``spp_top``.
 
-Most of the tile is flops, and most of those are in the skid buffer.
+The tile is 13% under its estimate. Its registers are close to it (10,379
+against 9,908 at a depth of 7), but its logic came to about 13,100 cells
+against the 18,200 assumed. Nearly half of the tile's cells are flops, and three
+quarters of those are in the skid buffer.
 
-.. list-table:: Tile flops by block (estimate for a depth of 6; 7 adds 1,108)
+.. list-table:: Tile flops by block (synthesized, depth 7)
    :header-rows: 1
 
    * - Block
      - Flops
-   * - skid buffer, 4 VCs × 6 entries × 277 bits
-     - 6,648
-   * - pipeline T0 to T3 (flit, sideband, partial check and CRC terms)
-     - about 1,000
-   * - route table, 64 entries × 6 bits
-     - 384
-   * - crossbar register
-     - 272
+   * - skid buffer entries, 4 VCs × 7 entries × 275 bits (flit, sideband bits
+       15:2, output channel and VC)
+     - 7,700
+   * - skid buffer order and write pointers
+     - 192
+   * - pipeline T0 to T3 (flit, sideband, route, VC select, valid bits, head patch)
+     - 843
+   * - link check partial sums and data term
+     - 129
    * - end-to-end CRC state, 4 × 32 bits
      - 128
-   * - counters, timers, credit and packet state
-     - about 250
+   * - packet state and idle timers
+     - 122
+   * - route table, 64 entries × 6 bits
+     - 384
+   * - crossbar edge register
+     - 272
+   * - request and link credit state
+     - 168
    * - ring node and register agent
-     - about 150
+     - 230
+   * - event counters and ``CONTROL``
+     - 209
+   * - peer and link up state
+     - 2
    * - total
-     - about 8,800
+     - 10,379
 
-The top holds the eight column output registers (2,184 flops), the registered
-``xb_ready`` of the eight tiles (256), the locks, credit counters and round-robin
-pointers of 32 output VCs (about 440), the grant registers, the ring node and
-registers, and the reset synchronizers.
+The top is 29% over its estimate, and the allocator holds more than half of
+its cells. The table splits the top's own cells by fan-in cone. A logic cell
+counts for the block whose registers or outputs it feeds, and a cell that feeds
+two blocks is counted apart. ``python3 scripts/top_cells.py build/spp_top/synth/spp_top.v``
+gives the split.
+
+.. list-table:: Top cells by block (synthesized)
+   :header-rows: 1
+
+   * - Block
+     - Registers
+     - Other cells
+     - Total
+   * - crossbar multiplexers, 8 channels × 272 bits × 8 tiles
+     - 0
+     - 8,975
+     - 8,975
+   * - column registers, credit registers and their 8 clock gates
+     - 2,288
+     - 144
+     - 2,432
+   * - allocator, 8 channel arbiters over 32 output VCs
+     - 1,552
+     - 12,198
+     - 13,750
+   * - select inverters shared by the allocator and the columns
+     - 0
+     - 15
+     - 15
+   * - top ring node
+     - 158
+     - 373
+     - 531
+   * - reset synchronizers and copies
+     - 33
+     - 20
+     - 53
+   * - clock multiplexers
+     - 0
+     - 4
+     - 4
+   * - scan output drivers and tie cells
+     - 0
+     - 6
+     - 6
+   * - port buffers
+     - 0
+     - 0
+     - 0
+   * - total
+     - 4,031
+     - 21,735
+     - 25,766
+
+The estimate counted about 700 allocator flops (locks, credit counts and
+pointers of the 32 output VCs, and the registered ``xb_ready``). The
+allocator holds 1,552: ``xb_ready`` (256), the locks (352), the waiting sets
+(256), the round robin masks (280), the refusal counts (128), the credit counts
+(128), and the select, hold and grant registers (152). Each column holds 286
+flops: the 272-bit flit and sideband register, the delayed select (9) and the
+credit and valid registers (5).
+
+Synthesis buffers no port, because the layout places the port buffers. In the
+layout of commit 8fffd47 the top holds 2,297 input and 1,087 output buffers,
+and 3 more on inputs that reach logic directly.
+
+The modules synthesized alone
+(``make -f Makefile -f scripts/top_parts.mk top-parts``) add up to 25,442
+cells, 1.3% less than the top as a whole: the allocator 13,645, each column
+1,404, the ring node 497, the two reset synchronizers 64 and the clock
+multiplexers 4.
 
 Skid depth
 ~~~~~~~~~~
@@ -178,8 +266,9 @@ good packet (see Interface, Idle time-out).
 Skid buffer and link credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each VC has a FIFO of ``SKID_DEPTH`` entries of 277 bits: the flit, the
-sideband, and the route's output channel and VC. Each entry is written through
+Each VC has a FIFO of ``SKID_DEPTH`` entries of 275 bits: the flit, the
+sideband, and the route's output channel and VC. Sideband bits 1:0 equal the
+output VC and are not stored twice. Each entry is written through
 its own clock gate, so the buffer needs no write-enable multiplexers. The read
 side selects the oldest entry of the granted VC into the crossbar register.
 
