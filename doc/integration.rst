@@ -2,52 +2,144 @@ Neston-SPP integration notes
 ============================
 
 Neston-SPP is delivered as one hard block, ``spp_top``, with its eight port
-tiles placed inside it. The chip carries eight such groups. Each group's link
-ports face the link layer on its north and south edges, and its column channels
-face the switch core on its west and east edges. The ring, clock, reset and test
-ports are on the west edge. The die is about 460 by 296 um (see Plan,
-Floorplan). The ports, formats and registers are specified in Interface, and
-these notes cover what you must do around the block.
+tiles placed inside it. The chip carries eight such groups. A group takes its
+eight links from the link layer on the north and south edges, drives its eight
+column channels to the switch core from the west and east edges, and has its
+ring, clock, reset and test pins on the west edge. It runs on one supply, VDD
+and VSS, and is fed from bumps over its whole outline. The ports, formats and
+registers are specified in Interface. These notes give what you must provide
+around the block and what was checked before it was handed over.
 
-Ports by edge
--------------
+Figures that come from the layout (pin positions, die size, insertion, power
+and drop) are those of the layouts of commit 8fffd47, and they will change with
+the floorplan. Each table that holds them says so in its title.
 
-.. list-table::
+Outline and pins
+----------------
+
+The die is 506.736 by 297.270 um (150,637 um²) in the layout of commit
+8fffd47. Coordinates below are in um from its south-west corner.
+
+.. list-table:: Pins by edge (layout of commit 8fffd47)
    :header-rows: 1
+   :widths: 8 30 8 7 24 23
 
    * - Edge
-     - Ports
+     - Pin groups, in order
      - Pins
-     - Mean pitch
+     - Layer
+     - Regions of the floorplan
+     - Placed spans
    * - north
-     - ``lnk0_*`` to ``lnk3_*``, at their tiles
+     - ``lnk0_*`` to ``lnk3_*``, west to east, each over its tile
      - 1,116
-     - 0.41 um
+     - M5
+     - x 16.120 to 125.792, 137.512 to 247.184, 259.336 to 369.008,
+       381.160 to 490.832
+     - x 43.068 to 105.276, 164.508 to 226.716, 286.332 to 348.540,
+       408.156 to 470.364
    * - south
-     - ``lnk4_*`` to ``lnk7_*``, at their tiles
+     - ``lnk4_*`` to ``lnk7_*``, west to east, each under its tile
      - 1,116
-     - 0.41 um
+     - M5
+     - as on the north edge
+     - as on the north edge
    * - west
-     - ``col0_*`` to ``col3_*`` (1,112), ring (131), clocks (6), resets (2),
-       ``scan_mode``, ``scan_en``, ``scan_in[67:0]`` and ``scan_out[67:0]``
-       (138)
+     - ``col0_*``, ``col1_*``, ring, clocks, resets and test, ``col2_*``,
+       ``col3_*``, north to south
      - 1,389
-     - 0.21 um
+     - M4
+     - y 235.974 to 294.270, 177.678 to 235.974, 119.592 to 177.678,
+       61.296 to 119.592, 3.000 to 61.296
+     - y 236.028 to 262.620, 177.756 to 204.348, 119.676 to 177.660,
+       92.988 to 119.580, 34.620 to 61.212
    * - east
-     - ``col4_*`` to ``col7_*``
+     - ``col4_*`` to ``col7_*``, north to south
      - 1,112
-     - 0.27 um
+     - M4
+     - y 221.453 to 294.270, 148.635 to 221.453, 75.818 to 148.635,
+       3.000 to 75.818
+     - y 221.532 to 248.124, 148.668 to 175.260, 121.980 to 148.572,
+       49.212 to 75.804
 
-Each link port group has 279 pins (274 inputs and 5 outputs), and each column
-channel has 278 (274 outputs and 4 inputs). The LEF gives the exact layer and
-position of each pin. Link pins lie over their own tile, so port *p* is found
-above tile *p* on the north edge for *p* = 0 to 3 and below it on the south edge
-for 4 to 7.
+Each link has 279 pins (274 inputs and 5 outputs), and each column channel has
+278 (274 outputs and 4 inputs). The west test group has 277: the ring (131),
+the six clocks, the two resets, ``scan_mode``, ``scan_en``, and
+``scan_in[67:0]`` and ``scan_out[67:0]``. Every pin is a 0.024 by 0.084 um
+shape at the die edge, and pins are at least 0.096 um (two tracks) apart. The
+column and test groups are packed at that pitch, and the link pins follow the
+pins of the tile below them, 0.224 um apart on average. The LEF gives the
+exact place of each pin. Its obstructions cover M1 to M9 over the whole
+outline, so the chip's wires cannot cross the block.
 
 If a port is not used, tie ``lnk<p>_valid`` and ``lnk<p>_peer_up`` low. The tile
 then sends no credits and accepts nothing. If a column channel is not used, tie
 its ``col<c>_credit`` low and keep every route entry off that channel, because a
 packet routed there waits for credits that never come.
+
+Supply and bumps
+----------------
+
+The group has one supply domain with no power switches or level shifters.
+Timing is signed off at the SS corner (0.63 V) and at FF, and power and static
+drop are measured at the typical corner (0.7 V). Signals route up to M7. M8 and M9 carry only
+the top's grid, and its M9 straps are the block's supply pins.
+
+.. list-table:: Grid of the top
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails of the top's own rows
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - 5.4 um
+     - straps for the top's own cells
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - straps over tiles and spine, with vias onto the tiles' M6 supply pins
+   * - M8
+     - 1.6 um
+     - 10 um, VDD and VSS 5 um apart
+     - along the bump rows
+   * - M9
+     - 1.6 um
+     - 10 um, VDD and VSS 5 um apart
+     - along the bump columns, and the block's supply pins
+
+The chip must place its bumps on the block's bump grid. The floorplan places
+the M8 and M9 straps from the bump positions, so that each 16 um pad covers
+two M9 straps of its own net, whichever net it carries.
+
+.. list-table:: Bumps (layout of commit 8fffd47)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - grid
+     - 10 columns by 6 rows at 50 um, 60 bumps
+   * - centre of bump (*i*, *j*)
+     - x = 28.368 + 50 *i*, y = 23.635 + 50 *j*
+   * - net
+     - VDD where *i* + *j* is even, VSS where it is odd
+   * - M9 straps
+     - VDD at x = 5.868 + 10 *k*, VSS 5 um east of each
+   * - M8 straps
+     - VDD at y = 1.135 + 10 *k*, VSS 5 um north of each
+   * - feed points
+     - 3 points 5 um apart on each strap under a pad, 180 for each net,
+       listed in ``signoff/spp_top.power.toml``
+
+The drop figures take these feed points as ideal sources. The drop in the
+package, the bumps and the chip above M9 is therefore not part of the group's
+3%, and you must budget it at chip level. The group's own 3% is shared between
+the tile and the top as Plan, IR drop gives.
 
 Clocks
 ------
@@ -56,52 +148,122 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - Frequency
+     - Period
+     - Modes
      - Source
-     - Notes
    * - ``core_clk``
-     - 1.06 GHz
-     - the chip's core clock, shared with the link layer and the switch core
-     - The port budgets count from the mean arrival at the group's registers,
-       and the Liberty view gives that insertion (360 ps at SS by budget).
-       Balance the chip's tree so that the link layer and switch core
-       registers see the same mean arrival.
+     - 0.943 ns (1.06 GHz)
+     - func
+     - the chip's core clock, which also clocks the link layer and the switch core
    * - ``ring_clk``
-     - 200 MHz
-     - any clock asynchronous to ``core_clk``
-     - The ring crosses into the core domain through synchronizers in each
-       tile.
+     - 5.0 ns (200 MHz)
+     - func
+     - the ring master's clock, asynchronous to ``core_clk``
    * - ``scan_clk0`` to ``scan_clk3``
-     - 250 MHz
+     - 4.0 ns (250 MHz)
+     - shift, capture
      - the tester, one pin for each phase
-     - Held low in functional mode. Phase *k* clocks tiles *k* and *k* + 4,
-       and phase 0 also clocks the top's registers.
 
-Resets
-------
+Hold the scan clocks low in functional mode, and ``core_clk`` and ``ring_clk``
+low in both test modes. Each tile and the top select their clocks with
+AND-OR cells, which are not glitch-free, so every clock must be stopped low
+while ``scan_mode`` changes. Phase *k* clocks tiles *k* and *k* + 4 (both
+their domains), and phase 0 also clocks the top's own registers.
+
+.. list-table:: Clock insertion in ps after the pin (layout of commit 8fffd47)
+   :header-rows: 1
+
+   * - Clock and registers
+     - SS, earliest to latest
+     - SS mean
+     - FF mean
+   * - ``core_clk``, the top's registers
+     - 346.8 to 430.2
+     - 388.5
+     - 253.3
+   * - ``core_clk``, the registers of the eight tiles
+     - 356.2 to 439.1
+     - 392.7 to 401.3
+     - 250.3 to 266.6
+   * - ``ring_clk``, the top's and tiles' registers
+     - 220.6 to 266.4
+     - 243.6
+     - 158.4
+   * - ``scan_clk0``, in shift
+     - 372.4 to 493.2
+     -
+     -
+   * - ``scan_clk1`` to ``scan_clk3``, in shift
+     - 390.1 to 488.0
+     -
+     -
+
+In the same layout the core skew over all registers of the group is 92.3 ps
+at SS and 68.3 ps at FF, against 100 ps, and the narrowest gap between two
+shift phases is 901.9 ps at SS, against 0.8 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints give the outside of the block a fixed share of each cycle,
+counted from the mean clock arrival at the group's registers (the SS mean
+above), not from the clock pin.
+
+.. list-table:: Delay outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Mode and clock
+     - Outside, max
+     - Inside
+   * - ``lnk<p>_*`` (link layer)
+     - func, ``core_clk``
+     - 330 ps
+     - 943 − 330 − 28 = 585 ps
+   * - ``col<c>_*`` (switch core)
+     - func, ``core_clk``
+     - 470 ps
+     - 943 − 470 − 28 = 445 ps
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_up`` (ring master)
+     - func, ``ring_clk``
+     - 2.0 ns
+     - 5.0 − 2.0 − 0.028 = 2.97 ns
+   * - ``scan_in``, ``scan_out`` (static)
+     - func, ``core_clk``
+     - 330 ps
+     - 585 ps
+   * - ``scan_in``, ``scan_out``
+     - shift and capture, the chain's phase
+     - 1.5 ns
+     - 2.47 ns
+   * - every other port
+     - shift and capture, the port's phase
+     - 1.0 ns
+     - 2.97 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - none
+     - 943 ps from the pin to the first synchronizer stage, no hold check
+
+In test, the link ports of tile *t* and its chains are on phase *t* mod 4, and
+the column ports, the ring ports and the top's chains 64 to 67 are on phase 0.
+The minimum outside delay is 0 on every port.
+
+These budgets assume that the link layer, the switch core and the ring master
+clock their registers at the group's mean arrival. Balance the chip's tree to
+that insertion, or take the difference out of the outside budgets. Because the
+minimum is 0, the outside must cover its own hold requirement and its clock
+skew to the group with its own minimum delay.
+
+Resets and up signals
+---------------------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may change at any time.
-Each is synchronized inside the group, and all resets inside are synchronous, so
-a domain's clock must run while its reset is low. Hold each reset low for at
-least 8 cycles of its own clock.
-
-At power-on, hold both resets low while the clocks start, then release them in
-either order. After a release, wait for the up signals rather than counting
-cycles.
-
-You can reset either domain alone at any time, in traffic too. The effect at the
-ports is given in Interface, Resets, and inside the group in Plan, Resets. Note
-two consequences:
-
-- A core reset clears the route table and ``CONTROL``. Heads that arrive before
-  the ring master has written the route table again are dropped and counted in
-  ``ROUTE_DROPS``. If you cannot accept these drops, hold ``lnk<p>_peer_up`` low
-  until the table is written.
-- The column channels have no up signal from the switch core toward the group.
-  If the switch core is reset, reset the group's core domain with it.
-
-Up signals
-----------
+Each is synchronized at the top in its own domain and reaches every register
+as a synchronous reset, so a domain's clock must run while its reset is low.
+Hold a reset low for at least 30 cycles of ``core_clk`` or 8 cycles of
+``ring_clk``, the shortest pulses that the bench applies. After a release, wait
+for the up signals rather than counting cycles.
 
 .. list-table::
    :header-rows: 1
@@ -109,139 +271,322 @@ Up signals
    * - Signal
      - Direction
      - High means
-     - What the other side must do
    * - ``lnk<p>_up``
      - out
      - tile *p* is out of core reset and counts credits
-     - When it falls, the link partner drops its credits and any packet in
-       progress. It sends again only on credits returned after it rises.
-   * - ``lnk<p>_peer_up``
-     - in
-     - the link partner is out of reset and holds its credit count
-     - The partner drives it low for at least one cycle when it resets, and
-       raises it holding no credits.
    * - ``col<c>_up``
      - out
      - the top is out of core reset and counts column credits
-     - The switch core follows the rules in Switch core below.
    * - ``ring_up``
      - out
      - the ring domain is out of reset
-     - The ring master sends words only while it is high.
+   * - ``lnk<p>_peer_up``
+     - in
+     - the link partner is out of reset and holds its credit count
 
-Link partner
-------------
+At power-on, hold both resets low while the clocks start, then release them in
+either order. You can reset either domain alone at any time, in traffic too.
+Interface, Resets gives the outcome at the ports. Each side must then follow
+the order below.
 
-The link partner must do the following.
+Core domain (``core_rst_n``):
 
-- Run on ``core_clk`` and meet the 330 ps outside the group on each link port.
-- Present a flit only with a credit of its VC. A credit may be used from the
-  cycle that begins at the edge where the partner samples its pulse on
-  ``lnk_credit``.
-- Send packets of 1 to 8 flits on one VC, with the link and end-to-end CRCs of
-  Interface, CRC definitions.
-- Follow the rules for ``lnk_up`` and ``lnk_peer_up`` in Up signals above.
+1. While ``lnk<p>_up`` is low, the link partner drops its credits and any
+   packet in progress. When it rises, the tile returns 7 credits on each VC
+   while ``lnk<p>_peer_up`` is high. The partner sends only on credits that
+   arrive after the rise.
+2. While ``col<c>_up`` is low, the switch core discards the partial packet of
+   each VC of that channel. When it rises, the core returns one credit for
+   each free entry of each VC, then one as each older flit leaves.
+3. A core reset clears every route table and ``CONTROL``. The ring master sees
+   the core domain up in ``GROUP_STATUS`` bit 0 and writes them again. Heads
+   that arrive before their route is written are dropped and counted in
+   ``ROUTE_DROPS``. If you cannot accept these drops, hold ``lnk<p>_peer_up``
+   low until the table is written.
 
-A partner that registers ``lnk_credit`` before use adds one cycle to the credit
-loop, and one VC alone may then lose line rate (see Plan, Latency and the credit
-loop). A partner that stops in mid-packet for ``CONTROL.timeout`` cycles while
-it holds credits has its packet closed with a poisoned tail, and the later
-flits of that packet count as framing errors.
+Ring domain (``ring_rst_n``):
 
-Switch core
------------
+1. While ``ring_up`` is low, the ring master sends nothing. The access in
+   progress is lost without an answer, so the master needs its own time-out
+   and retry.
+2. The master may send its first word in the first ring cycle in which
+   ``ring_up`` is high. Traffic is not disturbed by a ring reset.
 
-The switch core must do the following.
+Link partner reset (``lnk<p>_peer_up``):
 
-- Run on ``core_clk`` and meet the 470 ps outside the group on each column
-  port.
-- Hold at most 15 entries for each VC of a channel, and accept each flit for
-  which it returned a credit.
-- Discard the partial packet of each VC while ``col<c>_up`` is low.
-- After ``col<c>_up`` rises, return one credit for each free entry of each VC,
-  then one as each older flit leaves. The credits in the top plus the flits in
-  flight and in the core then stay at or below 15.
-- Accept poisoned packets and generated tails. A generated tail has a zero body
-  and CRC, with tail and poison set in the sideband.
+1. The partner drives ``lnk<p>_peer_up`` low for at least one cycle when it
+   resets. The tile closes each open packet with a generated poisoned tail and
+   cancels the credits it owes.
+2. The partner raises it holding no credits. The tile returns one credit for
+   each free entry, then one as each older flit leaves.
 
-To keep one VC alone at line rate, the core must pulse a credit no more than 11
-cycles after the flit was on the column pins.
+The column channels have no up signal from the switch core toward the group.
+If the switch core is reset, reset the group's core domain with it.
 
-Ring master
------------
+Link partner, switch core and ring master
+-----------------------------------------
 
-The ring master runs on ``ring_clk``, with 2.0 ns outside the group on each
-ring port, and keeps at most one request on the ring. It may send its first
-word in the first ring cycle in which ``ring_up`` is high. An answer with
-status 1 means that the core domain is in reset, and the access
-can be repeated once ``GROUP_STATUS`` bit 0 is set. A ring reset loses the
-access in progress without an answer, so the master needs its own time-out and
-retry. After each core reset, write the route tables and ``CONTROL`` of every
-tile again.
+The link partner presents a flit only with a credit of its VC, and may use a
+credit from the cycle that begins at the edge where it samples the pulse on
+``lnk<p>_credit``. It sends packets of 1 to 8 flits on one VC with the CRCs of
+Interface, CRC definitions. A partner that registers ``lnk<p>_credit`` before
+use adds one cycle to the credit loop, and one VC alone then reaches 7/8 of a
+flit a cycle (see Plan, Latency and the credit loop). A partner that stops in
+mid-packet for ``CONTROL.timeout`` cycles while it holds credits has its packet
+closed with a poisoned tail.
 
-Test mode setup
----------------
+The switch core holds at most 15 entries for each VC of a channel and accepts
+every flit for which it returned a credit. It accepts poisoned packets and
+generated tails, which have a zero body and CRC and tail and poison set in the
+sideband. To keep one VC alone at line rate, it must pulse each credit no more
+than 10 cycles after the flit was on the column pins.
 
-Full scan has 68 chains. Chains 8\ *t* to 8\ *t* + 7 belong to tile *t* and run
-on phase *t* mod 4, and chains 64 to 67 belong to the top and run on phase 0.
-The chains invert, and the scan chain definitions give the length, order and
-inversion of each chain.
+The ring master keeps at most one request on the ring. An answer with status 1
+means that the core domain is in reset, and the access can be repeated once
+``GROUP_STATUS`` bit 0 is set.
 
-1. Hold ``core_clk``, ``ring_clk`` and ``scan_clk0`` to ``scan_clk3`` low.
-2. Set ``scan_mode`` to 1. Each tile's core and ring clocks now come from its
-   phase.
-3. Set ``scan_en`` to 1 and shift at 250 MHz, with phase *k* rising *k* × 1.0 ns
-   into each 4.0 ns cycle, for as many cycles as the longest chain. Each scan
-   port has 1.5 ns outside the group on each side, timed to its phase.
-4. With all scan clocks low, set ``scan_en`` to 0 and wait at least 4.0 ns.
-5. Capture by pulsing one phase in each capture cycle, with the other three
-   held low and at least 4.0 ns between pulses. The link ports of tile *t* are
-   timed to phase *t* mod 4, and the column and ring ports to phase 0, with
-   1.0 ns outside on each side.
-6. With all scan clocks low, set ``scan_en`` to 1 and shift the results out
-   while the next pattern shifts in.
-7. To return to functional mode, hold all clocks low, set ``scan_en`` and
-   ``scan_mode`` to 0, start ``core_clk`` and ``ring_clk`` and reset both
-   domains.
+Test
+----
 
-ATPG must model the four phases as separate clocks, of which at most one
-pulses in a capture cycle. Hold ``core_rst_n`` and ``ring_rst_n`` at the levels
-that the patterns give.
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``ring_clk``
+   * - shift
+     - 1
+     - 1
+     - all four scan phases, staggered
+   * - capture
+     - 1
+     - 0
+     - one scan phase in each capture cycle
+
+In shift, phase *k* rises *k* × 1.0 ns into each 4.0 ns cycle and stays high
+for 2.0 ns. The stagger spreads the shift current, and the arrival windows of
+neighbouring phases must stay at least 0.8 ns apart.
+
+In capture, pulse exactly one phase in each capture cycle and hold the other
+three low, with at least 4.0 ns from one pulse to the next. Your patterns must
+keep this rule, because the capture constraints depend on it. They time a path
+between two phases only as a 4.0 ns maximum delay with no hold check, which is
+safe only while the data that another phase launched is static when a register
+captures. ATPG must therefore model the four phases as separate clocks of
+which at most one pulses in a capture cycle.
+
+``scan_mode`` and ``scan_en`` are held by case analysis in each mode, and
+their changes are not timed. Change ``scan_en`` only while all four phases are
+low, and leave a full 4.0 ns before the next pulse. Hold ``core_rst_n`` and
+``ring_rst_n`` at the levels that the patterns give, since both synchronizers
+run on phase 0 in test.
+
+.. list-table:: Scan chains (layout of commit 8fffd47)
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Phase
+     - Flops
+     - Inverting
+   * - 8\ *t*, 8\ *t* + 2, 8\ *t* + 5
+     - tile *t*
+     - *t* mod 4
+     - 1,298 each
+     - no
+   * - 8\ *t* + 1, 8\ *t* + 3, 8\ *t* + 4, 8\ *t* + 6, 8\ *t* + 7
+     - tile *t*
+     - *t* mod 4
+     - 1,297 each
+     - yes
+   * - 64 to 66
+     - top
+     - 0
+     - 1,008 each
+     - no
+   * - 67
+     - top
+     - 0
+     - 1,007
+     - yes
+
+The 68 chains hold 87,063 flops. The kit's scan flops have only a QN output,
+so a chain with an odd number of flops inverts. Scan chain definitions gives
+the order of the flops in each chain. No chain leaves its phase group, so no
+scan path joins two phases. A pattern takes 1,298 shift cycles, the length of
+the longest chain (5.19 us at 4.0 ns), and the results of one pattern shift
+out while the next shifts in.
+
+To enter test mode, hold ``core_clk``, ``ring_clk`` and the four phases low,
+set ``scan_mode`` to 1, then set ``scan_en`` for shift or capture as above. To
+return to functional mode, hold every clock low, set ``scan_en`` and
+``scan_mode`` to 0, start ``core_clk`` and ``ring_clk`` and reset both domains.
 
 Power
 -----
 
-The group expects bumps at a 50 um pitch over its whole outline, VDD and VSS
-alternating, landing on its M9 grid. The IR results take the bumps as ideal
-sources, so the drop in the package and in the chip above the bumps is not part
-of the group's 3%. Plan, IR drop gives the share of each level.
+.. list-table:: Power at the typical corner, 0.7 V (layout of commit 8fffd47)
+   :header-rows: 1
 
-Hand-off views
+   * - Figure
+     - Tile
+     - Group
+   * - full load, over the workload's peak window
+     - 19.50 mW
+     - 219.1 mW
+   * - the whole workload run (sign-off)
+     - 5.44 mW
+     - 63.2 mW
+   * - idle: links up, route tables written, no traffic
+     - 1.98 mW
+     - 20.12 mW
+   * - idle against full load (limit 15%)
+     - 10.15%
+     - 9.18%
+   * - 1.25 times the peak, as taken for the drop
+     - 24.36 mW
+     - 267.4 mW
+   * - shift, every register toggling once in two shift cycles
+     - 7.70 mW
+     - 78.75 mW
+
+The group's figures add the top's own power to eight tiles at the tile's
+figures. The workload is all eight ports at line rate with random payloads and
+permutation traffic.
+
+.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of commit 8fffd47)
+   :header-rows: 1
+
+   * - Load
+     - Tile, from its M6 pins
+     - Top, from the bumps
+     - Sum
+     - Limit
+   * - 1.25 times the peak
+     - 1.26, 1.16
+     - 2.03, 2.09
+     - 3.29, 3.25
+     - 3, missed
+   * - shift
+     - 0.31, 0.32
+     - 0.46, 0.47
+     - 0.77, 0.79
+     - 3
+   * - the whole workload run (sign-off)
+     - 0.27 on the worse rail
+     - 0.77 on the worse rail
+     -
+     - 0.5 tile, 1.9 top
+
+The drop at peak is mostly the tile's, which is fed only where the top's M7
+straps cross its M6 supply pins. It is an open item of the block.
+
+What was checked
+----------------
+
+Both levels were signed off with SIGNOFF PASS on the layouts of commit
+8fffd47, and the project's own checks ran on the same layouts. The table
+says what each check covered and what it left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Check
+     - Run on
+     - Not covered
+   * - testbench
+     - the group's RTL, with the tile inside it, 12 runs
+     - The fairness bound of Interface, Fairness rests on an argument. The
+       bench holds the allocator to tighter limits only in the cases it sets
+       up, and the protocol models check the rules at their smallest size.
+   * - gate-level simulation
+     - synthesized and routed netlists of both levels, from three random
+       starts and from all ones
+     - Cells have no delay, and no simulation with back-annotated timing was
+       run.
+   * - equivalence
+     - routed against synthesized netlist and RTL, both levels
+     - ``scan_en`` is held at 0 and the scan outputs are not compared. In the
+       tile, 64 of 31,489 compare points rest on 20,000 random cycles.
+   * - static timing
+     - every mode at SS and FF, extracted parasitics, 5% derate, each level
+     - The top is timed with the tile's Liberty views. One set of RC rules
+       serves both corners, and crosstalk is not analysed.
+   * - flat timing, skew, phase gaps
+     - the group timed flat in every mode at SS and FF
+     - Hold misses by 3.7 ps at FF in shift and capture at ``col0_flit[199]``
+       and by 0.2 ps at ``col0_flit[49]``. This is open.
+   * - clock-domain crossings
+     - both levels
+     - The structure is checked, not the data's stability. Shift is not
+       searched, and the top does not see crossings inside the tile.
+   * - DRC
+     - the GDS of each level, the top's with its tiles merged, with the flow's
+       KLayout deck
+     - ASAP7 has no sign-off deck. The deck ran on 36 of the tile's 132
+       windows of 10 um and on 306 of the top's 1,530. Rules that stock blocks
+       also break are not judged. Density rules were not run, and the GDS
+       has no metal fill.
+   * - LVS
+     - both levels
+     - The metal and vias of the GDS are traced to the cells' pins, and no
+       device is extracted. At the top, each tile is traced to its pins only.
+   * - antennas
+     - not run
+     - ASAP7 has no antenna rules.
+   * - power
+     - routed netlists with parasitics, typical corner
+     - Activity comes from a simulation without cell delays, so glitch power
+       is left out.
+   * - static drop
+     - both levels, at the workload, at 1.25 times the peak and in shift
+     - Static only, with ideal sources at the feed points and no package
+       model. Current density is not judged. The drop at peak misses 3%.
+   * - scan
+     - a shift simulation of all 68 chains in the routed netlists
+     - No ATPG patterns were generated, and fault coverage was not measured.
+   * - reset state
+     - four-state simulation of both netlists from an unknown state
+     -
+   * - spine congestion
+     - global route of the top
+     - 374 gcells exceed the router's reserved capacity. Detailed routing
+       ends with no violation. This is open.
+
+Hand-off files
 --------------
+
+``make handoff`` builds the files below from the routed layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
    * - GDS
-     - the group merged with its tiles and the kit's cell layouts
-   * - LEF
-     - abstracts of the group and the tile, with pins, blockages and supply
-       pins
-   * - Liberty
-     - timing views of the group and the tile at the SS and FF corners
-   * - netlist
+     - the group merged with its eight tiles and the kit's cell layouts
+   * - netlists
      - routed Verilog of the group and the tile, with scan
+   * - LEF
+     - abstracts of the group and the tile, with pins, obstructions and
+       supply pins
+   * - Liberty
+     - timing views of the group and the tile at SS, TT and FF
    * - SPEF
      - parasitics of the group and the tile, extracted from the routed layout
    * - SDC
      - constraints of the group for the func, shift and capture modes
-   * - scan chains
-     - order, length, phase and inversion of each of the 68 chains
+   * - scan chain definitions
+     - order, length, phase and inversion of each of the 68 chains, in the
+       format of Scan chain definitions
    * - IR results
-     - static drop on each rail of each level, at the workload's peak and in
+     - static drop on each rail of each level, at 1.25 times the peak and in
        shift
-
-The Makefile builds all views from a clean checkout, and the README lists its
-targets.
+   * - manifest
+     - the list of the hand-off files
