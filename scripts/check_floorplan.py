@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-UTILIZATION_TOLERANCE = 0.02   # absolute, around the floorplan's target
+UTILIZATION_TOLERANCE = 0.01   # absolute, around the floorplan's target
 CHAIN_SPREAD = 0.02            # longest chain over the shortest, less one
 ALLOWED_MACRO_ORIENTATIONS = {"N", "FS"}
 SCAN_FLOP = re.compile(r"SDFH")

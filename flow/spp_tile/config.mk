@@ -46,7 +46,9 @@ export SCAN_CHAIN_FILE = $(TILE_BUILD)/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan/stitch.tcl
 
 # Place
-export PLACE_DENSITY = 0.62
+# A density close to the core's utilization spreads the cells over the whole core. At 0.62 they bunched in
+# the middle, and the supply current with them.
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl

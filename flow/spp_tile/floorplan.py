@@ -10,16 +10,22 @@ import sys
 
 # Tile outline
 UTILIZATION = 0.52       # of the routed tile
-# Clock trees, the scan enable tree, hold buffers and repair grew the first routed tile's cell area by
-# 9.8% over the placed netlist (53.1% placed, 58.3% routed), so the core is sized for that growth.
-GROWTH = 1.098
-ASPECT = 0.95            # height over width, wide enough to keep the group near 1.6 to 1
+# Clock trees, the scan enable tree, hold buffers, scan flops and repair grew the routed tile's cell area
+# to 1.135 times the synthesized logic (53.8% routed in a core sized for 52% at 1.098), so the core is
+# sized for that growth.
+GROWTH = 1.135
+# Timing-driven global placement buffers and resizes as it goes, which added 2.4% to the logic area.
+PLACED_GROWTH = 1.024
+# Height over width of the core. Two rows of four tiles with 10 um channels, 15 and 5 um margins and an
+# 80 um spine make the group 1.60 to 1 with a core of about 107.9 by 109.1 um.
+ASPECT = 1.012
 MARGIN_SITES = 20        # core to die on the east and west edges
 MARGIN_ROWS = 4          # core to die on the north and south edges
 TAP_DISTANCE = 20.0      # um between taps in the tap script's checkerboard
 CORNER_KEEPOUT = 2.0     # um at each end of an edge that holds no pin
 PIN_PITCH = 0.048        # M5 track pitch, the layer of the north and south pins
 MIN_PIN_TRACKS = 2       # pins of one group stand at least this many tracks apart
+PIN_SLICE = 4            # pin bits that share one slice of their group's span
 
 # Pin groups in the order in which they sit along their edge, from west to east
 NORTH_GROUPS = [
@@ -71,6 +77,15 @@ def read_netlist(path):
     return ports, cells
 
 
+def bit_names(names, ports):
+    """Bit names of the ports, in name and then bit order."""
+    bits = []
+    for name in sorted(names):
+        width = ports[name][1]
+        bits += [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
+    return bits
+
+
 def matches(name, patterns):
     return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
 
@@ -120,7 +135,7 @@ def main():
         core_height = rows * site[1]
         taps_per_row = 2 + math.floor(core_width / TAP_DISTANCE)
         tap_area = rows * taps_per_row * tap[0] * tap[1]
-    utilization = (logic_area + tap_area) / (core_width * core_height)
+    utilization = (logic_area * PLACED_GROWTH + tap_area) / (core_width * core_height)
     final_utilization = (logic_area * GROWTH + tap_area) / (core_width * core_height)
 
     # Add the die margin
@@ -134,6 +149,9 @@ def main():
           f"and {100 * final_utilization:.1f}% routed, die {die_width:.3f} x {die_height:.3f} um")
 
     # Share each edge among its groups by pin count
+    # Each group's span is cut into slices of a few bits each, so the pin placer spreads the pins along
+    # the whole span rather than packing them where the logic is, which bunched the link logic and its
+    # supply current at the middle of the north edge.
     unplaced = {name for name in ports}
     edges = {}
     for edge, groups in (("top", NORTH_GROUPS), ("bottom", SOUTH_GROUPS)):
@@ -141,17 +159,23 @@ def main():
         for group, patterns in groups:
             names = sorted(n for n in ports if matches(n, patterns))
             unplaced -= set(names)
-            counts.append((group, patterns, sum(ports[n][1] for n in names)))
+            counts.append((group, patterns, bit_names(names, ports)))
         length = die_width - 2 * CORNER_KEEPOUT
-        total = sum(count for _, _, count in counts)
+        total = sum(len(bits) for _, _, bits in counts)
         start = CORNER_KEEPOUT
         edges[edge] = []
-        for group, patterns, count in counts:
-            span = length * count / total
-            if count * MIN_PIN_TRACKS * PIN_PITCH > span:
-                sys.exit(f"floorplan: {count} pins of {group} do not fit in {span:.2f} um")
-            edges[edge].append({"group": group, "patterns": patterns, "pins": count,
-                                "from": round(start, 3), "to": round(start + span, 3)})
+        for group, patterns, bits in counts:
+            span = length * len(bits) / total
+            if len(bits) * MIN_PIN_TRACKS * PIN_PITCH > span:
+                sys.exit(f"floorplan: {len(bits)} pins of {group} do not fit in {span:.2f} um")
+            slices = []
+            for first in range(0, len(bits), PIN_SLICE):
+                chunk = bits[first:first + PIN_SLICE]
+                low = start + span * first / len(bits)
+                high = start + span * (first + len(chunk)) / len(bits)
+                slices.append({"bits": chunk, "from": round(low, 3), "to": round(high, 3)})
+            edges[edge].append({"group": group, "patterns": patterns, "pins": len(bits),
+                                "from": round(start, 3), "to": round(start + span, 3), "slices": slices})
             start += span
     if unplaced:
         sys.exit(f"floorplan: ports in no pin group: {', '.join(sorted(unplaced))}")
@@ -179,12 +203,16 @@ def main():
     for edge, groups in edges.items():
         for entry in groups:
             patterns = " ".join(entry["patterns"])
+            side = "north" if edge == "top" else "south"
             lines += [
                 "",
-                f"# Place {entry['group']} pins on the {'north' if edge == 'top' else 'south'} edge",
-                f"set_io_pin_constraint -pin_names [pin_group {{{patterns}}} {entry['pins']}] "
-                f"-region {edge}:{entry['from']:.3f}-{entry['to']:.3f}",
+                f"# Spread {entry['group']} pins along the {side} edge",
+                f"pin_group {{{patterns}}} {entry['pins']}",
             ]
+            for piece in entry["slices"]:
+                names = " ".join(bit.replace("[", "\\[").replace("]", "\\]") for bit in piece["bits"])
+                lines.append(f"set_io_pin_constraint -pin_names [pin_group {{{names}}} {len(piece['bits'])}] "
+                             f"-region {edge}:{piece['from']:.3f}-{piece['to']:.3f}")
     (arguments.out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
     # Write the targets for the floorplan check
