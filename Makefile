@@ -274,13 +274,16 @@ ci: test-model check-bench xprop tile-global-place check-floorplan ci-scan-shift
     tile-early top-early
 
 # Layout pictures for the README and runs/
-# The pictures are committed, and this target writes them again from the final layouts.
+# The pictures are committed, and this target writes them again from the final layouts and the last drop runs.
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS)
 picture_run = QT_QPA_PLATFORM=offscreen LEFS="$(1)" DEF=$(2) IMAGE=$(3) WIDTH=$(4) \
     openroad -no_init -no_splash -exit flow/picture.tcl
 pictures: $(TILE)/stamps/final.done $(TOP)/stamps/final.done
 	$(call picture_run,$(PICTURE_LEFS),$(TILE_FINAL)/spp_tile.def,runs/spp_tile_routed.png,500)
 	$(call picture_run,$(PICTURE_LEFS) $(TOP_VIEWS)/spp_tile.lef,$(TOP)/final/spp_top.def,runs/spp_top_routed.png,800)
+	$(MAKE) --no-print-directory ir-maps
+	cp $(POWER_TILE)/ir_peak.png runs/spp_tile_ir_peak.png
+	cp $(POWER_TOP)/ir_peak.png runs/spp_top_ir_peak.png
 
 # Protocol models, outside CI
 model:

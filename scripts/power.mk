@@ -4,7 +4,7 @@
 power_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: power-activity power-tile power-ir-tile check-power check-power-tile check-power-top check-ir check-ir-tile \
-        check-ir-top check-power-faults
+        check-ir-top check-power-faults ir-maps
 
 POWER_CHECKS = $(BUILD)/checks/power
 POWER_SIM = $(POWER_CHECKS)/sim
@@ -159,6 +159,21 @@ check-ir-top: power-ir-tile
 check-ir: check-ir-top
 	$(PYTHON) scripts/check_power.py ir --levels spp_tile=$(POWER_TILE) spp_top=$(POWER_TOP) \
 	    --shares spp_tile=signoff/spp_tile.limits.toml spp_top=signoff/spp_top.limits.toml --limit $(IR_GROUP_LIMIT)
+
+# Drop maps and the worst instances of each run
+# Each map reads the voltages that its run wrote, and stops when they disagree with the run's report.
+ir_map_folder = $(if $(filter spp_tile,$(1)),$(POWER_TILE),$(POWER_TOP))
+ir_map = $(PYTHON) scripts/drop_map.py --level $(1) --mode $(2) --folder $(call ir_map_folder,$(1)) \
+    --sources $(call ir_map_folder,$(1))/sources $(3) --volts VDD=$(POWER_VOLTS) VSS=0 --supply $(POWER_VOLTS) \
+    --out $(call ir_map_folder,$(1))/ir_$(2).png --list $(call ir_map_folder,$(1))/ir_$(2).worst.txt
+IR_MAP_TILE = --def $(TILE)/final/spp_tile.def --panel-width 500
+IR_MAP_TOP = --def $(POWER_TOP_DEF) --outline spp_tile=$(POWER_STRAP_LEF) --panel-width 900
+
+ir-maps:
+	$(call ir_map,spp_tile,peak,$(IR_MAP_TILE))
+	$(call ir_map,spp_tile,shift,$(IR_MAP_TILE))
+	$(call ir_map,spp_top,peak,$(IR_MAP_TOP))
+	$(call ir_map,spp_top,shift,$(IR_MAP_TOP))
 
 # Planted faults
 # Each case spoils one input of a check that has run, and the check must stop with the expected message.
