@@ -267,7 +267,7 @@ check-bench:
 
 # Scan shift through the globally placed tile
 ci-scan-shift: tile-global-place
-	$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(TILE)/global_place.v
+	$(MAKE) --no-print-directory scan-chains-tile scan-shift-tile SCAN_TILE_NETLIST=$(TILE)/global_place.v
 
 # Continuous integration
 ci: test-model check-bench xprop tile-global-place check-floorplan ci-scan-shift tile-equivalence \
@@ -300,8 +300,8 @@ signoff: tile-final tile-views top-gds top-views
 project-checks: tile-final top-final
 	$(MAKE) --no-print-directory check-flat-timing check-skew check-scan-phases check-cell-mix check-utilization \
 	    check-spine xprop
-	$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(TILE_FINAL)/spp_tile.v
-	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLISTS="$(TOP)/final/spp_top.v $(TILE_FINAL)/spp_tile.v"
+	$(MAKE) --no-print-directory scan-chains-tile scan-shift-tile SCAN_TILE_NETLIST=$(TILE_FINAL)/spp_tile.v
+	$(MAKE) --no-print-directory scan-chains-top scan-shift-top SCAN_TOP_NETLISTS="$(TOP)/final/spp_top.v $(TILE_FINAL)/spp_tile.v"
 	$(MAKE) --no-print-directory check-power check-ir
 
 clean-tile:

@@ -4,7 +4,8 @@
 # An include read before its first rule would otherwise make check-flat-timing the default goal.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: check-flat-timing check-skew check-scan-phases check-cell-mix check-utilization check-spine check-layouts
+.PHONY: check-flat-timing check-skew check-scan-phases check-cell-mix check-utilization check-spine check-layouts \
+        scan-chains-tile scan-chains-top
 
 LAYOUT_CHECKS = $(BUILD)/checks
 LAYOUT_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_VIEWS)/spp_tile.lef
@@ -83,5 +84,21 @@ check-spine: check-layouts
 	@$(PYTHON) scripts/check_spine.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(LAYOUT_CHECK_LEFS)) \
 	    $(addprefix --guides ,$(CHECK_TOP_GUIDES)) $(addprefix --congestion-report ,$(CHECK_TOP_CONGESTION)) \
 	    --report $(LAYOUT_CHECKS)/spine.txt
+
+# Scan chain definitions
+# A definition is written from a netlist only where the stitch's chain lists agree with it. Each tile
+# instance takes the tile's list, and the top's own chains take the top's list.
+SCAN_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_TILE_CHAINS ?= $(BUILD)/spp_tile/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/spp_top/scan_chains.txt \
+    $(foreach tile,0 1 2 3 4 5 6 7,u_tile$(tile)=$(BUILD)/spp_tile/scan_chains.txt)
+scan_define = mkdir -p $(dir $(2)) && $(PYTHON) tests/scan/scan_chains.py $(addprefix --netlist ,$(1)) \
+    $(addprefix --chains ,$(3)) $(addprefix --cells ,$(SCAN_CELL_MODELS)) --write-definition $(2)
+
+scan-chains-tile:
+	$(call scan_define,$(SCAN_TILE_NETLIST),$(SCAN_TILE_DEFINITION),$(SCAN_TILE_CHAINS))
+
+scan-chains-top:
+	$(call scan_define,$(SCAN_TOP_NETLISTS),$(SCAN_TOP_DEFINITION),$(SCAN_TOP_CHAINS))
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -11,6 +11,8 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
 THRESHOLD_SUFFIX = re.compile(r"(_ASAP7_75t)_(L|SL)\b")
 SCAN_CLOCK = re.compile(r"^scan_clk(\d*)$")
+CLOCKED = re.compile(r"^(SDFH|DFF|ICG|DHL|DLL)")
+POLARITY = ("true", "inverted")
 TOKEN = re.compile(r"""
     \s+ | //[^\n]* | /\*.*?\*/ | \(\*.*?\*\)
   | (?P<escaped>\\\S+)
@@ -207,6 +209,7 @@ class Design:
         self.nets = {}
         self.drivers = {}
         self.connections = {}
+        self.fanin = {}
         for module in modules.values():
             self.index(module)
 
@@ -268,10 +271,13 @@ class Design:
         return self.drivers[module].get(net, ("none", bit))
 
     def trace(self, top, output_bit):
-        """Flops from a scan output back to a scan input, with the inverters passed."""
+        """Flops from a scan input to a scan output, whether each holds the input's bit inverted, and the
+        scan clock ports that reach them."""
         stack = [(top, None)]
         bit = output_bit
         flops = []
+        after = []
+        clocks = set()
         inversions = 0
         seen = set()
         while True:
@@ -288,7 +294,8 @@ class Design:
                 raise NetlistError(f"no driver of {path_name(path, name_of(bit))}")
             if source[0] == "port":
                 if len(stack) == 1:
-                    return source[1], flops[::-1], inversions
+                    polarity = [(inversions - count - 1) % 2 for count in after[::-1]]
+                    return source[1], flops[::-1], polarity, inversions, clocks
                 parent = stack[-2][0]
                 instance = stack[-1][1]
                 port, index = source[1]
@@ -310,7 +317,10 @@ class Design:
             full = path_name(path, instance)
             if SCAN_FLOP.match(cell) and pin == "QN":
                 flops.append(full)
+                after.append(inversions)
                 inversions += 1
+                ports = self.fanin_ports(tuple(stack), single(pins, "CLK", full))
+                clocks.update(port for port in ports if SCAN_CLOCK.match(port))
                 bit = single(pins, "SI", full)
             elif BUFFER.match(cell):
                 bit = single(pins, "A", full)
@@ -319,6 +329,43 @@ class Design:
                 bit = single(pins, "A", full)
             else:
                 raise NetlistError(f"{full} ({cell}, pin {pin}) drives the chain")
+
+
+    def fanin_ports(self, stack, bit):
+        """Top-level input ports in the fan-in of a clock pin, through registers and clock gates by their
+        clock pins alone."""
+        module = stack[-1][0]
+        if bit[0] == "const":
+            return frozenset()
+        path = "/".join(instance for _, instance in stack[1:])
+        key = (path, self.nets[module](bit))
+        if key in self.fanin:
+            return self.fanin[key]
+        self.fanin[key] = frozenset()
+        source = self.driver(module, bit)
+        found = frozenset()
+        if source[0] == "port" and len(stack) == 1:
+            found = frozenset([name_of(source[1])])
+        elif source[0] == "port":
+            instance = stack[-1][1]
+            child = self.modules[module]
+            port, index = source[1]
+            bits = self.connections[stack[-2][0]][instance][1].get(port) or []
+            position = child.bits(port).index((port, index))
+            if position < len(bits):
+                found = self.fanin_ports(stack[:-1], bits[position])
+        elif source[0] == "child":
+            _, instance, child_bit = source
+            found = self.fanin_ports(stack + ((self.connections[module][instance][0], instance),), child_bit)
+        elif source[0] == "cell":
+            _, instance, pin = source
+            cell, pins = self.connections[module][instance]
+            inputs = ["CLK"] if CLOCKED.match(cell) else [name for name in pins if name not in self.cell_pins[cell]]
+            for name in inputs:
+                for input_bit in pins.get(name, []):
+                    found = found | self.fanin_ports(stack, input_bit)
+        self.fanin[key] = found
+        return found
 
 
 def single(pins, pin, instance):
@@ -446,28 +493,140 @@ def instance_text(module):
     return "\n".join(lines)
 
 
+def read_definition(path):
+    """Chains of a definition file, by their scan output port."""
+    chains = {}
+    current = None
+    level = None
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = f"{path}:{number}"
+        if words[0] == "design" and len(words) == 2 and level is None:
+            level = words[1]
+        elif words[0] == "chain" and current is None:
+            fields = dict(zip(words[2::2], words[3::2]))
+            if len(words) != 12 or set(fields) != {"scan_in", "scan_out", "clock", "length", "output"} \
+                    or not fields["length"].isdigit() or fields["output"] not in POLARITY:
+                raise NetlistError(f"{where}: unreadable chain line '{line}'")
+            current = {"name": words[1], "in": fields["scan_in"], "out": fields["scan_out"],
+                       "clock": fields["clock"], "length": int(fields["length"]),
+                       "invert": POLARITY.index(fields["output"]), "flops": [], "polarity": []}
+            if current["out"] in chains:
+                raise NetlistError(f"{where}: a second chain ends at {current['out']}")
+        elif words[0] == "end" and current is not None:
+            if current["length"] != len(current["flops"]):
+                raise NetlistError(f"{where}: chain {current['name']} states {current['length']} registers "
+                                   f"and lists {len(current['flops'])}")
+            chains[current["out"]] = current
+            current = None
+        elif current is not None and len(words) == 3 and words[0].isdigit() and words[1] in POLARITY:
+            if int(words[0]) != len(current["flops"]) + 1:
+                raise NetlistError(f"{where}: register {words[0]} out of order")
+            current["polarity"].append(POLARITY.index(words[1]))
+            current["flops"].append(words[2])
+        else:
+            raise NetlistError(f"{where}: unreadable line '{line}'")
+    if current is not None:
+        raise NetlistError(f"{path}: chain {current['name']} has no end")
+    if level is None or not chains:
+        raise NetlistError(f"{path}: no design line or no chain")
+    return level, chains
+
+
+def write_definition(path, level, chains):
+    lines = [f"# Scan chains of {level}: registers from scan_in to scan_out, and whether each holds the bit",
+             "# shifted in at scan_in as it is (true) or complemented (inverted)", f"design {level}"]
+    for chain in chains:
+        lines.append(f"chain {chain['name']} scan_in {chain['in']} scan_out {chain['out']} clock {chain['clock']} "
+                     f"length {len(chain['flops'])} output {POLARITY[chain['invert']]}")
+        for position, (flop, polarity) in enumerate(zip(chain["flops"], chain["polarity"]), 1):
+            lines.append(f"{position} {POLARITY[polarity]} {flop}")
+        lines.append("end")
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
+
+def check_definition(traced, defined, problems):
+    """Differences between a traced chain and its definition."""
+    name = defined["name"]
+    for key, text in (("in", "scan input"), ("clock", "scan clock"), ("invert", "output polarity")):
+        if traced[key] != defined[key]:
+            problems.append(f"chain {name}: {text} {describe(key, defined[key])} defined, "
+                            f"{describe(key, traced[key])} in the netlist")
+    if len(traced["flops"]) != len(defined["flops"]):
+        problems.append(f"chain {name}: {len(defined['flops'])} registers defined, "
+                        f"{len(traced['flops'])} linked in the netlist")
+    for position, (listed, linked) in enumerate(zip(defined["flops"], traced["flops"]), 1):
+        if listed != linked:
+            problems.append(f"chain {name} differs at register {position}: defined {listed}, linked {linked}")
+            break
+    for position, (listed, linked) in enumerate(zip(defined["polarity"], traced["polarity"]), 1):
+        if listed != linked:
+            problems.append(f"chain {name}: register {position} defined {POLARITY[listed]}, "
+                            f"{POLARITY[linked]} in the netlist")
+            break
+
+
+def describe(key, value):
+    return POLARITY[value] if key == "invert" else value
+
+
+def trace_chains(design, top, problems):
+    """Every chain of the top, traced back from its scan output."""
+    traced = []
+    for bit in reversed(top.bits("scan_out")):
+        try:
+            source, flops, polarity, inversions, clocks = design.trace(top.name, bit)
+            if source[0] != "scan_in":
+                raise NetlistError(f"starts at input {name_of(source)}, not at scan_in")
+            if not flops:
+                raise NetlistError(f"reaches {name_of(source)} through no flop")
+            if len(clocks) != 1:
+                raise NetlistError(f"its registers take scan clocks {', '.join(sorted(clocks)) or 'none'}")
+        except NetlistError as error:
+            problems.append(f"{name_of(bit)}: {error}")
+            continue
+        traced.append({"name": str(bit[1] or 0), "in": name_of(source), "out": name_of(bit), "clock": clocks.pop(),
+                       "flops": flops, "polarity": polarity, "invert": inversions % 2})
+        print(f"scan: {name_of(source)} to {name_of(bit)}: {len(flops)} registers on {traced[-1]['clock']}, "
+              f"{inversions - len(flops)} inverters between them, "
+              f"{'inverting' if inversions % 2 else 'not inverting'}")
+    return traced
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and write the shift setup.")
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist, and write their definition "
+                                     "or check it and write the shift setup.")
     parser.add_argument("--netlist", action="append", required=True, help="structural Verilog, repeatable")
-    parser.add_argument("--chains", action="append", required=True,
-                        help="chain list, as FILE for the top or INSTANCE=FILE for an instance")
     parser.add_argument("--cells", action="append", required=True, help="cell models, repeatable")
     parser.add_argument("--top", help="top module (default: the one that no other instantiates)")
+    parser.add_argument("--chains", action="append", default=[],
+                        help="the stitch's chain list, as FILE for the top or INSTANCE=FILE for an instance")
+    parser.add_argument("--write-definition", type=pathlib.Path, help="chain definition to write")
+    parser.add_argument("--definition", type=pathlib.Path, help="chain definition to check and shift")
     parser.add_argument("--margin", type=int, default=64, help="pattern bits beyond the longest chain")
-    parser.add_argument("--setup", type=pathlib.Path, required=True, help="SystemVerilog setup to write")
-    parser.add_argument("--copy-dir", type=pathlib.Path, required=True,
+    parser.add_argument("--setup", type=pathlib.Path, help="SystemVerilog setup to write")
+    parser.add_argument("--copy-dir", type=pathlib.Path,
                         help="folder for netlist copies with the RVT models' cell names")
     arguments = parser.parse_args()
+    if bool(arguments.write_definition) == bool(arguments.definition):
+        sys.exit("scan: give either --write-definition with --chains, or --definition with --setup and --copy-dir")
+    if arguments.write_definition and not arguments.chains:
+        sys.exit("scan: --write-definition needs the stitch's chain lists")
+    if arguments.definition and not (arguments.setup and arguments.copy_dir):
+        sys.exit("scan: --definition needs --setup and --copy-dir")
+    sys.setrecursionlimit(100000)
 
     # Read the netlists and models
     inputs = arguments.netlist + [argument.rpartition("=")[2] for argument in arguments.chains] + arguments.cells
+    inputs += [arguments.definition] if arguments.definition else []
     for path in inputs:
         if not pathlib.Path(path).is_file():
             sys.exit(f"scan: {path} is missing")
     modules = {}
-    arguments.copy_dir.mkdir(parents=True, exist_ok=True)
-    copies = []
-    for number, path in enumerate(dict.fromkeys(arguments.netlist)):
+    texts = []
+    for path in dict.fromkeys(arguments.netlist):
         text = pathlib.Path(path).read_text()
         print(f"scan: reading {path}")
         try:
@@ -478,11 +637,7 @@ def main():
             if name in modules:
                 sys.exit(f"scan: module {name} is defined twice")
         modules.update(found)
-
-        # Map LVT and SLVT cells onto the RVT models, which have the same function
-        copy = arguments.copy_dir / f"netlist_{number}.v"
-        copy.write_text(THRESHOLD_SUFFIX.sub(r"\1_R", text))
-        copies.append(copy)
+        texts.append(text)
     cell_outputs = read_cell_outputs(arguments.cells)
 
     instantiated = {cell for module in modules.values() for cell, _, _ in module.instances}
@@ -490,61 +645,67 @@ def main():
     if top_name not in modules:
         sys.exit(f"scan: no top module {top_name}")
     top = modules[top_name]
+    if "scan_out" not in top.directions or "scan_in" not in top.directions:
+        sys.exit(f"scan: {top_name} has no scan_in or scan_out port")
     try:
         design = Design(modules, cell_outputs)
         lists = read_chain_lists(arguments.chains)
+        level, defined = read_definition(arguments.definition) if arguments.definition else (top_name, {})
     except NetlistError as error:
         sys.exit(f"scan: {error}")
+    if level != top_name:
+        sys.exit(f"scan: {arguments.definition} defines the chains of {level}, not of {top_name}")
 
     # Trace every scan output
-    if "scan_out" not in top.directions or "scan_in" not in top.directions:
-        sys.exit(f"scan: {top_name} has no scan_in or scan_out port")
     problems = []
-    chains = []
-    used = []
-    for bit in reversed(top.bits("scan_out")):
-        try:
-            source, flops, inversions = design.trace(top_name, bit)
-            if source[0] != "scan_in":
-                raise NetlistError(f"starts at input {name_of(source)}, not at scan_in")
-            if not flops:
-                raise NetlistError(f"reaches {name_of(source)} through no flop")
-        except NetlistError as error:
-            problems.append(f"{name_of(bit)}: {error}")
+    traced = trace_chains(design, top, problems)
 
-            # Shift a broken chain as listed, so the simulation shows what it does
-            listed = [chain for chain in lists.get("", {}).values() if chain["out"] == name_of(bit)]
-            if listed:
-                chain = listed[0]
-                used.append(("", chain["name"]))
-                position = re.fullmatch(r"scan_in\[(\d+)\]", chain["in"])
-                chains.append((int(position.group(1)) if position else 0, bit[1] or 0, chain["length"],
-                               chain["length"] % 2))
-                print(f"scan: {name_of(bit)}: not traced, shifted as chain {chain['name']} of the list")
-            continue
-        matched, length = compare(flops, (name_of(source), name_of(bit)), lists, top_name, problems)
-        used.extend(matched)
+    # Write the definition only when the stitch's lists agree with the netlist
+    if arguments.write_definition:
+        used = []
+        for chain in traced:
+            matched, length = compare(chain["flops"], (chain["in"], chain["out"]), lists, top_name, problems)
+            used.extend(matched)
+        for prefix, listed in lists.items():
+            for name in listed:
+                if used.count((prefix, name)) != 1:
+                    problems.append(f"chain {name} of {prefix or top_name} is linked {used.count((prefix, name))} times")
+        for problem in problems:
+            print(f"scan: MISMATCH {problem}")
+        if problems:
+            sys.exit(f"scan: {len(problems)} mismatches between the netlist and the chain lists, no definition written")
+        write_definition(arguments.write_definition, top_name, traced)
+        print(f"scan: wrote {len(traced)} chains of {top_name} to {arguments.write_definition}")
+        return
 
-        # Expect the listed length, and the inverters that the netlist has between the flops
-        inverters = inversions - len(flops)
-        invert = (length + inverters) % 2
-        chains.append((source[1] or 0, bit[1] or 0, length, invert))
-        print(f"scan: {name_of(source)} to {name_of(bit)}: {length} flops listed, {len(flops)} linked, "
-              f"{inverters} inverters between them, {'inverting' if invert else 'not inverting'}")
-
-    # Every listed chain must be linked exactly once
-    for prefix, listed in lists.items():
-        for name in listed:
-            count = used.count((prefix, name))
-            if count != 1:
-                problems.append(f"chain {name} of {prefix or top_name} is linked {count} times")
-
+    # Check the definition against the netlist
+    by_output = {chain["out"]: chain for chain in traced}
+    for out, chain in defined.items():
+        if out in by_output:
+            check_definition(by_output[out], chain, problems)
+        else:
+            print(f"scan: {out}: not traced, shifted as chain {chain['name']} of the definition")
+    for out in by_output:
+        if out not in defined:
+            problems.append(f"{out} ends a chain that is not defined")
     for problem in problems:
         print(f"scan: MISMATCH {problem}")
-    if not chains:
-        sys.exit("scan: no chain could be traced")
+    chains = []
+    for out, chain in defined.items():
+        position = re.fullmatch(r"scan_in\[(\d+)\]", chain["in"])
+        output = re.fullmatch(r"scan_out\[(\d+)\]", out)
+        if position is None or output is None:
+            sys.exit(f"scan: chain {chain['name']} runs from {chain['in']} to {out}, not between bits of "
+                     "scan_in and scan_out")
+        chains.append((int(position.group(1)), int(output.group(1)), chain["length"], chain["invert"]))
 
-    # Write the setup of the shift testbench
+    # Write the setup of the shift testbench, with the definition's lengths and polarities
+    arguments.copy_dir.mkdir(parents=True, exist_ok=True)
+    copies = []
+    for number, text in enumerate(texts):
+        copy = arguments.copy_dir / f"netlist_{number}.v"
+        copy.write_text(THRESHOLD_SUFFIX.sub(r"\1_R", text))
+        copies.append(copy)
     clocks = sorted(int(SCAN_CLOCK.match(port).group(1) or 0) for port in top.port_order if SCAN_CLOCK.match(port))
     if not clocks or clocks != list(range(len(clocks))):
         sys.exit(f"scan: scan clock ports of {top_name} are not scan_clk or scan_clk0 to scan_clkN")
@@ -571,9 +732,10 @@ def main():
     arguments.setup.write_text("\n".join(lines))
     (arguments.copy_dir / "netlists.f").write_text("".join(f"{copy.resolve()}\n" for copy in copies))
     print(f"scan: {len(chains)} chains to shift, longest {longest}, pattern of {longest + arguments.margin} bits")
+
     # Exit 3 so that the chains are still shifted
     if problems:
-        print(f"scan: {len(problems)} mismatches between the netlist and the chain lists")
+        print(f"scan: {len(problems)} mismatches between the netlist and the definition")
         sys.exit(3)
 
 
