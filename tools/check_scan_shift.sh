@@ -3,6 +3,7 @@
 set -uo pipefail
 
 work=""
+definition=""
 seed=1
 threads=4
 trace=()
@@ -10,14 +11,14 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --work) work=$2; shift 2 ;;
         --netlist) trace+=(--netlist "$2"); shift 2 ;;
-        --chains) trace+=(--chains "$2"); shift 2 ;;
+        --definition) definition=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
         *) echo "scan: unknown argument $1" >&2; exit 2 ;;
     esac
 done
-if [ -z "$work" ] || [ ${#trace[@]} -eq 0 ]; then
-    echo "usage: check_scan_shift.sh --work DIR --netlist FILE... --chains [INSTANCE=]FILE... [--seed N] [--threads N]" >&2
+if [ -z "$work" ] || [ -z "$definition" ] || [ ${#trace[@]} -eq 0 ]; then
+    echo "usage: check_scan_shift.sh --work DIR --netlist FILE... --definition FILE [--seed N] [--threads N]" >&2
     exit 2
 fi
 here=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,11 +31,12 @@ if [ ! -e "${models[0]}" ]; then
     exit 1
 fi
 
-# Trace the chains and write the testbench setup
-# Exit 3 means the netlist and the chain lists disagree. The chains are still shifted, to show what they do.
+# Trace the chains, check them against the definition and write the testbench setup
+# Exit 3 means the netlist and the definition disagree. The chains are still shifted, to show what they do.
 rm -rf "$work" && mkdir -p "$work"
+echo "scan: chains defined in $definition"
 ${PYTHON:-python3} "$here/tests/scan/scan_chains.py" "${trace[@]}" $(printf -- '--cells %s ' "${models[@]}") \
-    --setup "$work/scan_setup.svh" --copy-dir "$work/netlists"
+    --definition "$definition" --setup "$work/scan_setup.svh" --copy-dir "$work/netlists"
 traced=$?
 if [ "$traced" -ne 0 ] && [ "$traced" -ne 3 ]; then
     echo "scan: FAIL, the chains could not be traced"
@@ -54,7 +56,7 @@ if [ "$status" -ne 0 ] || ! grep -q "^SCAN SHIFT PASS" "$log"; then
     exit 1
 fi
 if [ "$traced" -ne 0 ]; then
-    echo "scan: FAIL, the chains shift but differ from the chain lists"
+    echo "scan: FAIL, the netlist differs from the chain definition"
     exit 1
 fi
-echo "scan: PASS, every chain shifts as listed"
+echo "scan: PASS, every chain shifts as defined"

@@ -5,23 +5,21 @@ CHECK_RUN = FLOW_HOME=$(FLOW_HOME) PYTHON=$(PYTHON)
 
 .PHONY: scan-shift-tile scan-shift-top xprop xprop-top xprop-tile
 
-# Scan shift through the placed tile
+# Scan shift through the placed tile, by its chain definition
 SCAN_TILE_NETLIST ?= $(BUILD)/spp_tile/placed.v
-SCAN_TILE_CHAINS ?= $(BUILD)/spp_tile/scan_chains.txt
+SCAN_TILE_DEFINITION ?= $(BUILD)/checks/scan_chains/spp_tile.chains
 
 scan-shift-tile:
 	$(CHECK_RUN) tools/check_scan_shift.sh --work $(BUILD)/checks/scan_tile --threads $(CHECK_THREADS) \
-	    --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS)
+	    --netlist $(SCAN_TILE_NETLIST) --definition $(SCAN_TILE_DEFINITION)
 
-# Scan shift through the group
-# Each tile instance takes the tile's chain list, and the top's own chains take the top's list.
+# Scan shift through the group, by the group's chain definition
 SCAN_TOP_NETLISTS ?= $(BUILD)/spp_top/placed.v $(BUILD)/spp_tile/placed.v
-SCAN_TOP_CHAINS ?= $(BUILD)/spp_top/scan_chains.txt \
-    $(foreach tile,0 1 2 3 4 5 6 7,u_tile$(tile)=$(BUILD)/spp_tile/scan_chains.txt)
+SCAN_TOP_DEFINITION ?= $(BUILD)/checks/scan_chains/spp_top.chains
 
 scan-shift-top:
 	$(CHECK_RUN) tools/check_scan_shift.sh --work $(BUILD)/checks/scan_top --threads $(CHECK_THREADS) \
-	    $(addprefix --netlist ,$(SCAN_TOP_NETLISTS)) $(addprefix --chains ,$(SCAN_TOP_CHAINS))
+	    $(addprefix --netlist ,$(SCAN_TOP_NETLISTS)) --definition $(SCAN_TOP_DEFINITION)
 
 # Reset state of the RTL from an unknown start
 # XPROP_ROOT takes the design's files from a copy of the source tree.
