@@ -258,10 +258,10 @@ $(TOP_FINAL)/spp_top.gds: $(TOP)/stamps/final.done $(TILE_GDS) $(TOP_LAYOUT_FLOW
 	$(KLAYOUT_PYTHON) $(TOP_LAYOUT_FLOW)/merge_gds.py --top $(TOP_FINAL)/spp_top.own.gds --tile $(TILE_GDS) \
 	    --kit $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) --out $@
 
-# Top abstract and timing views, each corner in a session of its own
+# Top timing views, each corner in a session of its own
 # The views are written from the functional constraints without drivers, from the final extraction.
 TOP_HANDOFF := $(TOP)/views
-top-views: $(TOP)/stamps/views.done
+top-views: $(TOP)/stamps/views.done $(TOP_HANDOFF)/spp_top.lef
 
 $(TOP)/stamps/views: $(TOP)/stamps/final.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/final constraints/spp_top.func.sdc $(TOP_LAYOUT_FLOW)/top_views.tcl
@@ -271,12 +271,17 @@ top_view_run = TIMING_VIEW=1 LIBERTY="$(2)" CORNER=$(1) LAYOUT=$(TOP_RESULTS)/6_
     $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/top_views.tcl
 $(TOP)/stamps/views.done: $(TOP)/stamps/views
 	@echo "layout: views of spp_top"
-	$(call top_view_run,ss,$(TOP_LIBS),LEF=$(TOP_HANDOFF)/spp_top.lef)
+	$(call top_view_run,ss,$(TOP_LIBS))
 	$(call top_view_run,ff,$(TOP_FAST_LIBS))
 	$(call top_view_run,tt,$(TYPICAL_LIBS) $(TOP_VIEWS)/spp_tile.tt.lib)
 	cp $(TOP_FINAL)/spp_top.v $(TOP_FINAL)/spp_top.spef $(TOP_HANDOFF)/
 	cp constraints/spp_top.func.sdc constraints/spp_top.shift.sdc constraints/spp_top.capture.sdc $(TOP_HANDOFF)/
 	@touch $@
+
+# Top abstract, from the routed group in a session of its own
+$(TOP_HANDOFF)/spp_top.lef: $(TOP)/stamps/final.done $(TOP_LAYOUT_FLOW)/top_abstract.tcl
+	@echo "layout: abstract of spp_top"
+	LAYOUT=$(TOP_RESULTS)/6_final.odb LEF=$@ $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/top_abstract.tcl
 
 # Full sign-off of the routed top
 # A run takes half an hour or more and empties its folder first.

@@ -1,4 +1,4 @@
-# Group top abstract and timing view
+# Group top timing view
 
 # Load one corner
 # A view written with several corners loaded takes the slow clock to output at every corner.
@@ -16,9 +16,3 @@ file mkdir $::env(VIEW_DIR)
 set view $::env(VIEW_DIR)/spp_top.$::env(CORNER).lib
 write_timing_model -library_name spp_top_$::env(CORNER) -cell_name spp_top $view
 puts "top views: wrote $view"
-
-# Write the abstract in the slow corner's session
-if {[info exists ::env(LEF)]} {
-    write_abstract_lef -bloat_occupied_layers $::env(LEF)
-    puts "top views: wrote $::env(LEF)"
-}
