@@ -505,6 +505,65 @@ def command_ir(arguments):
     return int(status)
 
 
+def read_worst(path, nets):
+    """The worst instance of each rail from a drop map's list."""
+    worst = {}
+    net = None
+    for line in read_text(path).splitlines():
+        heading = re.match(r"^(\S+), report ", line)
+        row = re.match(r"^\s*1\s+(\S+)\s+(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)$", line)
+        if heading:
+            net = heading.group(1)
+        elif row and net:
+            worst[net] = (row.group(1), row.group(2), float(row.group(3)), float(row.group(4)))
+    for net in nets:
+        if net not in worst:
+            fail(f"no worst instance of {net} in {path}")
+    return worst
+
+
+def command_summary(arguments):
+    levels = dict(level.split("=", 1) for level in arguments.levels)
+    volts = float(arguments.supply)
+    lines = [f"Static IR drop of {', '.join(levels)}, worst drop in percent and mV of {volts:g} V", ""]
+
+    # Tabulate each level and mode, and the levels added
+    status = "PASS"
+    for mode in arguments.modes:
+        total = {net: 0.0 for net in arguments.nets}
+        lines.append(f"{'mode':<6} {'level':<10} {'rail':<5} {'scale':>6} {'power mW':>9} {'drop %':>7} "
+                     f"{'drop mV':>8}  worst instance (x, y um)")
+        for name, folder in levels.items():
+            folder = pathlib.Path(folder)
+            drops, scale, power = read_drop(folder / f"ir_{mode}.txt")
+            worst = read_worst(folder / f"ir_{mode}.worst.txt", arguments.nets)
+            for net in arguments.nets:
+                if net not in drops:
+                    fail(f"no drop of {net} in {folder / f'ir_{mode}.txt'}")
+                instance, master, x, y = worst[net]
+                lines.append(f"{mode:<6} {name:<10} {net:<5} {scale:>6g} {power * 1e3:>9.2f} {drops[net]:>7.3f} "
+                             f"{drops[net] * volts * 10:>8.2f}  {instance} {master} ({x:.3f}, {y:.3f})")
+                total[net] += drops[net]
+        for net in arguments.nets:
+            verdict = "PASS" if total[net] <= arguments.limit else "FAIL"
+            status = "FAIL" if verdict == "FAIL" else status
+            lines.append(f"{mode:<6} {'added':<10} {net:<5} {'':>6} {'':>9} {total[net]:>7.3f} "
+                         f"{total[net] * volts * 10:>8.2f}  limit {arguments.limit:g}%: {verdict}")
+        lines.append("")
+
+    # Name the feed points of each level
+    lines.append("Feed points")
+    for name, folder in levels.items():
+        for net in arguments.nets:
+            path = pathlib.Path(folder) / "sources" / f"{net}.vsrc"
+            count = len([line for line in read_text(path).splitlines() if line.strip()])
+            lines.append(f"  {name} {net}: {count} points, {path}")
+    lines.append("")
+    lines.append(f"Against the group limit: {status}")
+    pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines), flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -553,9 +612,17 @@ def main():
     ir.add_argument("--shares", nargs="+", required=True)
     ir.add_argument("--limit", type=float)
 
+    summary = commands.add_parser("summary")
+    summary.add_argument("--levels", nargs="+", required=True)
+    summary.add_argument("--modes", nargs="+", default=["peak", "shift"])
+    summary.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    summary.add_argument("--supply", default="0.7")
+    summary.add_argument("--limit", type=float, required=True)
+    summary.add_argument("--out", required=True)
+
     arguments = parser.parse_args()
     handlers = {"activity": command_activity, "ratio": command_ratio, "tile-sources": command_tile_sources,
-                "top-sources": command_top_sources, "ir": command_ir}
+                "top-sources": command_top_sources, "ir": command_ir, "summary": command_summary}
     sys.exit(handlers[arguments.command](arguments) or 0)
 
 

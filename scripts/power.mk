@@ -203,6 +203,11 @@ check-power-faults: power-tile
 	grep -v "^Total" $(POWER_TILE)/power_idle.txt > $(POWER_FAULTS)/no_total.txt
 	mkdir -p $(POWER_FAULTS)/no_vss
 	printf 'SCALE 1.25 POWER 0.02\nDROP VDD 0.4\n' > $(POWER_FAULTS)/no_vss/ir_peak.txt
+	mkdir -p $(POWER_FAULTS)/drop_report $(POWER_FAULTS)/drop_table
+	cp $(POWER_TILE)/ir_peak.VDD.csv $(POWER_TILE)/ir_peak.VSS.csv $(POWER_FAULTS)/drop_report/
+	sed 's/^DROP VDD .*/DROP VDD 0.6000/' $(POWER_TILE)/ir_peak.txt > $(POWER_FAULTS)/drop_report/ir_peak.txt
+	cp $(POWER_TILE)/ir_peak.txt $(POWER_TILE)/ir_peak.VSS.csv $(POWER_FAULTS)/drop_table/
+	sed '100s/,0\.[0-9]*$$/,planted/' $(POWER_TILE)/ir_peak.VDD.csv > $(POWER_FAULTS)/drop_table/ir_peak.VDD.csv
 	$(call expect_failure,short_dump,before the window ends,\
 	    $(power_fault_activity) --vcd $(POWER_FAULTS)/short.vcd --log $(POWER_SIM)/idle.log --netlist $(POWER_TILE_NETLIST))
 	$(call expect_failure,garbled_dump,unreadable line,\
@@ -224,6 +229,12 @@ check-power-faults: power-tile
 	$(call expect_failure,drop_without_rail,no drop of VSS,\
 	    $(PYTHON) scripts/check_power.py ir --levels spp_tile=$(POWER_FAULTS)/no_vss --modes peak \
 	    --shares spp_tile=signoff/spp_tile.limits.toml)
+	$(call expect_failure,drop_map_report,differs from the report,\
+	    $(call ir_map,spp_tile,peak,$(IR_MAP_TILE)) --folder $(POWER_FAULTS)/drop_report \
+	    --out $(POWER_FAULTS)/drop_report.png --list $(POWER_FAULTS)/drop_report.txt)
+	$(call expect_failure,drop_map_table,unparsed line,\
+	    $(call ir_map,spp_tile,peak,$(IR_MAP_TILE)) --folder $(POWER_FAULTS)/drop_table \
+	    --out $(POWER_FAULTS)/drop_table.png --list $(POWER_FAULTS)/drop_table.txt)
 	@echo "power: every planted fault was caught"
 
 .DEFAULT_GOAL := $(power_default_goal)
