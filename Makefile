@@ -233,16 +233,6 @@ $(TILE)/stamps/views.done: $(TILE)/stamps/views
 tile-signoff: $(TILE)/stamps/final.done
 	signoff run signoff/spp_tile.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_tile.full -j $(TILE_THREADS)
 
-# Hand-off views of the tile
-HANDOFF := $(BUILD)/handoff/spp_tile
-handoff: $(TILE)/stamps/views.done
-	@mkdir -p $(HANDOFF)
-	cp $(TILE_FINAL)/spp_tile.gds $(TILE_FINAL)/spp_tile.v $(HANDOFF)/
-	cp $(TILE_VIEWS)/spp_tile.lef $(TILE_VIEWS)/spp_tile.spef $(HANDOFF)/
-	cp $(TILE_VIEWS)/spp_tile.ss.lib $(TILE_VIEWS)/spp_tile.ff.lib $(TILE_VIEWS)/spp_tile.tt.lib $(HANDOFF)/
-	cp constraints/spp_tile.func.sdc constraints/spp_tile.shift.sdc constraints/spp_tile.capture.sdc $(HANDOFF)/
-	@echo "handoff: spp_tile views in $(HANDOFF)"
-
 # Top synthesis, with the tile as a black box
 TOP := $(BUILD)/spp_top
 top-synth: $(TOP)/synth/spp_top.v
@@ -310,3 +300,4 @@ clean-tile:
 include flow/spp_top/top.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/handoff.mk
