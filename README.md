@@ -68,12 +68,35 @@ placed tile against the RTL, and early sign-off at both levels.
 | `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks |
 | `make project-checks` | the project's own checks of the routed layouts: flat timing, skew, scan phases, cell mix, utilization, spine, reset state, scan shift, idle power and static drop |
 | `make model` | the protocol models (outside CI) |
-| `make handoff` | the tile's hand-off views |
+| `make handoff` | the hand-off files of the tile and the group, below |
 
 You need the installed `signoff` command, which is the project's sign-off, the OpenROAD flow scripts with
 the ASAP7 platform, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence
 tools listed with their versions in `tools/README.rst`. `make model` needs the `rumur` package. Keep
 `build/` as a link to a cache folder of your own.
+
+## Hand-off
+
+`make handoff` builds every hand-off file from the routed layouts into `build/handoff/`, which it empties
+first, and lists each file with its size, SHA-256, commit and make target in `build/handoff/MANIFEST.txt`.
+From a clean checkout it first runs both levels' flows to their views and the drop runs, which takes as
+long as `make tile-final tile-views top-final top-gds top-views`. `make handoff-faults` shows that its
+checks stop on spoiled inputs. None of these files is committed.
+
+| File (in `spp_tile/` and `spp_top/`) | What it is |
+|---|---|
+| `NAME.gds` | the routed layout; the group's holds the eight tiles' layout in its tile cells |
+| `NAME.v`, `NAME.synth.v` | the final netlist with its scan chains, and the synthesized netlist |
+| `NAME.lef` | the abstract, written from the level's own routed layout |
+| `NAME.ss.lib`, `NAME.tt.lib`, `NAME.ff.lib` | timing views at SS (0.63 V, 100 C), TT and FF, each written in its own session from the functional constraints without port drivers; the build checks that each states its corner's conditions |
+| `NAME.spef` | the flow's extraction of the routed layout |
+| `NAME.func.sdc`, `NAME.shift.sdc`, `NAME.capture.sdc` | the constraints of each mode; they source the sign-off command's `sdc.tcl` for the port budgets |
+| `NAME.chains` | the scan chains, with ports, scan clock, register order and polarities, in the format of Neston-SPP scan chains; the group's file holds all 68 chains, and the shift simulation of the hand-off reads it |
+| `NAME.def` | the routed layout with a `SCANCHAINS` section of the chains that the level's own layout holds |
+
+`ir/` holds the static drop at 1.25 times the workload peak and in scan shift for each level: the
+report and per-instance voltages of each rail, the ten worst instances, the feed points and a drop map.
+`ir/summary.txt` adds the levels rail by rail against the specification's 3%.
 
 ## Contents
 
@@ -85,6 +108,6 @@ tools listed with their versions in `tools/README.rst`. `make model` needs the `
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | floorplan, power grid, scan, layout and project check scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | plan, interface, integration notes, design review, verification, protocol models |
+| `doc/` | plan, interface, integration notes, scan chains, design review, verification, protocol models |
 | `runs/` | run table, run records, pictures and sign-off excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
