@@ -74,7 +74,7 @@ def command_write(arguments):
         if missing:
             fail(f"{len(missing)} registers of chain {chain['name']} are not in the layout, such as {missing[0]}")
 
-        # Name the partition after the scan clock, because the router's DEF reader stops on a chain
+        # Name the partition after the scan clock, because OpenROAD's DEF reader stops on a chain
         # without a partition. Chains of one partition can trade registers.
         lines.append(f"- chain{chain['name']}")
         lines.append(f"  + PARTITION {chain['clock']}")
