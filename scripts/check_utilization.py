@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tile utilization and the channels between tiles."""
+"""Tile utilization, the channels between tiles and the group outline."""
 
 import argparse
 import pathlib
@@ -9,11 +9,12 @@ from layout_files import LayoutError, cell_area, described, read_def, read_lef
 
 UTILIZATION_TARGET_PCT = 52.0
 CHANNEL_LIMIT_UM = 12.0
+OUTLINE_ASPECT = (1.55, 1.65)   # width over height of the group's die
 
 # The tile's outline is set once from its first placed area, so later stages move the figure only by
 # the cells they add. The band is the one that the placed-design check in CI holds the tile to, so
 # that both checks agree on one DEF.
-UTILIZATION_TOLERANCE_PCT = 2.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 
 
 def tile_utilization(path, macros, sites, lines):
@@ -80,8 +81,19 @@ def channels(path, macros, lines):
             lines.append(f"top: channel {name} to {next_name} at y {y:.3f} um: {gap:.3f} um, "
                          f"{'pass' if fits else 'FAIL'}")
     lines.append(f"top: widest channel {max(gaps):.3f} um against at most {CHANNEL_LIMIT_UM:.0f} um, "
-                 f"narrowest {min(gaps):.3f} um, {'pass' if ok else 'FAIL'}\n")
-    return max(gaps), min(gaps), ok
+                 f"narrowest {min(gaps):.3f} um, {'pass' if ok else 'FAIL'}")
+
+    # Hold the outline to its aspect
+    die = [value / units for value in layout["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    if height <= 0.0:
+        raise LayoutError(f"no die area in {path}")
+    aspect = width / height
+    fits = OUTLINE_ASPECT[0] <= aspect <= OUTLINE_ASPECT[1]
+    ok &= fits
+    lines.append(f"top: outline {width:.3f} x {height:.3f} um, {aspect:.3f} to 1 against {OUTLINE_ASPECT[0]} to "
+                 f"{OUTLINE_ASPECT[1]}, {'pass' if fits else 'FAIL'}\n")
+    return max(gaps), min(gaps), aspect, ok
 
 
 def main():
@@ -100,9 +112,10 @@ def main():
         utilization, ok = tile_utilization(arguments.tile_def, macros, sites, lines)
         figures["tile_utilization_pct"] = utilization
         passed &= ok
-        widest, narrowest, ok = channels(arguments.top_def, macros, lines)
+        widest, narrowest, aspect, ok = channels(arguments.top_def, macros, lines)
         figures["channel_max_um"] = widest
         figures["channel_min_um"] = narrowest
+        figures["outline_aspect"] = aspect
         passed &= ok
     except (LayoutError, OSError) as error:
         lines.append(f"cannot run: {error}")

@@ -55,7 +55,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan/stitch.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(abspath $(TOP_FLOW)/../../tools/top_aim.tcl)
 export POST_RESIZE_TCL = $(abspath $(TOP_FLOW)/../../tools/top_post_resize.tcl)
 

@@ -10,9 +10,13 @@ import sys
 
 # Outline around the tiles
 CHANNEL = 10.0           # um between the tiles of a row
-SPINE = 75.0             # um between the rows, sized by the wires at its centre
+# The spine carries about 2,450 wires across its centre on M2, M4 and M6. At 75 um the global router
+# ran out of M6 and M4 tracks there, so it has 5 um more.
+SPINE = 80.0             # um between the rows
 MARGIN_WEST_EAST = 15.0  # um for the column channel and test pins beside the tiles
 MARGIN_NORTH_SOUTH = 5.0 # um for the link port buffers
+ASPECT_RANGE = (1.55, 1.65)  # width over height of the outline
+DIE_AREA_LIMIT = 158000.0    # um2
 CORE_INSET_SITES = 20    # core to die on the west and east edges
 CORE_INSET_ROWS = 4      # core to die on the north and south edges
 TRACK_M5 = 0.048         # pitch of the tile's edge pins, which must meet the top's tracks
@@ -132,8 +136,13 @@ def main():
     die_width = core_width + 2 * inset_x
     die_height = core_height + 2 * inset_y
     core = (inset_x, inset_y, inset_x + core_width, inset_y + core_height)
-    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.2f} to 1), "
-          f"core {core_width:.3f} x {core_height:.3f} um")
+    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.3f} to 1, "
+          f"{die_width * die_height:.0f} um2), core {core_width:.3f} x {core_height:.3f} um")
+    if not ASPECT_RANGE[0] <= die_width / die_height <= ASPECT_RANGE[1]:
+        sys.exit(f"floorplan: the outline is {die_width / die_height:.3f} to 1, outside "
+                 f"{ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    if die_width * die_height > DIE_AREA_LIMIT:
+        sys.exit(f"floorplan: the die is {die_width * die_height:.0f} um2, over {DIE_AREA_LIMIT:.0f}")
 
     # Place tiles 0 to 3 west to east in the north row, and 4 to 7 below them mirrored
     # A tile sits on a site and on the M5 track grid, so its edge pins meet the top's tracks.

@@ -35,3 +35,6 @@ foreach inst [$block getInsts] {
 if {$tiles != [llength $::env(TILE_PLACEMENT)] / 4} {
     error "macros: placed $tiles tiles, the floorplan lists [expr {[llength $::env(TILE_PLACEMENT)] / 4}]"
 }
+
+# Hold the column multiplexers to their halves
+source [file join [file dirname [info script]] column_fences.tcl]

@@ -16,7 +16,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Straps on M7 over the tiles and the spine
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# Each net's straps stand 5.4 um apart, the pitch of the tile's M6 supply pins, so a tile is fed on a square
+# mesh. At 10.8 um the tile's M6 carried its current up to 5.4 um to a feed point.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # Straps on M8 and M9 in line with the bump rows and columns
 set width $::env(GRID_STRAP_WIDTH)

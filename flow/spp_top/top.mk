@@ -84,7 +84,7 @@ $(TOP)/stamps/floorplan: $(TOP)/floorplan/floorplan.mk FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP_SYNTH_LAYOUT)/spp_top.v constraints/spp_top.func.sdc \
 	    $(TOP)/floorplan/floorplan.mk $(TOP)/floorplan/pins.tcl $(TOP_VIEWS)/spp_tile.lef \
 	    $(TOP_VIEWS)/spp_tile.ss.lib $(TOP_VIEWS)/spp_tile.ff.lib $(TOP_LAYOUT_FLOW)/config.mk \
-	    $(TOP_LAYOUT_FLOW)/macros.tcl $(TOP_LAYOUT_FLOW)/tapcell.tcl \
+	    $(TOP_LAYOUT_FLOW)/macros.tcl $(TOP_LAYOUT_FLOW)/column_fences.tcl $(TOP_LAYOUT_FLOW)/tapcell.tcl \
 	    $(TOP_LAYOUT_FLOW)/pdn.tcl flow/scan/swap.tcl --setting VT="$(VT)"
 
 $(TOP)/stamps/floorplan.done: $(TOP)/stamps/floorplan
@@ -99,7 +99,7 @@ $(TOP)/stamps/floorplan.done: $(TOP)/stamps/floorplan
 top-global-place: $(TOP)/stamps/global_place.done
 
 $(TOP)/stamps/global_place: $(TOP)/stamps/floorplan.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/floorplan flow/scan/stitch.tcl flow/connect_supplies.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/floorplan flow/scan/stitch.tcl flow/connect_supplies.tcl $(TOP_LAYOUT_FLOW)/post_global_place.tcl \
 	    flow/check_placed.tcl tools/top_check_placed.tcl flow/write_layout.tcl
 
 # Check the globally placed top

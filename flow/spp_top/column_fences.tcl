@@ -1,0 +1,114 @@
+# Column multiplexer regions
+
+# Keep each column's multiplexer in its own half of the die
+# A column needs the flits of all eight tiles. Left free, the placer put 4,720 of the 11,463 cells that
+# serve one half's columns in the other half, so partial sums crossed the spine's centre for each column
+# and 2,828 wires crossed there, where the tiles' own buses make 2,176. Each column's fan-in cone is held
+# to the half of the die on which its output registers and pins stand.
+# The placer closes a region to every cell outside its group, so each region is a band 10 um tall along the
+# middle of the spine, from the tiles' outer edge to 20 um short of the centre. The cones take about
+# 610 um2 of cells a side, and the band holds 2,100 um2. Regions that covered the spine's halves pushed the
+# allocator into the channels between the tiles, 820 ps short at placement. The regions hold for global
+# placement alone, and are removed after it.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_gap [expr {round(20.0 * $micron)}]
+set band [expr {round(30.0 * $micron)}]
+
+# Find the spine between the rows of tiles
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "spp_tile"} {
+        set box [$inst getBBox]
+        lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[llength $tile_boxes] != 8} {
+    error "column fences: [llength $tile_boxes] tiles placed, not 8"
+}
+set bottoms [lsort -integer -unique [lmap box $tile_boxes {lindex $box 1}]]
+set spine_low [expr {[lindex $bottoms 0] + ([lindex $tile_boxes 0 3] - [lindex $tile_boxes 0 1])}]
+set spine_high [lindex $bottoms end]
+set west_edge [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 0}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 2}]]
+if {[llength $bottoms] != 2 || $spine_high <= $spine_low} {
+    error "column fences: no spine between two rows of tiles"
+}
+
+# Walk back from each column's data registers to the tiles and other registers
+proc column_cone {block column} {
+    set cone [dict create]
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_col${column}.flit_inverted*" [$inst getName]] ||
+            [string match "u_col${column}.side_inverted*" [$inst getName]]} {
+            lappend pending [$inst findITerm D]
+        }
+    }
+    if {[llength $pending] != 272} {
+        error "column fences: [llength $pending] data registers in column $column, not 272"
+    }
+    while {[llength $pending] > 0} {
+        set iterm [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $cone $inst]} {
+                continue
+            }
+            dict set cone $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending $input
+                }
+            }
+        }
+    }
+    return [dict keys $cone]
+}
+
+# Sort the cone cells by the half that they serve
+set members [dict create]
+for {set column 0} {$column < 8} {incr column} {
+    set side [expr {$column < 4 ? "west" : "east"}]
+    set cells [column_cone $block $column]
+    puts "column fences: column $column has [llength $cells] cells in its fan-in cone"
+    foreach inst $cells {
+        dict lappend members $inst $side
+    }
+}
+
+# Fence the cells that serve one half only
+# A cell that both halves share, such as a clock or select driver, stays free.
+foreach side {west east} {
+    set region [odb::dbRegion_create $block columns_$side]
+    $region setRegionType INCLUSIVE
+    set band_low [expr {($spine_low + $spine_high - $band) / 2}]
+    set band_high [expr {$band_low + $band}]
+    if {$side eq "west"} {
+        odb::dbBox_create $region $west_edge $band_low [expr {$centre - $centre_gap}] $band_high
+    } else {
+        odb::dbBox_create $region [expr {$centre + $centre_gap}] $band_low $east_edge $band_high
+    }
+    set group [odb::dbGroup_create $region columns_$side]
+    set count 0
+    dict for {inst sides} $members {
+        if {[lsort -unique $sides] eq $side} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "column fences: $count cells held to the $side half"
+}
+set shared [llength [lmap {inst sides} $members {expr {[llength [lsort -unique $sides]] > 1 ? 1 : [continue]}}]]
+puts "column fences: $shared cells serve both halves and stay free"
