@@ -107,6 +107,15 @@ def read_arrivals(path):
     return clocks, waveforms, total
 
 
+def port_references(text, clocks, mode, corner):
+    """The session's lines on the registers that the top's own ports count from."""
+    found = re.findall(r"^flat: (\S+ reaches \d+ of the top's registers.*|\d+ ports of the top moved to .*)$",
+                       text, re.M)
+    if clocks == "propagated" and not any("ports of the top" in line for line in found):
+        raise Failure(f"no port references in {mode} at {corner}")
+    return [f"{mode:8s} {corner:3s} {line}" for line in found]
+
+
 def judge_timing(figures, mode, corner, lines):
     passed = True
     for check in ("setup", "hold"):
@@ -252,11 +261,12 @@ def main():
                 for output in ("RESULTS", "REPORT", "ARRIVALS"):
                     pathlib.Path(environment[output]).unlink(missing_ok=True)
                 script = "flat_timing.tcl" if check == "timing" else "flat_clocks.tcl"
-                run_session(arguments, script, environment, work / f"{name}.log")
+                text = run_session(arguments, script, environment, work / f"{name}.log")
                 sessions.append((mode, corner, environment))
 
                 # Judge the session
                 if check == "timing":
+                    lines += port_references(text, clocks, mode, corner)
                     found = read_figures(environment["RESULTS"])
                     figures.update(found)
                     passed &= judge_timing(found, mode, corner, lines)
