@@ -69,8 +69,10 @@ dict for {key worst} $edge_worst {
 close $report
 
 # Show the worst paths in full
+# The clock paths are expanded, because a port's budget counts from its reference register's clock path.
 foreach delay {max min} {
-    report_checks -path_delay $delay -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORT)
+    report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded -fields {slew cap input_pins} \
+        -digits 2 >> $::env(REPORT)
 }
 foreach kind {request grant} {
     foreach {check delay} {setup max hold min} {
@@ -80,8 +82,8 @@ foreach kind {request grant} {
             set report [open $::env(REPORT) a]
             puts $report "\nWorst $kind $check path, through $pins"
             close $report
-            report_checks -path_delay $delay -through [get_pins $pins] -fields {slew cap fanout} -digits 1 \
-                >> $::env(REPORT)
+            report_checks -path_delay $delay -through [get_pins $pins] -format full_clock_expanded \
+                -fields {slew cap input_pins} -digits 2 >> $::env(REPORT)
         }
     }
 }
