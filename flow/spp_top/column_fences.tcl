@@ -1,15 +1,16 @@
 # Column multiplexer regions
 
-# Keep each column's multiplexer in its own half of the die
-# A column needs the flits of all eight tiles. Left free, the placer put 4,720 of the 11,463 cells that
-# serve one half's columns in the other half, so partial sums crossed the spine's centre for each column
-# and 2,828 wires crossed there, where the tiles' own buses make 2,176. Each column's fan-in cone is held
-# to the half of the die on which its output registers and pins stand.
-# The placer closes a region to every cell outside its group, so each region is a band 10 um tall along the
-# middle of the spine, from the tiles' outer edge to 20 um short of the centre. The cones take about
-# 610 um2 of cells a side, and the band holds 2,100 um2. Regions that covered the spine's halves pushed the
-# allocator into the channels between the tiles, 820 ps short at placement. The regions hold for global
-# placement alone, and are removed after it.
+# Keep each column's multiplexer in its own half of the spine
+# Left free, the fan-in cones of all eight columns gathered with the allocator in the middle 160 um of the
+# spine, at 30 to 39% cell density against 1 to 5% elsewhere in it. Every tile bus and every column output
+# then ran into that area, and global routing left 533 gcell edges over capacity there. Each column's cone
+# is therefore held to the half of the die on which its output registers and pins stand.
+# The placer closes a region to every cell outside its group, so each region is a band 30 um tall along the
+# middle of the spine, from the tiles' outer edge to 20 um short of the centre. That leaves the allocator the
+# centre and the spine's upper and lower parts. The cones take about 610 um2 of cells a side. Regions over
+# the spine's whole halves pushed the allocator into the channels between the tiles, 820 ps short at
+# placement. A 10 um band left 53 edges over capacity at the first global route and 30 um left 35. The
+# regions hold for global placement alone, and are removed after it.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
