@@ -785,41 +785,48 @@ module spp_tb;
   endtask
 
   // Three tiles on one channel with two output VCs, as in the pipeline
-  // model's starvation loop. Tile 0 sends two-flit packets to output VC 0 on
-  // two input VCs, and tiles 1 and 2 send them to both output VCs. The core
-  // returns three credits per VC, so that credits run out as in the model.
-  task automatic model_starvation();
-    localparam int CHANNEL = 5;
+  // model's starvation loop. The waiting tile sends two-flit packets to
+  // output VC wait_vc on two input VCs, and the next two tiles send them to
+  // both output VCs. The core returns three credits per VC, so that credits
+  // run out as in the model.
+  task automatic model_starvation(int channel, int waiting, int wait_vc, int cycles);
     localparam int WAIT_GROUP = 61;
     localparam int OTHER_GROUP = 62;
     localparam int CREDITS = 3;
+    int other_vc = (wait_vc + 1) % VCS;
+    int tiles [3];
 
-    for (int tile = 0; tile < 3; tile++) begin
-      set_route(tile, WAIT_GROUP, route_entry(1, CHANNEL, 0));
-      set_route(tile, OTHER_GROUP, route_entry(1, CHANNEL, 1));
+    foreach (tiles[index]) tiles[index] = (waiting + index) % PORTS;
+    foreach (tiles[index]) begin
+      set_route(tiles[index], WAIT_GROUP, route_entry(1, channel, wait_vc));
+      set_route(tiles[index], OTHER_GROUP, route_entry(1, channel, other_vc));
     end
-    for (int vc = 0; vc < 2; vc++) core[CHANNEL].set_withhold(vc, CORE_DEPTH - CREDITS);
-    progress("phase model starvation: tiles 0 to 2 on column 5, tile 0 waits for VC 0");
+    core[channel].set_withhold(wait_vc, CORE_DEPTH - CREDITS);
+    core[channel].set_withhold(other_vc, CORE_DEPTH - CREDITS);
+    progress($sformatf("phase model starvation: tiles %0d, %0d and %0d on column %0d, tile %0d waits for VC %0d",
+                       tiles[0], tiles[1], tiles[2], channel, waiting, wait_vc));
 
-    // Watch tile 0 alone, since the others also wait for their own output VCs
-    board.start_head_check(8'b0000_0001);
-    for (int port = 0; port < 3; port++) begin
-      partner[port].vc_mask = 4'b0011;
-      partner[port].length_min = 2;
-      partner[port].length_max = 2;
-      partner[port].generate_on = 1;
+    // Watch the waiting tile alone, since the others also wait for their own output VCs
+    board.start_head_check(8'(1 << waiting));
+    foreach (tiles[index]) begin
+      LinkPartner link = partner[tiles[index]];
+      link.vc_mask = 4'b0011;
+      link.length_min = 2;
+      link.length_max = 2;
+      link.generate_on = 1;
+      for (int vc = 0; vc < 2; vc++) begin
+        if (index == 0) link.groups[vc] = '{WAIT_GROUP};
+        else link.groups[vc] = '{WAIT_GROUP, OTHER_GROUP};
+      end
     end
-    for (int vc = 0; vc < 2; vc++) begin
-      partner[0].groups[vc] = '{WAIT_GROUP};
-      for (int port = 1; port < 3; port++) partner[port].groups[vc] = '{WAIT_GROUP, OTHER_GROUP};
-    end
-    wait_cycles(1500);
+    wait_cycles(cycles);
     stop_traffic();
-    for (int vc = 0; vc < 2; vc++) core[CHANNEL].set_withhold(vc, 0);
-    drain("model starvation");
+    core[channel].set_withhold(wait_vc, 0);
+    core[channel].set_withhold(other_vc, 0);
+    drain($sformatf("model starvation on column %0d", channel));
     board.head_check_on = 0;
-    progress($sformatf("model starvation: up to %0d heads of other tiles while tile 0 waited, %0d waits over the limit of %0d per tile",
-                       board.most_passed, board.pass_failures, WAIT_PASS_LIMIT));
+    progress($sformatf("model starvation: up to %0d heads of other tiles while tile %0d waited, %0d waits over the limit of %0d per tile",
+                       board.most_passed, waiting, board.pass_failures, WAIT_PASS_LIMIT));
     reset_traffic_settings();
   endtask
 
@@ -829,7 +836,12 @@ module spp_tb;
     longint total;
 
     bring_up();
-    model_starvation();
+    model_starvation(5, 0, 0, 1500);
+
+    // Repeat the case on every other channel, so that each arbiter holds a
+    // refused head for another tile and output VC
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel != 5) model_starvation(channel, (channel + 1) % PORTS, (channel + 1) % VCS, 800);
 
     // Tiles 1 and 2 stream to channel 0, tile 0 alternates channels 0 and 1
     set_route(1, 0, route_entry(1, 0, 0));
