@@ -1097,6 +1097,49 @@ module spp_tb;
     check_counters(5);
   endtask
 
+  // Send a head and its tail with 1 to last_gap cycles between their
+  // acceptances, on each VC of every port in turn. A time-out of two cycles
+  // runs out while the head is still in the tile's pipeline, where the close
+  // has to wait for the head and must still come before a later tail.
+  task automatic timeout_gaps(port_map_t map, int timeout, int last_gap);
+    for (int tile = 0; tile < PORTS; tile++) write(tile, REG_CONTROL, timeout);
+    progress($sformatf("phase time-out gaps: time-out %0d, gaps 1 to %0d on every VC of every port",
+                       timeout, last_gap));
+    for (int vc = 0; vc < VCS; vc++)
+      for (int gap = 1; gap <= last_gap; gap++) begin
+        int edges [PORTS];
+        int released = 0;
+        longint tails_before = board.generated_tails;
+
+        // Hold the tail back until gap - 1 edges after the head's acceptance
+        for (int port = 0; port < PORTS; port++) begin
+          packet_t packet = partner[port].make_packet(vc, map[port] + 8 * (vc % 2), 2);
+          packet[0].hold_after = 1;
+          partner[port].send_packet(vc, packet);
+          edges[port] = -1;
+        end
+        while (released < PORTS) begin
+          @(posedge core_clk);
+          for (int port = 0; port < PORTS; port++) begin
+            if (edges[port] == gap - 1 || !partner[port].hold[vc]) continue;
+            edges[port]++;
+            if (edges[port] == gap - 1) begin
+              partner[port].hold[vc] = 0;
+              released++;
+            end
+          end
+        end
+        drain($sformatf("VC %0d with a gap of %0d cycles under a time-out of %0d", vc, gap, timeout));
+        if (board.generated_tails - tails_before != (gap > timeout ? PORTS : 0))
+          fail($sformatf("VC %0d, gap %0d: the model closed %0d of %0d packets", vc, gap,
+                         board.generated_tails - tails_before, PORTS));
+      end
+    for (int tile = 0; tile < PORTS; tile++) begin
+      reg_read(tile, REG_COUNTER_BASE + COUNT_TIMEOUT_CLOSES);
+      reg_read(tile, REG_COUNTER_BASE + COUNT_FRAMING);
+    end
+  endtask
+
   task automatic run_starve();
     port_map_t map = random_permutation();
     localparam int TIMEOUT = 64;
@@ -1181,6 +1224,8 @@ module spp_tb;
       reg_read(tile, REG_COUNTER_BASE + COUNT_TIMEOUT_CLOSES);
       reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
     end
+
+    timeout_gaps(map, 2, 6);
 
     // With the time-out off, a stopped packet stays open past the 16-bit timer's range
     begin
