@@ -838,11 +838,6 @@ module spp_tb;
     bring_up();
     model_starvation(5, 0, 0, 1500);
 
-    // Repeat the case on every other channel, so that each arbiter holds a
-    // refused head for another tile and output VC
-    for (int channel = 0; channel < CHANNELS; channel++)
-      if (channel != 5) model_starvation(channel, (channel + 1) % PORTS, (channel + 1) % VCS, 800);
-
     // Tiles 1 and 2 stream to channel 0, tile 0 alternates channels 0 and 1
     set_route(1, 0, route_entry(1, 0, 0));
     set_route(2, 0, route_entry(1, 0, 1));
@@ -992,6 +987,11 @@ module spp_tb;
     end
     reset_traffic_settings();
     for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
+
+    // Repeat the model starvation case on every other channel, so that each
+    // arbiter holds a refused head for another tile and output VC
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel != 5) model_starvation(channel, (channel + 1) % PORTS, (channel + 1) % VCS, 800);
   endtask
 
   task automatic run_errors();
