@@ -20,7 +20,7 @@ except in the test mode run, which pulses the scan clocks at 4.0 ns.
 It does not reach inside the design, override its parameters, use DPI or write
 files, and it runs in Verilator as well as in the simulator. Each run has a
 watchdog, reports its progress as it goes, and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The twelve runs together take about 20 seconds of simulation,
+``BENCH FAIL``. The twelve runs together take about 23 seconds of simulation,
 against a budget of 40.
 
 The models follow Interface.
@@ -102,7 +102,9 @@ Runs
      - the model starvation phase (see Protocol models), three and five tiles
        on one channel, two VCs of each port to one output VC, every channel
        shared by two tiles, four single-VC tiles on each of two channels, and
-       two tiles sending two-flit packets back to back to one output VC
+       two tiles sending two-flit packets back to back to one output VC. Last,
+       the model starvation phase runs for 800 cycles on each other channel
+       *c*, with tile *c* + 1 waiting for output VC (*c* + 1) mod 4.
      - no interleaving on an output VC, shares of the channel, bodies granted
        within 16 cycles, and the waiting head limit
    * - ``+test=errors``
@@ -114,11 +116,14 @@ Runs
    * - ``+test=starve``
      - column credits held back for eight times ``CONTROL.timeout``, a link
        stopped in mid-packet while other tiles wait for its output VC, every
-       VC stopped in mid-packet, and with ``CONTROL.timeout`` at 0 one packet
-       of each port stopped for 66,000 cycles, past the range of the 16-bit
-       idle timer
+       VC stopped in mid-packet, with ``CONTROL.timeout`` at 2 a head and its
+       tail sent 1 to 6 cycles apart on each VC of every port, and with
+       ``CONTROL.timeout`` at 0 one packet of each port stopped for 66,000
+       cycles, past the range of the 16-bit idle timer
      - no ``TIMEOUT_CLOSES`` under backpressure, generated tails after the
-       time-out and none with it off, and the other tiles' packets delivered
+       time-out and none with it off, the other tiles' packets delivered, and
+       the tail sent on after a gap of up to 2 cycles and dropped behind a
+       generated tail after a gap of 3 or more
    * - ``+test=ring``
      - reads and writes of each register of each node, unknown nodes and
        addresses, writes to ``STATUS``, writes that meet a count, route writes
@@ -219,9 +224,10 @@ after each change of the bench.
 Results
 ~~~~~~~
 
-The figures below come from the sign-off runs of both levels on the RTL frozen at commit f7574b4,
-with every run of this bench. The top's came from ``signoff run signoff/spp_top.toml --only
-lock,design,bench,coverage,mutants``, and the tile's from its full sign-off.
+The figures below come from runs on the RTL frozen at commit f7574b4 with the
+bench of commit 5f178b2. For each level, ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants`` was run on ``signoff/spp_top.toml`` and on
+``signoff/spp_tile.toml``. The tile is tested through the same bench.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +238,7 @@ lock,design,bench,coverage,mutants``, and the tile's from its full sign-off.
      - Lines
      - Branches
    * - ``spp_top``
-     - 28 of 30 (1 more proved equivalent)
+     - 30 of 30 (1 more proved equivalent)
      - 18 of 20
      - 100% (690)
      - 99.6% (249 of 250)
@@ -242,11 +248,86 @@ lock,design,bench,coverage,mutants``, and the tile's from its full sign-off.
      - 100% (476)
      - 99.5% (189 of 190)
 
-Both levels pass the bars. The top's run left four survivors. Two have not been analysed and stand
-as misses: the clock of the framing timer's gate inverted (mutant 14), and a head candidate stuck at 0
-where the arbiter chooses between the hold and the waiting set (mutant 30). Mutant 99 holds bit 15 of
-a counter at 0 in its reset branch, which already loads 0. Mutant 96 is the first row of the table
-below. The tile's run left mutants 27 and 90, both in the table below.
+Both levels pass the bars. The top's run leaves two survivors, both in the
+control draw. Mutant 99 holds bit 15 of a counter at 0 in its reset branch,
+which already loads 0. Mutant 96 is the first row of the table below. The
+tile's run leaves mutants 27 and 90, both in the table below.
+
+Mutants 14 and 30 of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench before commit 5ea06f2 left two more survivors in the top's draw. Each
+is now caught by a phase written for it.
+
+Mutant 14 inverts the clock of the gate of tile 3's idle timer for VC 0
+(``spp_clock_gate.sv`` line 10, at the gate of
+``u_tile3.u_front.u_framing.timer_clock[0]``). The timer register then moves on
+the falling edge, half a cycle ahead of the framing state that reads it. With a
+time-out of 3 or more, the packet closes and its generated tail leaves one
+cycle early. That is inside the two cycles that Interface, Idle time-out
+allows, so no check can fail it there. This part is an argument, not a test. A
+time-out of 2 runs out while the head is still in the tile's pipeline, and the
+close waits for the head. The close then goes high after a rising edge, clears
+the timer at the falling edge and is low again at the next rising edge, so the
+packet stays open. A tail sent 3 to 5 cycles behind its head is passed on,
+where Interface has it follow a generated tail. The time-out gap phase of the
+starve run sends exactly that on every VC of every port.
+
+Mutant 30 holds tile 2's head candidate at 0 where column 1's arbiter chooses
+between the hold and the waiting set for output VC 2
+(``spp_channel_arbiter.sv`` line 176, ``|head_candidate[vc]``). When tile 2's
+head is the only candidate and the channel grants another output VC, the
+output VC is then opened to every waiting tile instead of being held for
+tile 2. A tile that streams to the same output VC asks again while tile 2 is
+ignored, and takes the VC a second time. The contention run now repeats the
+model starvation phase on every channel, and on column 1 tile 2 waits for
+output VC 2.
+
+The mutant runs fail with these lines::
+
+    mutant 14, test=starve
+    ERROR cycle 6852: column 7: port 3 VC 0 packet 44: expected channel 7 side 001a, got channel 7 side 804a, first differing flit bit 0
+    mutant 30, test=contention
+    ERROR cycle 22972: port 2 waits for column 1 VC 2 from cycle 22942 while port 3 wins it 2 times, last in cycle 22969
+
+Both phases were also run on copies of the RTL with the change made by hand,
+mutant 14 on VC 0 of every tile and mutant 30 on output VC 2 of every channel,
+in Verilator and in the simulator. The copies fail and the frozen RTL passes,
+in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Bench before commit 5ea06f2
+     - Bench of commit 5f178b2
+   * - Mutants caught
+     - 28 of 30
+     - 30 of 30
+   * - Control mutants caught
+     - 18 of 20
+     - 18 of 20
+   * - Cycles of the contention run
+     - 20,499
+     - 31,048
+   * - Cycles of the starve run
+     - 74,400
+     - 78,039
+
+The first version of the contention run put the new phases at its start. The
+later phases then saw other random traffic, and control mutant 104 survived.
+It stops the refusal count of tile 4 on column 5 from rising, and was caught
+only by a body that waited 17 cycles against the limit of 16 in the phase of
+four single-VC tiles. With the new phases at the end of the run it is caught
+again, but by a margin of one cycle.
+
+A run of the time-out gap phase with ``CONTROL.timeout`` at 1 failed on the
+frozen RTL on every port. A tail accepted two cycles after its head was passed
+on, while Interface, Idle time-out closes the packet after one idle cycle and
+has the tail follow a generated tail. The close waits for the head to leave the
+pipeline, and the tail's acceptance clears the timer before that. The committed
+phase runs at 2. The case at 1 stays open until Interface states the wait or
+the RTL changes.
 
 The survivors change nothing that Interface lets you observe, so no run is
 written for them.
