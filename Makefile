@@ -184,7 +184,7 @@ $(TILE)/stamps/global_route.done: $(TILE)/stamps/global_route
 	@touch $@
 
 $(TILE)/stamps/route: $(TILE)/stamps/global_route.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TILE)/stamps/global_route
+	@$(PYTHON) flow/stamp.py $@ $(TILE)/stamps/global_route tools/tile_routed_repair.tcl
 
 $(TILE)/stamps/route.done: $(TILE)/stamps/route
 	@echo "layout: detailed route and fill cells of spp_tile"
@@ -280,11 +280,19 @@ model:
 	$(MAKE) --no-print-directory -k -C model/murphi model model-counterexamples MODEL_BUILD=$(abspath $(BUILD))/model
 
 # Whole sign-off of both levels from a clean checkout
-# The tile's run comes first, since the top's run asks for the tile's pass on the same GDS and RTL.
+# The tile's run comes first, since the top's run asks for the tile's pass on the same GDS and RTL. Every
+# part runs, and the target fails if any part failed. SIGNOFF_ARGS=--record writes the runs' figures
+# to runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff: tile-final tile-views top-gds top-views
-	signoff run signoff/spp_tile.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_tile.full -j 6
-	signoff run signoff/spp_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_top.full -j 6
-	$(MAKE) --no-print-directory project-checks
+	@status=0; \
+	signoff run signoff/spp_tile.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_tile.full -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/spp_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_top.full -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status
 
 # Project checks of the routed layouts
 project-checks: tile-final top-final

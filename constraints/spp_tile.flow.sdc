@@ -80,6 +80,13 @@ set_input_delay {*}$scan -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -max 1500 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
+# Budget the idle chain outputs against the core clock
+# In func the top carries a chain output of tiles 3 and 7 about 450 um to the west edge, which took
+# 250 ps of repeaters, and a late leaf with a weak inverter pair in the tile left 19 ps short in flat
+# timing. The tile therefore gets 600 ps of the period outside, tighter than its sign-off's 330 ps.
+set_output_delay {*}$core -max 600 -add_delay [get_ports scan_out*]
+set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]
+
 # Budget the functional ports in test
 # These take the test budgets on top of their functional ones, so that capture paths through the
 # ports get hold repair against scan_clk as well.
