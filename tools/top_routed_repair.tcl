@@ -2,8 +2,13 @@
 
 # Repair setup and hold of the functional mode on the extracted routes
 # The margins cover the gap between the router's extraction and sign-off's, and the fill cells to come.
+# The repair stopped 4.8 ps short on the allocator's ready registers (RSZ-9933), at the area price per
+# period that the tree's repair set, and counted the ends that missed most as met (RCX-0998), a setting
+# that the file keeps from the tree's repair. Here the price is raised, every end is worked on, and a
+# narrow miss may use every gain.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-repair_routed_timing -setup_margin 4 -hold_margin 4 -extract_args $extraction -design_args {-case_ports}
+set_opt_config -area_per_period 30 -close_reachable 0
+repair_routed_timing -setup_margin 8 -hold_margin 4 -all_gains -extract_args $extraction -design_args {-case_ports}
 
 # Repair hold in test
 # The flow times the functional mode alone. In test the top's core and ring trees both run on scan phase 0
