@@ -78,7 +78,7 @@ after_trees = $(if $(filter 3_%,$(notdir $(CHECK_TOP_LAYOUT))),,$(shell test -f 
     test $(1) -nt $(TOP_RESULTS)/4_cts.odb && echo $(1)))
 CHECK_TOP_GUIDES ?= $(call after_trees,$(TOP_RESULTS)/route.guide)
 TOP_ROUTER_REPORTS = $(BUILD)/spp_top/orfs/reports/asap7/spp_top/base
-CHECK_TOP_CONGESTION ?= $(call after_trees,$(TOP_ROUTER_REPORTS)/congestion_post_recover_power.rpt)
+CHECK_TOP_CONGESTION ?= $(call after_trees,$(TOP_ROUTER_REPORTS)/congestion_final.rpt)
 
 check-spine: check-layouts
 	@$(PYTHON) scripts/check_spine.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(LAYOUT_CHECK_LEFS)) \

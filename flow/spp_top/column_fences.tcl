@@ -6,16 +6,17 @@
 # then ran into that area, and global routing left 533 gcell edges over capacity there. Each column's cone
 # is therefore held to the half of the die on which its output registers and pins stand.
 # The placer closes a region to every cell outside its group, so each region is a band 30 um tall along the
-# middle of the spine, from the tiles' outer edge to 20 um short of the centre. That leaves the allocator the
-# centre and the spine's upper and lower parts. The cones take about 610 um2 of cells a side. Regions over
-# the spine's whole halves pushed the allocator into the channels between the tiles, 820 ps short at
-# placement. A 10 um band left 53 edges over capacity at the first global route and 30 um left 35. The
-# regions hold for global placement alone, and are removed after it.
+# middle of the spine, from the tiles' outer edge to the centre, and the two bands meet there. The allocator
+# keeps the spine's upper and lower parts at the centre, so the buses that cross the centre in the band pass
+# no allocator cells. The cones take about 610 um2 of cells a side. Regions over the spine's whole halves
+# pushed the allocator into the channels between the tiles, 820 ps short at placement. With 20 um of the
+# band left free on each side of the centre, the allocator filled that gap, and the final global route left
+# 271 gcell edges over capacity there against 20 with the bands meeting. The regions hold for global
+# placement alone, and are removed after it.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_gap [expr {round(20.0 * $micron)}]
 set band [expr {round(30.0 * $micron)}]
 
 # Find the spine between the rows of tiles
@@ -97,9 +98,9 @@ foreach side {west east} {
     set band_low [expr {($spine_low + $spine_high - $band) / 2}]
     set band_high [expr {$band_low + $band}]
     if {$side eq "west"} {
-        odb::dbBox_create $region $west_edge $band_low [expr {$centre - $centre_gap}] $band_high
+        odb::dbBox_create $region $west_edge $band_low $centre $band_high
     } else {
-        odb::dbBox_create $region [expr {$centre + $centre_gap}] $band_low $east_edge $band_high
+        odb::dbBox_create $region $centre $band_low $east_edge $band_high
     }
     set group [odb::dbGroup_create $region columns_$side]
     set count 0

@@ -75,7 +75,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(abspath $(TOP_FLOW)/../../tools/top_global_route.tcl)
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/recover_power.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # Detailed route
 # Setup and hold are repaired once more on the extracted routes, before the fill cells.

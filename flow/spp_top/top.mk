@@ -193,14 +193,14 @@ top-global-route: $(TOP)/stamps/global_route.done
 
 $(TOP)/stamps/global_route: $(TOP)/stamps/cts.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/cts tools/top_global_route.tcl tools/top_aim.tcl \
-	    $(TOP_LAYOUT_FLOW)/route_layers.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl
+	    $(TOP_LAYOUT_FLOW)/route_layers.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl $(TOP_LAYOUT_FLOW)/post_global_route.tcl
 
 $(TOP)/stamps/global_route.done: $(TOP)/stamps/global_route
 	@echo "layout: global route of spp_top"
 	$(TOP_FLOW) do-5_1_grt
 	LAYOUT=$(TOP_GRT) DEF=$(TOP)/global_route.def VERILOG=$(TOP)/global_route.v $(ROUTER_RUN) flow/write_layout.tcl
 	$(PYTHON) $(TOP_LAYOUT_FLOW)/spine_crossings.py --def $(TOP)/global_route.def --guides $(TOP_RESULTS)/route.guide \
-	    --congestion $(TOP)/orfs/reports/asap7/spp_top/base/congestion_post_recover_power.rpt \
+	    --congestion $(TOP)/orfs/reports/asap7/spp_top/base/congestion_final.rpt \
 	    --floorplan $(TOP)/floorplan/floorplan.json --tech-lef $(TECH_LEF) --report $(TOP_REPORTS)/spine_global_route.txt
 	@touch $@
 
