@@ -375,68 +375,59 @@ the crossbar pins face the spine.
 Tile size
 ~~~~~~~~~
 
-The tile's area follows from its cell estimate at 52% utilization. The mean
-area of the logic cells is an assumption for a mix of XOR2x2 (0.160 um²),
-AO22x1 (0.131 um²), NAND2x1 (0.087 um²) and buffers.
+The tile's core is sized from its synthesized netlist at 52% routed
+utilization. The scan flops, one buffer for each port bit and the taps are
+added to the synthesized cell area, and the sum is grown by 1.135 for the
+clock trees, the scan enable tree, hold buffers and repair, which is the growth
+that the routed tile showed over its synthesized logic. At ``SKID_DEPTH`` 7 the
+synthesized cells take 4,508 um², and the core is 107.9 um wide and 109.1 um
+tall (404 rows of 0.27 um). With its margins the tile is 110.05 by 111.24 um.
+The routed tile is at 51.8% (Supply grid, tile outline and spine).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Arithmetic
-     - Area
-   * - scan flops (SDFHx1, 0.3645 um²)
-     - 8,800 × 0.3645
-     - 3,208 um²
-   * - logic cells at 0.125 um² on average
-     - 18,200 × 0.125
-     - 2,275 um²
-   * - cell area
-     -
-     - 5,483 um²
-   * - tile area at 52%
-     - 5,483 / 0.52
-     - 10,543 um²
-
-The tile is 100 um wide and 105.3 um tall (390 rows of 0.27 um). The width
-gives room for the pins: 279 link pins on the outer edge (0.36 um apart on
-average) and 471 pins on the inner edge (0.21 um apart). The first placed area
-of the tile sets its final size.
-
-If ``SKID_DEPTH`` is 7, the cell area grows to about 5,950 um² and the tile to
-about 108.7 um wide at the same height. The die then grows to about 495 um wide
-(1.67 to 1), and the spine keeps its height.
+The pins of each group are cut into slices of four bits, each with its own
+span of the edge, so that the pin placer spreads them along the whole edge: 279
+link pins on the outer edge (0.39 um apart on average) and 471 pins on the inner
+edge (0.23 um apart). The placement density is 0.55, close to the core's
+utilization, so the cells cover the whole core.
 
 Spine
 ~~~~~
 
-The spine is sized by the wires that cross its centre, which run east and
-west on M2, M4 and M6.
+The spine carries the crossbar buses east and west on M2, M4 and M6. Every
+tile's bus feeds columns in both halves, so every bus wire crosses the spine's
+centre wherever the multiplexers stand.
 
 .. list-table::
    :header-rows: 1
 
-   * - Wires at the centre
+   * - Wires at the centre (placed group)
      - Count
-   * - crossbar buses, 8 × 272 (each tile's bus reaches the far half)
-     - 2,176
+   * - crossbar buses, 8 × 272
+     - 2,174
+   * - allocator nets across the centre line
+     - about 570
+   * - requests and grants
+     - about 160
    * - ring, 2 crossings × 65
-     - 130
-   * - scan chains of the eastern tiles, 4 × 16
-     - 64
-   * - allocator selects and control
-     - about 80
+     - 131
+   * - scan chains of the eastern tiles
+     - 66
+   * - resets, test and clocks
+     - about 15
    * - total
-     - about 2,450
+     - about 3,120
 
 ASAP7 gives about 22 tracks a micron on M2 (six in each 0.27 um row), 20.8 on
-M4 (0.048 um pitch) and 15.6 on M6 (0.064 um pitch), 58.7 in all. The spine's
-own cells, their pins and the supply vias take about a third, which leaves
-about 37 usable tracks a micron. The wires need 2,450 / 37 = 66 um. The spine
-is 75 um tall, which gives 2,775 tracks and leaves the centre 88% full.
-
-The top's 20,000 cells need about 3,300 um² of cell area, and the spine offers
-about 32,000 um², so the spine is bound by wires and not by cells.
+M4 (0.048 um pitch) and 15.6 on M6 (0.064 um pitch), 58.7 in all. The spine is
+80 um tall, which gives about 4,985 horizontal tracks at its centre. The top's
+cells take about 6,200 um² and the spine offers about 40,000 um², so the spine
+is bound by wires. What decides its routing is where the cells stand. Each
+column's fan-in cone (about 1,110 cells) is held during global placement to a
+band 30 um tall along the middle of its half of the spine. The two bands meet
+at the centre, and the allocator takes the spine's upper and lower parts there,
+so the buses cross the centre through the band and pass no allocator cells.
+Left free, the cones gathered with the allocator in the middle 160 um of the
+spine, where global routing ran out of tracks.
 
 Die outline
 ~~~~~~~~~~~
@@ -448,37 +439,68 @@ Die outline
      - Parts
      - Size
    * - width
-     - 15 (west margin) + 4 × 100 (tiles) + 3 × 10 (channels) + 15 (east margin)
-     - 460 um
+     - 15 (west margin) + 4 × 110.05 (tiles) + 3 × 10 (channels) + 15 (east margin)
+     - 500.3 um
    * - height
-     - 5 (north margin) + 105.3 (tile) + 75 (spine) + 105.3 (tile) + 5 (south margin)
-     - 295.6 um
+     - 5 (north margin) + 111.24 (tile) + 80 (spine) + 111.24 (tile) + 5 (south margin)
+     - 312.7 um
 
-The outline is 1.56 to 1. The 10 um channels between the tiles of a row are
-within the 12 um limit for plain channels. The west and east margins carry the
-column channel pins beside the tiles, and the west margin also carries the
-ring, clock, reset and test pins. The 5 um margins on the north and south edges
-hold the buffers of the link ports. The pin count and pitch of each edge are
-given in Integration notes.
+The outline is 1.60 to 1 and 156,410 um², within the goal of 158,000 um². The
+floorplan script stops if the outline leaves 1.55 to 1.65 or the goal. The
+channels between the tiles of a row are 9.6 to 10.0 um, within the 12 um limit
+for plain channels. The west and east margins carry the column channel pins
+beside the tiles, and the west margin also carries the ring, clock, reset and
+test pins. The 5 um margins on the north and south edges hold the buffers of
+the link ports. The pin count and pitch of each edge are given in Integration
+notes.
 
 Placement
 ~~~~~~~~~
 
 Inside the tile, the T0 registers and the link check trees lie along the outer
 edge, the skid buffer fills the middle, and the crossbar register lies along
-the inner edge. At the top, the allocator is placed at the spine's centre, the
-column multiplexers and registers of each channel lie in its half, and the ring
-root, the reset synchronizers and the test control lie at the west end. The
-floorplan, pin and grid scripts find these objects by query.
+the inner edge. At the top, the allocator is placed at the spine's centre above and below the
+column multiplexers, which lie in a band along each half, the column
+registers beside the channel's pins, and the ring root, the reset
+synchronizers and the test control lie at the west end. The floorplan, pin and
+grid scripts find these objects by query.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
 Tiles route on M1 to M6 and have their supply pins on M6. The top routes
 signals up to M7, and its grid runs on M8 and M9 and reaches the tiles' M6 pins
-through via stacks. The package feeds bumps at a 50 um pitch over the whole
-outline, VDD and VSS alternating, and these bumps are the sources on M9 for the
-IR analysis.
+through M7. The package feeds bumps at a 50 um pitch over the whole outline,
+VDD and VSS alternating, and these bumps are the sources on M9 for the IR
+analysis.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Top
+   * - M1, M2
+     - rails on every row
+     - rails on every row
+   * - M5
+     - 0.12 um straps, 2.7 um apart for each net
+     - 0.12 um straps, 5.4 um apart for each net
+   * - M6
+     - 0.288 um straps, 5.4 um apart for each net (supply pins)
+     - 0.288 um straps, 5.4 um apart for each net
+   * - M7
+     -
+     - 0.544 um straps, 5.4 um apart for each net, over the tiles and the spine
+   * - M8, M9
+     -
+     - 1.6 um straps, two of each net under each bump's pad
+
+The tile's M5 straps at half the kit's pitch bring each row rail within 1.35 um
+of a via stack. The top's M7 straps stand at the pitch of the tile's M6 pins,
+so each tile is fed on a square mesh. The top keeps M5 at 5.4 um, because the
+via stacks of denser straps block M3 and M4 in the spine, where global routing
+needs them.
 
 Clocking and modes
 ------------------

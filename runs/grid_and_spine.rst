@@ -1,0 +1,145 @@
+Supply grid, tile outline and spine
+===================================
+
+These runs took the routed group from the layouts of commit 8fffd47 to the layout of the release. Each
+idea was judged at placement or at the first global route before the group was routed in detail.
+
+Static drop
+-----------
+
+The drop maps of the earlier layout (Static drop of the routed group at peak) showed the tile's drop in
+dense spots between feed points. The tile was fed only where the top's M7 straps, 10.8 um apart for each
+net, crossed its M6 pins, its cells bunched in the middle of a core placed at a density of 0.62, and its
+link pins covered only the middle of the north edge. The top's drop formed a dome over the spine's
+centre, where the allocator and the column multiplexers stood together.
+
+The fixes, each from that cause:
+
+- The top's M7 straps stand 5.4 um apart for each net, the pitch of the tile's M6 pins, so the tile is
+  fed on a square mesh.
+- The tile's M5 straps stand 2.7 um apart, so a row rail carries its cells' current at most 1.35 um
+  to a via stack. The same change at the top doubled the via stacks through M3 and M4 in the spine and
+  took global route from 362 to 593 gcell edges over capacity (446 on M4), so the top keeps 5.4 um.
+- The tile places at a density of 0.55 in its 52% core, and its pins are cut into slices of four bits
+  along each group's span, so cells and pins cover the whole tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop (tile + top)
+     - Layout of 8fffd47
+     - Tile alone, new top mesh at the floorplan
+     - Group of commit be87471
+   * - tile, 1.25 x peak, VDD / VSS
+     - 1.26% / 1.16%
+     - 0.556% / 0.523%
+     - 0.556% / 0.523%
+   * - top, 1.25 x peak, VDD / VSS
+     - 2.03% / 2.09%
+     -
+     - 1.786% / 1.743%
+   * - summed, 1.25 x peak, VDD / VSS
+     - 3.29% / 3.25%
+     -
+     - 2.341% / 2.266%
+   * - summed, shift, VDD / VSS
+     - 0.77% / 0.79%
+     -
+     - 0.559% / 0.564%
+
+Each level is within the plan's share at the workload's peak: the tile 0.445% against 0.5%, the top
+1.429% against 1.9%.
+
+Tile outline
+------------
+
+The routed tile was at 53.8% because the core was sized for a growth of 1.098 over the synthesized
+logic, and the routed tile grew by 1.135. The core is now sized with the measured growth and an aspect
+that makes the group 1.60 to 1. The routed tile is at 51.8% (107.9 by 109.1 um core, 110.05 by 111.24 um
+die), and the group is 500.3 by 312.7 um (156,410 um², 1.600 to 1) with channels of 9.6 to 10.0 um.
+
+Spine
+-----
+
+The wires that cross the spine's centre were counted again on the placed netlist. Every tile's bus
+feeds columns in both halves, so all 8 × 272 bus wires cross, wherever the multiplexers stand; with the
+allocator's own nets across the centre line, the requests, the ring and the scan wires the count is
+about 3,120, not the plan's 2,450, whose table left out the allocator. The spine was raised to 80 um,
+which the outline's area goal still allows.
+
+The congestion lay elsewhere. At 75 um global route left 374 gcell edges over capacity at x 270 to 300
+um, and at 80 um with no other change 533 after the repair at global route. The cells showed why. The
+column multiplexers (about 1,120 cells a column) had gathered with the allocator in the middle 160 um of
+the spine, at 30 to 39% cell density against 1 to 5% in the rest of it, and every tile bus and every
+column output ran into that area.
+
+.. list-table:: Runs judged at placement or global route (spine of 80 um)
+   :header-rows: 1
+
+   * - Run
+     - Worst setup after the tree, then after global route
+     - Gcell edges over capacity at the first global route
+     - Result
+   * - no regions, top M5 straps at 2.7 um
+     -
+     - 593 (446 on M4)
+     - M5 via stacks through M4, top M5 back to 5.4 um
+   * - no regions
+     - −4.7 ps, −4.5 ps
+     - 362 (533 after the repair at global route)
+     - cones in the middle of the spine
+   * - soft blockage 16 um tall along the spine's middle
+     -
+     - 324
+     - small gain
+   * - column cones held to the whole halves of the spine
+     - −819 ps at placement
+     -
+     - allocator pushed into the channels between tiles, stopped
+   * - cones held to a 10 um band in each half
+     - −23.4 ps, −135.1 ps
+     - 53
+     -
+   * - cones held to a 20 um band in each half
+     - −12.1 ps, −97.8 ps
+     - 46
+     -
+   * - cones held to a 30 um band in each half, 20 um free on each side of the centre
+     - −5.9 ps, −91.8 ps
+     - 35 (32 after the repair at global route, none over the free tracks)
+     - routed clean, −3.8 ps after detailed route and its repair; skew 109.3 ps
+   * - 30 um band, placement density 0.38
+     - −34.6 ps, −51.0 ps
+     - 5 (618 after the repair at global route)
+     - repair buffers filled the spine
+   * - 30 um band, 30 um free on each side of the centre
+     - −21.8 ps, −82.7 ps
+     - 3 (441 after the repair at global route)
+     - repair buffers filled the spine
+   * - 30 um bands that meet at the centre
+     - −18.3 ps, −15.8 ps
+     - 2 (425 after the repair at global route)
+     - taken, with a full route after the repairs
+
+The setup paths at global route run from the allocator's ready registers to the tiles' ``xb_ready``
+pins, which the router detours around the busy rows, and the repair after detailed routing recovers
+them.
+
+Each run's first global route was far better than what the flow's incremental routes left after the
+repairs at global route (2 against 425 edges with the bands meeting). The flow now routes every net again
+after those repairs, with 100 passes of congestion repair, and the spine check reads that route. With the
+20 um gap the full route still left 271 edges, where the allocator filled the gap at the band's height;
+with the bands meeting it left 11.
+
+The regions hold each column's cone to a band along the middle of its half of the spine during global
+placement only, and are removed after it, so that repair buffers and detailed placement are free.
+
+Clock skew
+----------
+
+With the 20 um gap, core-clock skew across the group read 109.3 ps at SS (flat, 5% derates), the top's
+registers ending at 497 ps and tile 4's first registers at 388 ps. Most of the spread is the 5% derate
+on an insertion of about 500 ps. Delaying the tile pins that the estimate at the tree found early (tiles
+1, 2, 5 and 6) left 110.7 ps, and delaying tiles 0 and 4, as the routed layout showed, left 107.6 ps once
+the tree was built again; both were taken out. With the bands meeting at the centre the skew fell to
+92.3 ps at SS and 64.0 ps at FF.
