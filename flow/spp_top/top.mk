@@ -26,37 +26,40 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Tile views
 # The tile's own views, from its routed layout, are taken as they are once its final run has written all
 # of them. Until then they are written here from the placed tile, or from its floorplan, whose size and
-# pins are already fixed, each corner in a session of its own.
+# pins are already fixed, each corner in a session of its own. The choice is made when the step runs, not
+# when make reads this file: from a clean checkout, make signoff reads it before the tile is routed, and
+# the top was then built on the placed tile's views, which have no clock tree inside.
 TILE_FINAL_VIEWS := $(addprefix $(TILE)/views/spp_tile.,lef ss.lib ff.lib tt.lib spef)
-TILE_VIEWS_FINAL := $(if $(filter-out $(wildcard $(TILE_FINAL_VIEWS)),$(TILE_FINAL_VIEWS)),,yes)
+TILE_VIEWS_FINAL = $(if $(filter-out $(wildcard $(TILE_FINAL_VIEWS)),$(TILE_FINAL_VIEWS)),,yes)
+tile_views_final = ( for view in $(TILE_FINAL_VIEWS); do test -f $$view || exit 1; done )
 TILE_VIEW_SOURCE = $(firstword $(wildcard $(TILE_RESULTS)/3_5_place_dp.odb) $(TILE_RESULTS)/2_floorplan.odb)
 top-tile-views: $(TOP)/stamps/tile_views.done
 
 $(TOP)/stamps/tile_views: FORCE
-ifeq ($(TILE_VIEWS_FINAL),yes)
-	@$(PYTHON) flow/stamp.py $@ $(TILE_FINAL_VIEWS)
-else
-	@$(PYTHON) flow/stamp.py $@ $(TILE_VIEW_SOURCE) constraints/spp_tile.func.sdc \
-	    $(TOP_LAYOUT_FLOW)/tile_views.tcl --setting VT="$(VT)"
-endif
+	@if $(tile_views_final); then \
+	    $(PYTHON) flow/stamp.py $@ $(TILE_FINAL_VIEWS); \
+	else \
+	    $(PYTHON) flow/stamp.py $@ $(TILE_VIEW_SOURCE) constraints/spp_tile.func.sdc \
+	        $(TOP_LAYOUT_FLOW)/tile_views.tcl --setting VT="$(VT)"; \
+	fi
 
 $(TOP)/stamps/tile_views.done: $(TOP)/stamps/tile_views
-ifeq ($(TILE_VIEWS_FINAL),yes)
-	@echo "layout: tile views from $(TILE)/views"
 	@mkdir -p $(TOP_VIEWS)
-	@rm -f $(TOP_VIEWS)/spp_tile.placed.spef
-	cp $(TILE_FINAL_VIEWS) $(TOP_VIEWS)/
-else
-	@echo "layout: tile views from $(TILE_VIEW_SOURCE)"
-	@rm -f $(TOP_VIEWS)/spp_tile.placed.spef $(TOP_VIEWS)/spp_tile.spef
-	TIMING_VIEW=1 LIBERTY="$(SLOW_LIBS)" TILE_LAYOUT=$(TILE_VIEW_SOURCE) TILE_SDC=constraints/spp_tile.func.sdc \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=ss LEF=$(TOP_VIEWS)/spp_tile.lef \
-	SPEF=$(TOP_VIEWS)/spp_tile.placed.spef $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/tile_views.tcl
-	TIMING_VIEW=1 LIBERTY="$(FAST_LIBS)" TILE_LAYOUT=$(TILE_VIEW_SOURCE) TILE_SDC=constraints/spp_tile.func.sdc \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=ff $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/tile_views.tcl
-	TIMING_VIEW=1 LIBERTY="$(TYPICAL_LIBS)" TILE_LAYOUT=$(TILE_VIEW_SOURCE) TILE_SDC=constraints/spp_tile.func.sdc \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=tt $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/tile_views.tcl
-endif
+	@if $(tile_views_final); then \
+	    echo "layout: tile views from $(TILE)/views"; \
+	    rm -f $(TOP_VIEWS)/spp_tile.placed.spef; \
+	    cp $(TILE_FINAL_VIEWS) $(TOP_VIEWS)/; \
+	else \
+	    echo "layout: tile views from $(TILE_VIEW_SOURCE)"; \
+	    rm -f $(TOP_VIEWS)/spp_tile.placed.spef $(TOP_VIEWS)/spp_tile.spef; \
+	    TIMING_VIEW=1 LIBERTY="$(SLOW_LIBS)" TILE_LAYOUT=$(TILE_VIEW_SOURCE) TILE_SDC=constraints/spp_tile.func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=ss LEF=$(TOP_VIEWS)/spp_tile.lef \
+	    SPEF=$(TOP_VIEWS)/spp_tile.placed.spef $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/tile_views.tcl && \
+	    TIMING_VIEW=1 LIBERTY="$(FAST_LIBS)" TILE_LAYOUT=$(TILE_VIEW_SOURCE) TILE_SDC=constraints/spp_tile.func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=ff $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/tile_views.tcl && \
+	    TIMING_VIEW=1 LIBERTY="$(TYPICAL_LIBS)" TILE_LAYOUT=$(TILE_VIEW_SOURCE) TILE_SDC=constraints/spp_tile.func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_VIEWS) CORNER=tt $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/tile_views.tcl; \
+	fi
 	@touch $@
 
 # Top synthesis against the tile's slow view
