@@ -295,12 +295,16 @@ signoff: tile-final tile-views top-gds top-views
 	exit $$status
 
 # Project checks of the routed layouts
+# Every group runs, and the target fails if any check failed.
 project-checks: tile-final top-final
-	$(MAKE) --no-print-directory check-flat-timing check-skew check-scan-phases check-cell-mix check-utilization \
-	    check-spine xprop
-	$(MAKE) --no-print-directory scan-chains-tile scan-shift-tile SCAN_TILE_NETLIST=$(TILE_FINAL)/spp_tile.v
-	$(MAKE) --no-print-directory scan-chains-top scan-shift-top SCAN_TOP_NETLISTS="$(TOP)/final/spp_top.v $(TILE_FINAL)/spp_tile.v"
-	$(MAKE) --no-print-directory check-power check-ir
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-flat-timing check-skew check-scan-phases check-cell-mix check-utilization \
+	    check-spine xprop || status=1; \
+	$(MAKE) --no-print-directory scan-chains-tile scan-shift-tile SCAN_TILE_NETLIST=$(TILE_FINAL)/spp_tile.v || status=1; \
+	$(MAKE) --no-print-directory scan-chains-top scan-shift-top \
+	    SCAN_TOP_NETLISTS="$(TOP)/final/spp_top.v $(TILE_FINAL)/spp_tile.v" || status=1; \
+	$(MAKE) --no-print-directory -k check-power check-ir || status=1; \
+	exit $$status
 
 clean-tile:
 	rm -rf $(TILE)
