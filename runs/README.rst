@@ -114,7 +114,61 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - 1 edge
      - 0
      - die 150,640
+   * - tile, resized for 52% and the new grid
+     - 05d4410
+     - routed (flow)
+     - +16.8 (flow)
+     - 0
+     - +2.5 at FF (flow)
+     - not counted
+     - 0
+     - die 12,242
+   * - top, spine 80 um, no regions
+     - 05d4410 with the top's new grid
+     - global route
+     - −4.5 (flow)
+     - 
+     - 
+     - 533 edges
+     - not routed
+     - die 156,410
+   * - top, column bands with 20 um gaps
+     - be87471
+     - routed (flow)
+     - −3.8 (flow)
+     - −4.3
+     - +2.7 at FF (flow)
+     - 32 edges
+     - 0
+     - die 156,410
+   * - release 1.0, first run, tile
+     - deb5a74
+     - routed GDS, SIGNOFF PASS
+     - +35.3 (sign-off)
+     - 0
+     - +9.5
+     - not counted
+     - 0
+     - die 12,242, cells 6,063
+   * - release 1.0, first run, top on the placed tile's views
+     - deb5a74
+     - routed GDS, SIGNOFF FAIL (slack, electrical), stopped
+     - −234.3 (sign-off)
+     - −357,000
+     - −126.0 at FF
+     - 11 edges
+     - not run
+     - die 156,410
+   * - release 1.0, top
+     - eab0d8d
+     - routed GDS, @TOPVERDICT@
+     - −3.0 (sign-off)
+     - −3.0
+     - @TOPHOLD@
+     - 11 edges
+     - @TOPDRC@
+     - die 156,410
 
-Records: first_synthesis.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst and
+Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst and
 top_signoff.rst. The sign-off lines of the last runs are in spp_tile_signoff.txt and
 spp_top_signoff.txt, and their figures in signoff.csv.

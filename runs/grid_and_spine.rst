@@ -143,3 +143,39 @@ on an insertion of about 500 ps. Delaying the tile pins that the estimate at the
 1, 2, 5 and 6) left 110.7 ps, and delaying tiles 0 and 4, as the routed layout showed, left 107.6 ps once
 the tree was built again; both were taken out. With the bands meeting at the centre the skew fell to
 92.3 ps at SS and 64.0 ps at FF.
+
+Setup into the allocator
+------------------------
+
+After detailed routing the request paths from the tiles into the allocator's ready registers (about 20
+levels of the channel arbiters) ended 18.9 ps short at SS, and the routed repair brought them to −4.8 ps
+and stopped: it priced the remaining gain above the area it allowed (RSZ-9933), and it counted the ends
+that missed most as met (RCX-0998), a setting that the database kept from the repair after the tree. The
+routed repair now works on every end at a higher area price with a setup margin of 8 ps; the flow's final
+report then read −4.5 ps on 7 endpoints, and a sign-off run of the slack alone on that layout read
+−2.96 ps at one endpoint (``u_tile3/xb_req_valid`` to ``u_alloc.g_chan[1].u_arbiter.ready[24]``).
+
+Two fixes were tried on top of that layout and not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flow's final setup at SS
+     - Core skew SS / FF
+     - Gcell edges over capacity
+   * - none (the released layout)
+     - −4.5 ps
+     - 92.3 / 64.0 ps
+     - 11
+   * - every end worked on in the repair after the tree
+     - −62.8 ps at global route
+     - not reached
+     - not reached
+   * - tile's request outputs budgeted 50 ps tighter in its flow
+     - +9.1 ps
+     - 114.5 / 103.4 ps
+     - 59
+
+The tighter request budget closes the top's setup, but the layout that follows from the new tile views
+misses skew at both corners, so the released group keeps the 3 ps setup miss open.
