@@ -11,16 +11,18 @@ registers are specified in Interface. These notes give what you must provide
 around the block and what was checked before it was handed over.
 
 Figures that come from the layout (pin positions, die size, insertion, power
-and drop) are those of the layouts of commit 8fffd47, and they will change with
-the floorplan. Each table that holds them says so in its title.
+and drop) are those of the release layout of commit deb5a74, except for the
+power and drop tables, which still hold the figures of commit 8fffd47. They
+will change with the floorplan. Each table that holds them says so in its
+title.
 
 Outline and pins
 ----------------
 
-The die is 506.736 by 297.270 um (150,637 um²) in the layout of commit
-8fffd47. Coordinates below are in um from its south-west corner.
+The die is 500.256 by 312.660 um (156,410 um²) in the layout of commit
+deb5a74. Coordinates below are in um from its south-west corner.
 
-.. list-table:: Pins by edge (layout of commit 8fffd47)
+.. list-table:: Pins by edge (layout of commit deb5a74)
    :header-rows: 1
    :widths: 8 30 8 7 24 23
 
@@ -34,10 +36,10 @@ The die is 506.736 by 297.270 um (150,637 um²) in the layout of commit
      - ``lnk0_*`` to ``lnk3_*``, west to east, each over its tile
      - 1,116
      - M5
-     - x 16.120 to 125.792, 137.512 to 247.184, 259.336 to 369.008,
-       381.160 to 490.832
-     - x 43.068 to 105.276, 164.508 to 226.716, 286.332 to 348.540,
-       408.156 to 470.364
+     - x 16.120 to 124.172, 136.216 to 244.268, 256.312 to 364.364,
+       375.976 to 484.028
+     - x 18.300 to 122.268, 138.396 to 242.364, 258.492 to 362.460,
+       378.204 to 482.172
    * - south
      - ``lnk4_*`` to ``lnk7_*``, west to east, each under its tile
      - 1,116
@@ -49,28 +51,30 @@ The die is 506.736 by 297.270 um (150,637 um²) in the layout of commit
        ``col3_*``, north to south
      - 1,389
      - M4
-     - y 235.974 to 294.270, 177.678 to 235.974, 119.592 to 177.678,
-       61.296 to 119.592, 3.000 to 61.296
-     - y 236.028 to 262.620, 177.756 to 204.348, 119.676 to 177.660,
-       92.988 to 119.580, 34.620 to 61.212
+     - y 248.284 to 309.660, 186.908 to 248.284, 125.752 to 186.908,
+       64.376 to 125.752, 3.000 to 64.376
+     - y 248.316 to 308.892, 186.972 to 213.564, 125.820 to 186.876,
+       99.132 to 125.724, 4.188 to 64.284
    * - east
      - ``col4_*`` to ``col7_*``, north to south
      - 1,112
      - M4
-     - y 221.453 to 294.270, 148.635 to 221.453, 75.818 to 148.635,
-       3.000 to 75.818
-     - y 221.532 to 248.124, 148.668 to 175.260, 121.980 to 148.572,
-       49.212 to 75.804
+     - y 232.995 to 309.660, 156.330 to 232.995, 79.665 to 156.330,
+       3.000 to 79.665
+     - y 233.052 to 259.644, 156.348 to 182.940, 129.660 to 156.252,
+       53.052 to 79.644
 
 Each link has 279 pins (274 inputs and 5 outputs), and each column channel has
 278 (274 outputs and 4 inputs). The west test group has 277: the ring (131),
 the six clocks, the two resets, ``scan_mode``, ``scan_en``, and
 ``scan_in[67:0]`` and ``scan_out[67:0]``. Every pin is a 0.024 by 0.084 um
 shape at the die edge, and pins are at least 0.096 um (two tracks) apart. The
-column and test groups are packed at that pitch, and the link pins follow the
-pins of the tile below them, 0.224 um apart on average. The LEF gives the
-exact place of each pin. Its obstructions cover M1 to M9 over the whole
-outline, so the chip's wires cannot cross the block.
+column and test groups are packed at that pitch. Six column groups form one run
+each, and ``col0_*``, ``col3_*`` and the test group are split into a few runs
+along their regions. The link pins follow the pins of the tile below them,
+0.374 um apart on average. The LEF gives the exact place of each pin. Its
+obstructions cover M1 to M9 over the whole outline, so the chip's wires cannot
+cross the block.
 
 If a port is not used, tie ``lnk<p>_valid`` and ``lnk<p>_peer_up`` low. The tile
 then sends no credits and accepts nothing. If a column channel is not used, tie
@@ -85,7 +89,7 @@ Timing is signed off at the SS corner (0.63 V) and at FF, and power and static
 drop are measured at the typical corner (0.7 V). Signals route up to M7. M8 and M9 carry only
 the top's grid, and its M9 straps are the block's supply pins.
 
-.. list-table:: Grid of the top
+.. list-table:: Grid of the top (layout of commit deb5a74)
    :header-rows: 1
 
    * - Layer
@@ -102,7 +106,7 @@ the top's grid, and its M9 straps are the block's supply pins.
      - straps for the top's own cells
    * - M7
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
      - straps over tiles and spine, with vias onto the tiles' M6 supply pins
    * - M8
      - 1.6 um
@@ -117,7 +121,7 @@ The chip must place its bumps on the block's bump grid. The floorplan places
 the M8 and M9 straps from the bump positions, so that each 16 um pad covers
 two M9 straps of its own net, whichever net it carries.
 
-.. list-table:: Bumps (layout of commit 8fffd47)
+.. list-table:: Bumps (layout of commit deb5a74)
    :header-rows: 1
 
    * - Item
@@ -125,13 +129,13 @@ two M9 straps of its own net, whichever net it carries.
    * - grid
      - 10 columns by 6 rows at 50 um, 60 bumps
    * - centre of bump (*i*, *j*)
-     - x = 28.368 + 50 *i*, y = 23.635 + 50 *j*
+     - x = 25.128 + 50 *i*, y = 31.330 + 50 *j*
    * - net
      - VDD where *i* + *j* is even, VSS where it is odd
    * - M9 straps
-     - VDD at x = 5.868 + 10 *k*, VSS 5 um east of each
+     - VDD at x = 2.628 + 10 *k*, VSS 5 um east of each
    * - M8 straps
-     - VDD at y = 1.135 + 10 *k*, VSS 5 um north of each
+     - VDD at y = 8.830 + 10 *k*, VSS 5 um north of each
    * - feed points
      - 3 points 5 um apart on each strap under a pad, 180 for each net,
        listed in ``signoff/spp_top.power.toml``
@@ -170,7 +174,7 @@ AND-OR cells, which are not glitch-free, so every clock must be stopped low
 while ``scan_mode`` changes. Phase *k* clocks tiles *k* and *k* + 4 (both
 their domains), and phase 0 also clocks the top's own registers.
 
-.. list-table:: Clock insertion in ps after the pin (layout of commit 8fffd47)
+.. list-table:: Clock insertion in ps after the pin (layout of commit deb5a74)
    :header-rows: 1
 
    * - Clock and registers
@@ -178,29 +182,32 @@ their domains), and phase 0 also clocks the top's own registers.
      - SS mean
      - FF mean
    * - ``core_clk``, the top's registers
-     - 346.8 to 430.2
-     - 388.5
-     - 253.3
+     - 423.6 to 510.4
+     - 466.5
+     - 312.8
    * - ``core_clk``, the registers of the eight tiles
-     - 356.2 to 439.1
-     - 392.7 to 401.3
-     - 250.3 to 266.6
-   * - ``ring_clk``, the top's and tiles' registers
-     - 220.6 to 266.4
-     - 243.6
-     - 158.4
+     - 418.1 to 510.1
+     - 460.4 to 470.1
+     - 306.2 to 315.0
+   * - ``ring_clk``, the top's registers
+     -
+     - 277.2
+     - 185.6
    * - ``scan_clk0``, in shift
-     - 372.4 to 493.2
+     - 390.6 to 503.3
      -
      -
    * - ``scan_clk1`` to ``scan_clk3``, in shift
-     - 390.1 to 488.0
+     - 403.7 to 503.4
      -
      -
 
-In the same layout the core skew over all registers of the group is 92.3 ps
-at SS and 68.3 ps at FF, against 100 ps, and the narrowest gap between two
-shift phases is 901.9 ps at SS, against 0.8 ns.
+The figures come from the flat timing of the group, with the tile's netlist
+and parasitics in every instance. It gives only the mean arrival of
+``ring_clk`` at the top's own registers. In the same layout the core skew over
+all registers of the group is 92.3 ps at SS and 64.0 ps at FF, against
+100 ps, and the narrowest gap between two shift phases is 887.1 ps at SS,
+against 0.8 ns.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -386,7 +393,7 @@ low, and leave a full 4.0 ns before the next pulse. Hold ``core_rst_n`` and
 ``ring_rst_n`` at the levels that the patterns give, since both synchronizers
 run on phase 0 in test.
 
-.. list-table:: Scan chains (layout of commit 8fffd47)
+.. list-table:: Scan chains (layout of commit deb5a74)
    :header-rows: 1
 
    * - Chains
@@ -394,12 +401,22 @@ run on phase 0 in test.
      - Phase
      - Flops
      - Inverting
-   * - 8\ *t*, 8\ *t* + 2, 8\ *t* + 5
+   * - 8\ *t*
+     - tile *t*
+     - *t* mod 4
+     - 1,299
+     - yes
+   * - 8\ *t* + 1
+     - tile *t*
+     - *t* mod 4
+     - 1,296
+     - no
+   * - 8\ *t* + 2, 8\ *t* + 5
      - tile *t*
      - *t* mod 4
      - 1,298 each
      - no
-   * - 8\ *t* + 1, 8\ *t* + 3, 8\ *t* + 4, 8\ *t* + 6, 8\ *t* + 7
+   * - 8\ *t* + 3, 8\ *t* + 4, 8\ *t* + 6, 8\ *t* + 7
      - tile *t*
      - *t* mod 4
      - 1,297 each
@@ -418,8 +435,8 @@ run on phase 0 in test.
 The 68 chains hold 87,063 flops. The kit's scan flops have only a QN output,
 so a chain with an odd number of flops inverts. Scan chain definitions gives
 the order of the flops in each chain. No chain leaves its phase group, so no
-scan path joins two phases. A pattern takes 1,298 shift cycles, the length of
-the longest chain (5.19 us at 4.0 ns), and the results of one pattern shift
+scan path joins two phases. A pattern takes 1,299 shift cycles, the length of
+the longest chain (5.20 us at 4.0 ns), and the results of one pattern shift
 out while the next shifts in.
 
 To enter test mode, hold ``core_clk``, ``ring_clk`` and the four phases low,
@@ -483,8 +500,11 @@ permutation traffic.
      -
      - 0.5 tile, 1.9 top
 
-The drop at peak is mostly the tile's, which is fed only where the top's M7
-straps cross its M6 supply pins. It is an open item of the block.
+In the layout of commit 8fffd47 the drop at peak was mostly the tile's, which
+was fed only where the top's M7 straps, then 10.8 um apart for each net,
+crossed its M6 supply pins. The release layout has its M7 straps 5.4 um apart
+and the tile's M5 straps 2.7 um apart, and its drop is not given here. The
+drop at peak remains an open item of the block.
 
 What was checked
 ----------------
