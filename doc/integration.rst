@@ -11,10 +11,8 @@ registers are specified in Interface. These notes give what you must provide
 around the block and what was checked before it was handed over.
 
 Figures that come from the layout (pin positions, die size, insertion, power
-and drop) are those of the release layout of commit deb5a74, except for the
-power and drop tables, which still hold the figures of commit 8fffd47. They
-will change with the floorplan. Each table that holds them says so in its
-title.
+and drop) are those of the release layout of commit deb5a74, and they will
+change with the floorplan. Each table that holds them says so in its title.
 
 Outline and pins
 ----------------
@@ -447,7 +445,7 @@ return to functional mode, hold every clock low, set ``scan_en`` and
 Power
 -----
 
-.. list-table:: Power at the typical corner, 0.7 V (layout of commit 8fffd47)
+.. list-table:: Power at the typical corner, 0.7 V (layout of commit deb5a74)
    :header-rows: 1
 
    * - Figure
@@ -455,28 +453,28 @@ Power
      - Group
    * - full load, over the workload's peak window
      - 19.50 mW
-     - 219.1 mW
+     - 227.5 mW
    * - the whole workload run (sign-off)
-     - 5.44 mW
-     - 63.2 mW
+     - 5.29 mW
+     - 64.7 mW
    * - idle: links up, route tables written, no traffic
-     - 1.98 mW
-     - 20.12 mW
+     - 1.78 mW
+     - 19.08 mW
    * - idle against full load (limit 15%)
-     - 10.15%
-     - 9.18%
+     - 9.13%
+     - 8.39%
    * - 1.25 times the peak, as taken for the drop
-     - 24.36 mW
-     - 267.4 mW
+     - 24.41 mW
+     - 278.2 mW
    * - shift, every register toggling once in two shift cycles
-     - 7.70 mW
-     - 78.75 mW
+     - 7.71 mW
+     - 82.63 mW
 
 The group's figures add the top's own power to eight tiles at the tile's
 figures. The workload is all eight ports at line rate with random payloads and
 permutation traffic.
 
-.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of commit 8fffd47)
+.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of commit deb5a74)
    :header-rows: 1
 
    * - Load
@@ -485,26 +483,24 @@ permutation traffic.
      - Sum
      - Limit
    * - 1.25 times the peak
-     - 1.26, 1.16
-     - 2.03, 2.09
-     - 3.29, 3.25
-     - 3, missed
+     - 0.53, 0.55
+     - 1.61, 1.57
+     - 2.15, 2.12
+     - 3
    * - shift
-     - 0.31, 0.32
-     - 0.46, 0.47
-     - 0.77, 0.79
+     - 0.14, 0.14
+     - 0.37, 0.39
+     - 0.51, 0.52
      - 3
    * - the whole workload run (sign-off)
-     - 0.27 on the worse rail
-     - 0.77 on the worse rail
+     - 0.11 on the worse rail
+     - 0.62 on the worse rail
      -
      - 0.5 tile, 1.9 top
 
-In the layout of commit 8fffd47 the drop at peak was mostly the tile's, which
-was fed only where the top's M7 straps, then 10.8 um apart for each net,
-crossed its M6 supply pins. The release layout has its M7 straps 5.4 um apart
-and the tile's M5 straps 2.7 um apart, and its drop is not given here. The
-drop at peak remains an open item of the block.
+The tile is fed where the top's M7 straps, 5.4 um apart for each net, cross
+its M6 supply pins, and its own M5 straps stand 2.7 um apart. Most of the drop
+at peak is the top's, and its worst cells lie in the spine.
 
 What was checked
 ----------------
