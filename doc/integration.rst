@@ -11,16 +11,16 @@ registers are specified in Interface. These notes give what you must provide
 around the block and what was checked before it was handed over.
 
 Figures that come from the layout (pin positions, die size, insertion, power
-and drop) are those of the release layout of commit deb5a74, and they will
+and drop) are those of the release layout of commit eab0d8d, and they will
 change with the floorplan. Each table that holds them says so in its title.
 
 Outline and pins
 ----------------
 
 The die is 500.256 by 312.660 um (156,410 um²) in the layout of commit
-deb5a74. Coordinates below are in um from its south-west corner.
+eab0d8d. Coordinates below are in um from its south-west corner.
 
-.. list-table:: Pins by edge (layout of commit deb5a74)
+.. list-table:: Pins by edge (layout of commit eab0d8d)
    :header-rows: 1
    :widths: 8 30 8 7 24 23
 
@@ -87,7 +87,7 @@ Timing is signed off at the SS corner (0.63 V) and at FF, and power and static
 drop are measured at the typical corner (0.7 V). Signals route up to M7. M8 and M9 carry only
 the top's grid, and its M9 straps are the block's supply pins.
 
-.. list-table:: Grid of the top (layout of commit deb5a74)
+.. list-table:: Grid of the top (layout of commit eab0d8d)
    :header-rows: 1
 
    * - Layer
@@ -119,7 +119,7 @@ The chip must place its bumps on the block's bump grid. The floorplan places
 the M8 and M9 straps from the bump positions, so that each 16 um pad covers
 two M9 straps of its own net, whichever net it carries.
 
-.. list-table:: Bumps (layout of commit deb5a74)
+.. list-table:: Bumps (layout of commit eab0d8d)
    :header-rows: 1
 
    * - Item
@@ -172,7 +172,7 @@ AND-OR cells, which are not glitch-free, so every clock must be stopped low
 while ``scan_mode`` changes. Phase *k* clocks tiles *k* and *k* + 4 (both
 their domains), and phase 0 also clocks the top's own registers.
 
-.. list-table:: Clock insertion in ps after the pin (layout of commit deb5a74)
+.. list-table:: Clock insertion in ps after the pin (layout of commit eab0d8d)
    :header-rows: 1
 
    * - Clock and registers
@@ -391,7 +391,7 @@ low, and leave a full 4.0 ns before the next pulse. Hold ``core_rst_n`` and
 ``ring_rst_n`` at the levels that the patterns give, since both synchronizers
 run on phase 0 in test.
 
-.. list-table:: Scan chains (layout of commit deb5a74)
+.. list-table:: Scan chains (layout of commit eab0d8d)
    :header-rows: 1
 
    * - Chains
@@ -445,7 +445,7 @@ return to functional mode, hold every clock low, set ``scan_en`` and
 Power
 -----
 
-.. list-table:: Power at the typical corner, 0.7 V (layout of commit deb5a74)
+.. list-table:: Power at the typical corner, 0.7 V (layout of commit eab0d8d)
    :header-rows: 1
 
    * - Figure
@@ -474,7 +474,7 @@ The group's figures add the top's own power to eight tiles at the tile's
 figures. The workload is all eight ports at line rate with random payloads and
 permutation traffic.
 
-.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of commit deb5a74)
+.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of commit eab0d8d)
    :header-rows: 1
 
    * - Load
@@ -505,9 +505,11 @@ at peak is the top's, and its worst cells lie in the spine.
 What was checked
 ----------------
 
-Both levels were signed off with SIGNOFF PASS on the layouts of commit
-8fffd47, and the project's own checks ran on the same layouts. The table
-says what each check covered and what it left out.
+The release run of commit eab0d8d gave SIGNOFF PASS for the tile and
+SIGNOFF FAIL for the top, whose setup misses by 2.96 ps at one endpoint of
+the allocator at SS. Every other check of the top's sign-off passed, and the
+project's own checks ran on the same layouts. The table says what each check
+covered and what it left out.
 
 .. list-table::
    :header-rows: 1
@@ -529,15 +531,15 @@ says what each check covered and what it left out.
    * - equivalence
      - routed against synthesized netlist and RTL, both levels
      - ``scan_en`` is held at 0 and the scan outputs are not compared. In the
-       tile, 64 of 31,489 compare points rest on 20,000 random cycles.
+       tile, 66 of 31,489 compare points rest on random cycles.
    * - static timing
      - every mode at SS and FF, extracted parasitics, 5% derate, each level
      - The top is timed with the tile's Liberty views. One set of RC rules
        serves both corners, and crosstalk is not analysed.
    * - flat timing, skew, phase gaps
      - the group timed flat in every mode at SS and FF
-     - Hold misses by 3.7 ps at FF in shift and capture at ``col0_flit[199]``
-       and by 0.2 ps at ``col0_flit[49]``. This is open.
+     - Setup misses by 4.4 ps at SS in func on the request path into the
+       allocator's ready registers. This is open. Hold is met in every mode.
    * - clock-domain crossings
      - both levels
      - The structure is checked, not the data's stability. Shift is not
@@ -545,8 +547,9 @@ says what each check covered and what it left out.
    * - DRC
      - the GDS of each level, the top's with its tiles merged, with the flow's
        KLayout deck
-     - ASAP7 has no sign-off deck. The deck ran on 36 of the tile's 132
-       windows of 10 um and on 306 of the top's 1,530. Rules that stock blocks
+     - ASAP7 has no sign-off deck. The deck ran on 36 of the tile's 144
+       windows of 10 um and on 327 of the top's 1,632, and on two more draws
+       of each. Rules that stock blocks
        also break are not judged. Density rules were not run, and the GDS
        has no metal fill.
    * - LVS
@@ -563,7 +566,7 @@ says what each check covered and what it left out.
    * - static drop
      - both levels, at the workload, at 1.25 times the peak and in shift
      - Static only, with ideal sources at the feed points and no package
-       model. Current density is not judged. The drop at peak misses 3%.
+       model. Current density is not judged.
    * - scan
      - a shift simulation of all 68 chains in the routed netlists
      - No ATPG patterns were generated, and fault coverage was not measured.
@@ -572,8 +575,8 @@ says what each check covered and what it left out.
      -
    * - spine congestion
      - global route of the top
-     - 374 gcells exceed the router's reserved capacity. Detailed routing
-       ends with no violation. This is open.
+     - 11 gcell edges exceed the router's capacity. Detailed routing ends
+       with no violation. This is open.
 
 Hand-off files
 --------------

@@ -93,3 +93,15 @@ the same build folder, and the target now runs every group and fails at the end.
    * - reset state (four-state)
      - pass
      - both levels
+   * - scan shift, from the chain definition files
+     - pass
+     - tile 8 chains, group 68 chains (1,363-bit pattern), no bit wrong
+   * - idle against full-load power
+     - pass
+     - tile 9.13%, group 8.39%
+   * - static drop, 1.25 x peak, tile + top
+     - pass
+     - VDD 2.149%, VSS 2.120% (tile 0.534% / 0.549%, top 1.614% / 1.571%)
+   * - static drop, shift, tile + top
+     - pass
+     - VDD 0.512%, VSS 0.523%

@@ -10,48 +10,54 @@ and scan capture modes.
 
 ![Routed group](runs/spp_top_routed.png)
 
-The routed group of commit 8fffd47, drawn by `make pictures`: eight tiles in two rows around the spine
-that holds the top's logic (supply straps hidden).
+The routed group of release 1.0 (commit eab0d8d), drawn by `make pictures`: eight tiles in two rows
+around the spine that holds the top's logic (supply straps hidden).
 
 ## Status
 
-The RTL is frozen at commit f7574b4. Both levels were built from commit 8fffd47 (the flow at that
-commit, with the frozen RTL) through routing, GDS and views, and signed off in functional, scan shift
-and scan capture modes: both levels give SIGNOFF PASS, the tile's run and then the top's, with the
-bench of commit 7d3d1ff. The project's own checks still have four misses, which stand in
-`signoff/pending` and below.
+Release 1.0 is commit eab0d8d, with the RTL frozen at commit f7574b4. Its release run built both levels
+from a clean checkout into an empty build folder and signed them off in functional, scan shift and scan
+capture modes (runs/release_1.0.rst). The tile gives SIGNOFF PASS. The top fails sign-off on setup alone, by 2.96 ps at one endpoint of the allocator, so the group is not signed off. The figures below all
+come from that run, on the layout of commit eab0d8d, unless a row names another run.
 
 | Target (specification) | Limit | Tile | Top or group | Run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks | `make signoff` (tile and top runs) |
-| setup slack at SS, routed | ≥ 0 | +31.7 ps | +8.5 ps | sign-off |
-| hold slack, every mode and corner | ≥ 0 | +6.7 ps | +10.9 ps | sign-off |
-| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup met; hold −3.7 ps at FF in test at two column outputs | `make check-flat-timing` |
-| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +4.6 ps, grant +168.0 ps | `make check-flat-timing` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF FAIL: 28 checks pass, slack fails (open) | `make signoff` |
+| setup slack at SS, routed | ≥ 0 | +35.3 ps | −2.96 ps at one endpoint (open) | sign-off |
+| hold slack, every mode and corner | ≥ 0 | +9.5 ps | +4.0 ps | sign-off |
+| flat timing of the group, every mode, SS and FF | ≥ 0 | | hold met (+10.3 ps FF); setup met but for func at SS, −4.4 ps (open) | `make check-flat-timing` |
+| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request −4.4 ps (open), grant +132.5 ps | `make check-flat-timing` |
 | throughput | ≥ 1.0 flit per port per cycle | | 1.0 (2.17 Tb/s) | bench, test=workload |
 | head latency without contention | ≤ 8 cycles | | 7 | bench, test=workload |
-| cells | 27,000 tile, 20,000 top | 23,458 | 25,774 of its own | synthesis |
-| tile utilization | 52% | 53.8% | | `make check-utilization` |
-| channels between tiles | ≤ 12 um | | 10.15 um | `make check-utilization` |
-| core skew across the group | ≤ 100 ps | | 92.3 ps SS, 68.3 ps FF | `make check-skew` |
-| scan phase gaps | ≥ 0.8 ns | | 0.90 ns or more, SS and FF | `make check-scan-phases` |
-| SLVT share | ≤ 35% of cells | 5.0% | 28.1% | `make check-cell-mix` |
-| hold buffer area | < 8% | 6.99% | 5.64% | `make check-cell-mix` |
-| idle against full-load power | ≤ 15% | 10.15% | 9.18% (group) | `make check-power` |
-| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 1.26% / 1.16% | 3.29% VDD, 3.25% VSS (open) | `make check-ir` |
-| static drop in shift, tile and top added | ≤ 3% per rail | 0.31% / 0.32% | 0.77% / 0.79% | `make check-ir` |
-| spine cut and global-route congestion | no overflow | | cut 96.2% of usable tracks; 374 gcells over the router's reserved capacity (open) | `make check-spine` |
+| cells, synthesized | about 27,000 tile, the plan's top | 23,458 | 25,235 of its own | sign-off |
+| cells, placed (taps left out) | group about 236,000 | 26,164 | 47,532 of its own; group 256,844 | placed DEF |
+| tile utilization, routed | 52% ± 1 | 52.0% | | `make check-utilization` |
+| outline | about 1.6 to 1, die ≤ 158,000 um² | die 110.05 × 111.24 um | 500.3 × 312.7 um, 1.60 to 1, 156,410 um² | `make check-utilization`, sign-off goals |
+| channels between tiles | ≤ 12 um | | 9.6 to 10.0 um | `make check-utilization` |
+| core skew across the group | ≤ 100 ps | | 92.3 ps SS, 64.0 ps FF | `make check-skew` |
+| scan phase gaps | ≥ 0.8 ns | | 0.887 ns or more, SS and FF | `make check-scan-phases` |
+| SLVT share | ≤ 35% of cells | 5.1% | 42.6% (open) | `make check-cell-mix` |
+| hold buffer area | < 8% | 6.67% | 8.58% (open) | `make check-cell-mix` |
+| idle against full-load power | ≤ 15% | 9.13% | 8.39% (group) | `make check-power` |
+| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.534% / 0.549% (0.427% / 0.439% at peak, share 0.5%) | 2.149% VDD, 2.120% VSS (top 1.614% / 1.571%) | `make check-ir` |
+| static drop in shift, tile and top added | ≤ 3% per rail | 0.138% / 0.136% | 0.512% / 0.523% | `make check-ir` |
+| static drop by sign-off, from its own sources | tile 0.5%, top 1.9% | pass | VDD 0.535%, VSS 0.620% | sign-off ir |
+| spine cut and global-route congestion | no overflow | | cut 99.3% of usable tracks; 11 gcell edges over capacity (open) | `make check-spine` |
 | router violations | 0 | 0 | 0 | sign-off routing |
-| scan shift through every chain | pass | pass | 68 chains, 1,362-bit pattern, no bit wrong | `make scan-shift-top` |
+| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, seeds default, 2 and 3 | @DRC_TOP@ | sign-off drc, `--seed` |
+| scan shift through every chain | pass | 8 chains, no bit wrong | 68 chains, 1,363-bit pattern, no bit wrong, read from the chain definition file | `make scan-shift-top` |
 | line and branch coverage | ≥ 90% | 100% / 99.5% | 100% / 99.6% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
 
-Tile die 11,850 um² (core 11,384 um², cell area 6,070 um²), power 5.44 mW at the workload. Group die
-150,640 um² (core 148,910 um²), with the top's own cells at 6,177 um², and group power 63.2 mW at the workload. The table of runs is in `runs/README.rst`.
+Tile die 12,242 um² (core 11,769 um², cell area 6,063 um²), power 5.29 mW at the workload. Group die
+156,410 um² (core 154,659 um²), with the top's own cells at 6,865 um², and group power 64.7 mW at the
+workload. Continuous integration (`.ci/run`) took 11 min 7 s on a clean clone with an empty HOME at
+commit d856a4e. The table of runs is in `runs/README.rst`.
 
-Still open: the static drop at 1.25 times peak (the tile is fed only where the top's M7 straps cross
-its M6 pins), the spine's congestion at global route (detailed routing is clean), flat hold in test at
-two column outputs, and the top's size against the plan.
+Open items stand in `signoff/pending` with their figures and causes: the top's setup miss, the spine's residual congestion at global route
+(detailed routing is clean), the flat setup miss on the same request path, the top's SLVT share and hold
+buffer area, which its repairs at global route raised, and a time-out case of one cycle that the bench
+found outside its committed runs.
 
 ## Building and testing
 
@@ -65,7 +71,7 @@ placed tile against the RTL, and early sign-off at both levels.
 | `make ci` | the continuous-integration checks above |
 | `make tile-final tile-views` | the tile from RTL to routed GDS, LEF, Liberty per corner and SPEF |
 | `make top-final top-gds top-views` | the top with its eight tiles to a merged GDS |
-| `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks |
+| `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make project-checks` | the project's own checks of the routed layouts: flat timing, skew, scan phases, cell mix, utilization, spine, reset state, scan shift, idle power and static drop |
 | `make model` | the protocol models (outside CI) |
 | `make handoff` | the hand-off files of the tile and the group, below |
