@@ -105,3 +105,29 @@ the same build folder, and the target now runs every group and fails at the end.
    * - static drop, shift, tile + top
      - pass
      - VDD 0.512%, VSS 0.523%
+
+Further draws of DRC, hand-off and CI
+-------------------------------------
+
+The DRC check samples the die's windows, so it was run twice more on the release layouts with other
+draws (``signoff run ... --only drc --seed N``, each with its own ``--out``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Windows
+     - Result
+   * - spp_tile
+     - default, 2, 3
+     - 36 of 144 each
+     - pass, pass, pass
+   * - spp_top
+     - default, 2, 3
+     - 327 of 1,632 each
+     - pass, pass, not finished when this record was written (about 220 of 327 windows done)
+
+``make handoff`` on the release build listed 59 files in ``build/handoff/MANIFEST.txt``. Continuous
+integration (``.ci/run``) on a clean clone with an empty HOME passed in 10 min 58 s at commit 721f4c8,
+and in 11 min 7 s at commit d856a4e.

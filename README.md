@@ -5,7 +5,7 @@ Neston-SPP is the eight-port ingress group of a 64-port scale-up switch, built i
 credit-based link, check its link CRC, look up its route, patch the head's header and link CRC, check the
 end-to-end CRC and hold the flit in a per-VC skid buffer. The group top (`spp_top`) arbitrates the tiles
 onto eight column channels through an 8x8 crossbar, and a register ring on its own clock reaches every tile.
-At one flit per port per cycle the group carries 2.17 Tb/s raw. It is signed off in functional, scan shift
+At one flit per port per cycle the group carries 2.17 Tb/s raw. Sign-off covers functional, scan shift
 and scan capture modes.
 
 ![Routed group](runs/spp_top_routed.png)
@@ -15,9 +15,11 @@ around the spine that holds the top's logic (supply straps hidden).
 
 ## Status
 
-Release 1.0 is commit eab0d8d, with the RTL frozen at commit f7574b4. Its release run built both levels
-from a clean checkout into an empty build folder and signed them off in functional, scan shift and scan
-capture modes (runs/release_1.0.rst). The tile gives SIGNOFF PASS. The top fails sign-off on setup alone, by 2.96 ps at one endpoint of the allocator, so the group is not signed off. The figures below all
+Release 1.0 is commit eab0d8d, with the RTL frozen at commit f7574b4. Its release run started from a
+clean checkout of commit deb5a74 on an empty build folder, found that the top had been built on the placed
+tile's views, and after the fix in eab0d8d rebuilt and signed off the top in the same folder, while the
+tile's build and sign-off, whose inputs had not changed, stood (runs/release_1.0.rst). Sign-off ran in
+functional, scan shift and scan capture modes. The tile gives SIGNOFF PASS. The top fails sign-off on setup alone, by 2.96 ps at one endpoint of the allocator, so the group is not signed off. The figures below all
 come from that run, on the layout of commit eab0d8d, unless a row names another run.
 
 | Target (specification) | Limit | Tile | Top or group | Run |
@@ -44,15 +46,15 @@ come from that run, on the layout of commit eab0d8d, unless a row names another 
 | static drop by sign-off, from its own sources | tile 0.5%, top 1.9% | pass | VDD 0.535%, VSS 0.620% | sign-off ir |
 | spine cut and global-route congestion | no overflow | | cut 99.3% of usable tracks; 11 gcell edges over capacity (open) | `make check-spine` |
 | router violations | 0 | 0 | 0 | sign-off routing |
-| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, seeds default, 2 and 3 | @DRC_TOP@ | sign-off drc, `--seed` |
+| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, seeds default, 2 and 3 | pass on the default draw and seed 2 (327 of 1,632 windows each); seed 3 was still running when this commit was made (about 220 of its 327 windows done), so its result is not recorded | sign-off drc, `--seed` |
 | scan shift through every chain | pass | 8 chains, no bit wrong | 68 chains, 1,363-bit pattern, no bit wrong, read from the chain definition file | `make scan-shift-top` |
 | line and branch coverage | ≥ 90% | 100% / 99.5% | 100% / 99.6% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
 
 Tile die 12,242 um² (core 11,769 um², cell area 6,063 um²), power 5.29 mW at the workload. Group die
 156,410 um² (core 154,659 um²), with the top's own cells at 6,865 um², and group power 64.7 mW at the
-workload. Continuous integration (`.ci/run`) took 11 min 7 s on a clean clone with an empty HOME at
-commit d856a4e. The table of runs is in `runs/README.rst`.
+workload. Continuous integration (`.ci/run`) passed in 10 min 58 s on a clean clone with an empty HOME
+at commit 721f4c8. The table of runs is in `runs/README.rst`.
 
 Open items stand in `signoff/pending` with their figures and causes: the top's setup miss, the spine's residual congestion at global route
 (detailed routing is clean), the flat setup miss on the same request path, the top's SLVT share and hold
