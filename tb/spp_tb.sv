@@ -1098,9 +1098,9 @@ module spp_tb;
   endtask
 
   // Send a head and its tail with 1 to last_gap cycles between their
-  // acceptances, on each VC of every port in turn. A time-out of two cycles
-  // runs out while the head is still in the tile's pipeline, where the close
-  // has to wait for the head and must still come before a later tail.
+  // acceptances, on each VC of every port in turn. Time-outs of one and two
+  // cycles run out while the head is still in the tile's pipeline, where the
+  // close has to wait for the head and must still come before a later tail.
   task automatic timeout_gaps(port_map_t map, int timeout, int last_gap);
     for (int tile = 0; tile < PORTS; tile++) write(tile, REG_CONTROL, timeout);
     progress($sformatf("phase time-out gaps: time-out %0d, gaps 1 to %0d on every VC of every port",
@@ -1225,6 +1225,7 @@ module spp_tb;
       reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
     end
 
+    timeout_gaps(map, 1, 6);
     timeout_gaps(map, 2, 6);
 
     // With the time-out off, a stopped packet stays open past the 16-bit timer's range
