@@ -138,8 +138,9 @@ module spp_framing (
   assign count_framing = t2_no_credit || t2_framing;
 
   // Close packets on time-out or peer fall
-  // A VC with a flit still in the pipeline waits for that flit before it can time out. A peer fall reaches T3 only
-  // after the last flit accepted before it has been classified, so no close meets a flit in the T1 registers.
+  // A time-out of one cycle can expire while the VC's last flit is in T2. That flit is written in the same cycle, ahead
+  // of the generated tail, so the close does not wait for it. A flit in T1 has cleared the timer, and a peer fall
+  // reaches T3 only after the last flit accepted before it has been classified, so no close meets a flit in T1.
   for (genvar vc = 0; vc < 4; vc++) begin : timer_vc
     logic busy;
     logic expired;
@@ -147,7 +148,7 @@ module spp_framing (
     assign busy = open_q[vc] || dropping_q[vc];
     assign counting[vc] = (busy || pending[vc]) && !(accept && accept_vc == 2'(vc)) && credit_usable[vc];
     assign expired = timeout_cycles != 16'd0 && timer_q[vc] >= timeout_cycles;
-    assign timed_out[vc] = expired && busy && !pending[vc];
+    assign timed_out[vc] = expired && busy;
     assign close[vc] = timed_out[vc] || t2_peer_fell;
     assign gen_tail[vc] = open_q[vc] && close[vc];
     assign gen_chan[3*vc+2:3*vc] = chan_q[vc];
