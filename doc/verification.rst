@@ -116,14 +116,14 @@ Runs
    * - ``+test=starve``
      - column credits held back for eight times ``CONTROL.timeout``, a link
        stopped in mid-packet while other tiles wait for its output VC, every
-       VC stopped in mid-packet, with ``CONTROL.timeout`` at 2 a head and its
-       tail sent 1 to 6 cycles apart on each VC of every port, and with
-       ``CONTROL.timeout`` at 0 one packet of each port stopped for 66,000
-       cycles, past the range of the 16-bit idle timer
+       VC stopped in mid-packet, with ``CONTROL.timeout`` at 1 and then at 2
+       a head and its tail sent 1 to 6 cycles apart on each VC of every port,
+       and with ``CONTROL.timeout`` at 0 one packet of each port stopped for
+       66,000 cycles, past the range of the 16-bit idle timer
      - no ``TIMEOUT_CLOSES`` under backpressure, generated tails after the
        time-out and none with it off, the other tiles' packets delivered, and
-       the tail sent on after a gap of up to 2 cycles and dropped behind a
-       generated tail after a gap of 3 or more
+       the tail sent on after a gap of up to ``CONTROL.timeout`` cycles and
+       dropped behind a generated tail after a longer gap
    * - ``+test=ring``
      - reads and writes of each register of each node, unknown nodes and
        addresses, writes to ``STATUS``, writes that meet a count, route writes
@@ -201,6 +201,103 @@ random start states and from all ones, with ``scan_en`` and ``scan_in`` held
 at 0. The bench judges no output before reset has acted, so a random start does
 not fail it.
 
+Time-out of one cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+The time-out gap phase of the starve run first ran at a ``CONTROL.timeout`` of
+2 alone. Run at 1 as well (bench of commit 68ee2c9), it failed on the frozen
+RTL in the simulator and in Verilator on every port, at a gap of two cycles on
+each VC::
+
+    ERROR cycle 6800: column 0: port 1 VC 0 packet 13: expected channel 0 side 001a, got channel 0 side 804a, first differing flit bit 1
+    BENCH FAIL: stopped after 24 errors
+
+Interface, Idle time-out closes the packet after one idle cycle, so a tail
+accepted two cycles after its head must follow a generated tail and is then
+dropped as a tail outside a packet. The frozen RTL passed it on as the packet's
+tail. The table follows VC 0 of tile 0 in that case, with the head accepted in
+cycle 0 and its tail in cycle 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 26 26
+
+   * - Cycle
+     - Pipeline
+     - Timer
+     - Frozen RTL
+     - RTL of commit 36cb649
+   * - 0
+     - head accepted
+     - 0
+     - timer held at 0
+     - timer held at 0
+   * - 1
+     - head in T1
+     - 0
+     - timer counts
+     - timer counts
+   * - 2
+     - head in T2 and written, tail accepted
+     - 1
+     - expired, but the close waits for the head in T2, and the tail's
+       acceptance clears the timer
+     - packet closed, generated tail placed behind the head
+   * - 3
+     - tail in T1
+     - 0
+     - tail classified as the open packet's tail and passed on
+     - tail dropped and counted in ``FRAMING_ERRORS``
+
+The close waited for any flit of its VC in T1 or T2. A flit in T1 was accepted
+in the cycle before, so its VC's timer is 0, and a flit in T2 leaves the timer
+at 1 at most. The wait could therefore act only at a time-out of 1, while the
+VC's last flit is in T2. That flit is written in the cycle of the close, and the
+buffer places a generated tail of the same cycle behind the written flit, so
+the close need not wait for it. Commit 36cb649 removes the wait from the close,
+which adds no gate or flop. At a time-out of 1 the generated tail now enters the
+VC's order in the cycle in which the timer reaches 1. Time-outs of 2 and more
+behave exactly as before. The table gives the generated tail's cycle for the
+first gaps, counted from the head's acceptance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time-out
+     - Gap
+     - Interface
+     - Frozen RTL
+     - RTL of commit 36cb649
+   * - 1
+     - 1
+     - tail passed on
+     - tail passed on
+     - tail passed on
+   * - 1
+     - 2
+     - generated tail ahead of the tail
+     - tail passed on
+     - generated tail in cycle 2
+   * - 1
+     - 3
+     - generated tail ahead of the tail
+     - generated tail in cycle 3
+     - generated tail in cycle 2
+   * - 2
+     - 1 or 2
+     - tail passed on
+     - tail passed on
+     - tail passed on
+   * - 2
+     - 3
+     - generated tail ahead of the tail
+     - generated tail in cycle 3
+     - generated tail in cycle 3
+
+With the change the starve run passes in the simulator in 81,656 cycles, and
+all twelve runs pass in the simulator and in Verilator. Results gives the
+coverage and mutants.
+
 Mutants and coverage
 --------------------
 
@@ -224,10 +321,11 @@ after each change of the bench.
 Results
 ~~~~~~~
 
-The figures below come from runs on the RTL frozen at commit f7574b4 with the
-bench of commit 5f178b2. For each level, ``signoff run CONFIG --only
-lock,design,bench,coverage,mutants`` was run on ``signoff/spp_top.toml`` and on
-``signoff/spp_tile.toml``. The tile is tested through the same bench.
+The figures below come from runs on the RTL of commit 36cb649 with the bench
+of commit 68ee2c9. For each level, ``signoff run CONFIG --only
+lock,design,bench,coverage`` and then ``--only mutants`` were run on
+``signoff/spp_top.toml`` and on ``signoff/spp_tile.toml``. The tile is tested
+through the same bench.
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +342,19 @@ lock,design,bench,coverage,mutants`` was run on ``signoff/spp_top.toml`` and on
      - 99.6% (249 of 250)
    * - ``spp_tile``
      - 29 of 30
-     - 19 of 20 (1 more proved equivalent, 1 set aside)
+     - 18 of 20 (1 set aside)
      - 100% (476)
      - 99.5% (189 of 190)
 
 Both levels pass the bars. The top's run leaves two survivors, both in the
 control draw. Mutant 99 holds bit 15 of a counter at 0 in its reset branch,
 which already loads 0. Mutant 96 is the first row of the table below. The
-tile's run leaves mutants 27 and 90, both in the table below.
+tile's run leaves mutants 27, 90 and 98, all in the table below.
+
+The RTL frozen at commit f7574b4 with the bench of commit 5f178b2 gave the same
+figures, except in the tile's control draw. With the same draw on that RTL,
+the proof replaced mutant 98 as equivalent, and 19 of the 20 were caught. On
+the RTL of commit 36cb649 the proof does not replace it, and it survives.
 
 Mutants 14 and 30 of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,13 +368,15 @@ Mutant 14 inverts the clock of the gate of tile 3's idle timer for VC 0
 the falling edge, half a cycle ahead of the framing state that reads it. With a
 time-out of 3 or more, the packet closes and its generated tail leaves one
 cycle early. That is inside the two cycles that Interface, Idle time-out
-allows, so no check can fail it there. This part is an argument, not a test. A
-time-out of 2 runs out while the head is still in the tile's pipeline, and the
-close waits for the head. The close then goes high after a rising edge, clears
-the timer at the falling edge and is low again at the next rising edge, so the
-packet stays open. A tail sent 3 to 5 cycles behind its head is passed on,
-where Interface has it follow a generated tail. The time-out gap phase of the
-starve run sends exactly that on every VC of every port.
+allows, so no check can fail it there. This part is an argument, not a test. At
+a time-out of 1, a tail accepted one cycle after its head is in T1 while the
+head is in T2. The timer counts that cycle at its falling edge, and the close
+goes high before the tail has been classified, so the generated tail goes
+between the head and its own tail. The time-out gap phase of the starve run
+sends exactly that on every VC of every port. Before commit 36cb649 the close
+waited for the head, and the same phase caught the mutant at a time-out of 2.
+The close then went high after a rising edge and cleared the timer at the
+falling edge, so a tail sent 3 to 5 cycles behind its head was passed on.
 
 Mutant 30 holds tile 2's head candidate at 0 where column 1's arbiter chooses
 between the hold and the waiting set for output VC 2
@@ -286,7 +391,7 @@ output VC 2.
 The mutant runs fail with these lines::
 
     mutant 14, test=starve
-    ERROR cycle 6852: column 7: port 3 VC 0 packet 44: expected channel 7 side 001a, got channel 7 side 804a, first differing flit bit 0
+    ERROR cycle 6749: column 7: port 3 VC 0 packet 42: expected channel 7 side 970a, got channel 7 side 001a, first differing flit bit 3
     mutant 30, test=contention
     ERROR cycle 22972: port 2 waits for column 1 VC 2 from cycle 22942 while port 3 wins it 2 times, last in cycle 22969
 
@@ -321,14 +426,6 @@ only by a body that waited 17 cycles against the limit of 16 in the phase of
 four single-VC tiles. With the new phases at the end of the run it is caught
 again, but by a margin of one cycle.
 
-A run of the time-out gap phase with ``CONTROL.timeout`` at 1 failed on the
-frozen RTL on every port. A tail accepted two cycles after its head was passed
-on, while Interface, Idle time-out closes the packet after one idle cycle and
-has the tail follow a generated tail. The close waits for the head to leave the
-pipeline, and the tail's acceptance clears the timer before that. The committed
-phase runs at 2. The case at 1 stays open until Interface states the wait or
-the RTL changes.
-
 The survivors change nothing that Interface lets you observe, so no run is
 written for them.
 
@@ -356,6 +453,10 @@ written for them.
    * - ``spp_tile_ring_node``: ``ring_out_data`` loaded with the answer while
        no word passes
      - It changes ``ring_out_data`` only while ``ring_out_valid`` is low.
+   * - ``spp_tile_regs``: ``flit_in_t3`` stuck at 1
+     - The clock gate of ``PACKET_CRC_ERRORS`` then opens in every cycle. The
+       counter still moves only on its event or a write, and its event comes
+       only in a flit's T3 cycle, in which the gate is open anyway.
 
 One branch is not reached. In ``spp_tile_ring_node``, state ``PENDING`` waits
 while the synchronized acknowledge of an earlier access is still high. After a
