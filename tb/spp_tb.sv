@@ -1099,8 +1099,8 @@ module spp_tb;
 
   // Send a head and its tail with 1 to last_gap cycles between their
   // acceptances, on each VC of every port in turn. Time-outs of one and two
-  // cycles run out while the head is still in the tile's pipeline, where the
-  // close has to wait for the head and must still come before a later tail.
+  // cycles run out while the head is still in the tile's pipeline, and the
+  // close must still come before a later tail.
   task automatic timeout_gaps(port_map_t map, int timeout, int last_gap);
     for (int tile = 0; tile < PORTS; tile++) write(tile, REG_CONTROL, timeout);
     progress($sformatf("phase time-out gaps: time-out %0d, gaps 1 to %0d on every VC of every port",
