@@ -1,7 +1,9 @@
 # Group top after global route
 
 # Give back SLVT cells on paths with slack
+# The floors are twice those of the routed recovery, to leave room for what detailed routing adds.
 source [file join [file dirname [info script]] recover_power.tcl]
+spp_recover_vt 40 80
 
 # Route every net again
 # The incremental routes after the repairs at global route left 32 to 618 gcell edges over capacity in

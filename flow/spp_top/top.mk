@@ -194,13 +194,19 @@ top-clocks:
 TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
 top-global-route: $(TOP)/stamps/global_route.done
 
+# Repair hold at global route to no margin
+# At the tree's margin of 10 ps this repair added 6,914 hold buffers, and on the routed layout 5,349 of
+# them stood on paths with 100 ps of hold slack or more in every mode and corner. At 0 it adds about
+# half as many. The routed repair keeps its own margins.
+TOP_GRT_HOLD_MARGIN := 0
 $(TOP)/stamps/global_route: $(TOP)/stamps/cts.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/cts tools/top_global_route.tcl tools/top_aim.tcl \
-	    $(TOP_LAYOUT_FLOW)/route_layers.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl $(TOP_LAYOUT_FLOW)/post_global_route.tcl
+	    $(TOP_LAYOUT_FLOW)/route_layers.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl $(TOP_LAYOUT_FLOW)/post_global_route.tcl \
+	    --setting HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN)
 
 $(TOP)/stamps/global_route.done: $(TOP)/stamps/global_route
 	@echo "layout: global route of spp_top"
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt
 	LAYOUT=$(TOP_GRT) DEF=$(TOP)/global_route.def VERILOG=$(TOP)/global_route.v $(ROUTER_RUN) flow/write_layout.tcl
 	$(PYTHON) $(TOP_LAYOUT_FLOW)/spine_crossings.py --def $(TOP)/global_route.def --guides $(TOP_RESULTS)/route.guide \
 	    --congestion $(TOP)/orfs/reports/asap7/spp_top/base/congestion_final.rpt \
@@ -211,7 +217,7 @@ $(TOP)/stamps/global_route.done: $(TOP)/stamps/global_route
 top-route: $(TOP)/stamps/route.done
 
 $(TOP)/stamps/route: $(TOP)/stamps/global_route.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/global_route tools/top_routed_repair.tcl
+	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/global_route tools/top_routed_repair.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl
 
 $(TOP)/stamps/route.done: $(TOP)/stamps/route
 	@echo "layout: detailed route and fill cells of spp_top"
