@@ -7,6 +7,14 @@
 # that the file keeps from the tree's repair. Here the price is raised, every end is worked on, and a
 # narrow miss may use every gain.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Give back SLVT cells on the extracted routes first, so that the repair sees the slower cells
+# Timing reads the extraction only from a SPEF file.
+extract_parasitics {*}$extraction
+write_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
+source [file join [file dirname [info script]] .. flow spp_top recover_power.tcl]
+spp_recover_vt 20 50
 set_opt_config -area_per_period 30 -close_reachable 0
 repair_routed_timing -setup_margin 8 -hold_margin 4 -all_gains -extract_args $extraction -design_args {-case_ports}
 
