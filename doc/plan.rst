@@ -860,6 +860,13 @@ Cell mix and idle power
    * - idle standard-cell power (links up, no traffic)
      - at most 15% of full load
 
+The top's setup repair at global route takes SLVT cells freely on the request and column paths, most
+of them on paths that end with far more slack than they need. After that repair, and again on the
+extracted routes ahead of the routed repair, the top therefore gives each SLVT data cell back to RVT or
+LVT while the slack through it stays over a floor (40 ps at global route, 20 ps on the routes). Hold at
+global route is repaired to no margin, because the repair there pads ends that already meet. The routed
+repair then holds 4 ps in functional mode and 15 ps in test on the extracted wires.
+
 Idle power rests on the clock gates described in Clock gating above. You
 measure it with ``make check-power-tile`` and ``make check-power-top``. Each
 runs the bench's idle test (links up, routes written, no traffic) and its
