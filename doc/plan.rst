@@ -941,3 +941,8 @@ RTL freeze
 The RTL is frozen at commit f7574b4, after the first pass of both levels through routing and sign-off
 in every mode. From there on, an RTL change needs a reason from a report, a review finding or a failing
 test, and the commit that makes it names that reason.
+
+One change has been made since the freeze. Commit 36cb649 lets an idle packet close at a time-out of one
+cycle while its last flit is in T2, because the time-out gap phase of the starve run failed at
+``CONTROL.timeout`` = 1 against Interface, Idle time-out (see Neston-SPP verification plan, Time-out of
+one cycle).
