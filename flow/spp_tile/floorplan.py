@@ -19,6 +19,11 @@ PLACED_GROWTH = 1.024
 # Height over width of the core. Two rows of four tiles with 10 um channels, 15 and 5 um margins and an
 # 80 um spine make the group 1.60 to 1 with a core of about 107.9 by 109.1 um.
 ASPECT = 1.012
+# The tile's outline fixes the group's outline, pins and bumps, which chip integration takes from the
+# release. The core therefore keeps the release's 1,998 sites by 404 rows while the sized core's routed
+# utilization there stays within RELEASE_BAND of UTILIZATION, and the script stops otherwise.
+RELEASE_CORE = (1998, 404)
+RELEASE_BAND = 0.005
 MARGIN_SITES = 20        # core to die on the east and west edges
 MARGIN_ROWS = 4          # core to die on the north and south edges
 TAP_DISTANCE = 20.0      # um between taps in the tap script's checkerboard
@@ -135,8 +140,19 @@ def main():
         core_height = rows * site[1]
         taps_per_row = 2 + math.floor(core_width / TAP_DISTANCE)
         tap_area = rows * taps_per_row * tap[0] * tap[1]
+    print(f"floorplan: sized core {core_width:.3f} x {core_height:.3f} um")
+
+    # Keep the release's core
+    sites, rows = RELEASE_CORE
+    core_width = sites * site[0]
+    core_height = rows * site[1]
+    taps_per_row = 2 + math.floor(core_width / TAP_DISTANCE)
+    tap_area = rows * taps_per_row * tap[0] * tap[1]
     utilization = (logic_area * PLACED_GROWTH + tap_area) / (core_width * core_height)
     final_utilization = (logic_area * GROWTH + tap_area) / (core_width * core_height)
+    if abs(final_utilization - UTILIZATION) > RELEASE_BAND:
+        sys.exit(f"floorplan: the release's core would be {100 * final_utilization:.1f}% routed, more than "
+                 f"{100 * RELEASE_BAND:.1f} points from {100 * UTILIZATION:.0f}%; size the tile again")
 
     # Add the die margin
     margin_x = MARGIN_SITES * site[0]
