@@ -194,11 +194,13 @@ top-clocks:
 TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
 top-global-route: $(TOP)/stamps/global_route.done
 
-# Repair hold at global route to no margin
-# At the tree's margin of 10 ps this repair added 6,914 hold buffers, and on the routed layout 5,349 of
-# them stood on paths with 100 ps of hold slack or more in every mode and corner. At 0 it adds about
-# half as many. The routed repair keeps its own margins.
-TOP_GRT_HOLD_MARGIN := 0
+# Leave hold to the routed repair
+# The hold repair at global route reads hold on estimated routes. At the tree's margin of 10 ps it added
+# 6,914 buffers, 5,349 of them on paths that met hold by 100 ps or more in every mode and corner on the
+# routed layout. At a margin of 0 it added 3,407, and with the tile of the time-out change it read
+# -181 ps at the allocator and added 11,923. A margin of -1000 ps turns it off: the tree's repair and the
+# routed repair on extracted wires then need 483 buffers in all.
+TOP_GRT_HOLD_MARGIN := -1000
 $(TOP)/stamps/global_route: $(TOP)/stamps/cts.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/cts tools/top_global_route.tcl tools/top_aim.tcl \
 	    $(TOP_LAYOUT_FLOW)/route_layers.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl $(TOP_LAYOUT_FLOW)/post_global_route.tcl \
