@@ -863,9 +863,10 @@ Cell mix and idle power
 The top's setup repair at global route takes SLVT cells freely on the request and column paths, most
 of them on paths that end with far more slack than they need. After that repair, and again on the
 extracted routes ahead of the routed repair, the top therefore gives each SLVT data cell back to RVT or
-LVT while the slack through it stays over a floor (40 ps at global route, 20 ps on the routes). Hold at
-global route is repaired to no margin, because the repair there pads ends that already meet. The routed
-repair then holds 4 ps in functional mode and 15 ps in test on the extracted wires.
+LVT while the slack through it stays over a floor (40 ps at global route, 20 ps on the routes). Hold is
+not repaired at global route, whose estimated routes read hold far from what the routed layout gives,
+so that repair padded thousands of paths that meet. The repair after the trees holds 10 ps, and the
+routed repair holds 4 ps in functional mode and 15 ps in test on the extracted wires.
 
 Idle power rests on the clock gates described in Clock gating above. You
 measure it with ``make check-power-tile`` and ``make check-power-top``. Each
