@@ -107,7 +107,7 @@ tile-check:
 tile-place: $(TILE)/stamps/place.done
 
 $(TILE)/stamps/place: $(TILE)/stamps/global_place.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TILE)/stamps/global_place flow/report_timing.tcl
+	@$(PYTHON) flow/stamp.py $@ $(TILE)/stamps/global_place flow/report_timing.tcl flow/port_buffers.tcl flow/spp_tile/post_resize.tcl
 
 $(TILE)/stamps/place.done: $(TILE)/stamps/place
 	@echo "layout: repair and detailed placement of spp_tile"

@@ -52,7 +52,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
-export POST_RESIZE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW)/post_resize.tcl
 
 # Take the clock tree and routing settings
 # They sit in a file of their own, so that a change there restarts the flow at the clock tree.

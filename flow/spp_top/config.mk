@@ -61,7 +61,7 @@ export POST_RESIZE_TCL = $(abspath $(TOP_FLOW)/../../tools/top_post_resize.tcl)
 
 # Setup repair after detailed placement
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(abspath $(TOP_FLOW)/../../tools/top_repair.tcl)
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/post_place_repair.tcl
 
 # Clock trees
 # The trees are built with the scan phases defined, then the constraints are read again and setup and

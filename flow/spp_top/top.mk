@@ -131,7 +131,7 @@ top-place: $(TOP)/stamps/place.done
 
 $(TOP)/stamps/place: $(TOP)/stamps/global_place.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/global_place tools/top_repair.tcl tools/top_aim.tcl flow/report_timing.tcl \
-	    tools/top_post_resize.tcl $(TOP_LAYOUT_FLOW)/port_buffers.tcl
+	    tools/top_post_resize.tcl flow/port_buffers.tcl $(TOP_LAYOUT_FLOW)/post_place_repair.tcl
 
 $(TOP)/stamps/place.done: $(TOP)/stamps/place
 	@echo "layout: repair, detailed placement and setup repair of spp_top"

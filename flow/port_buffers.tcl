@@ -1,8 +1,9 @@
-# Group top port buffers
+# Input port buffers
 
 # Buffer the inputs that reach logic directly
 # Repair leaves a port bare where the constraints give its outside, and the top's own scan inputs are
-# joined to their chains after the ports were buffered. Every switching input needs a buffer of its own.
+# joined to their chains after the ports were buffered. Every switching input needs a buffer, an
+# inverter or a delay cell ahead of its logic.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -11,7 +12,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     set bare 0
     foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
             set bare 1
         }
     }
@@ -26,4 +27,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "port buffers: $port_buffers added"
 
 # Connect the supplies of new cells
-source [file join [file dirname [info script]] .. connect_supplies.tcl]
+source [file join [file dirname [info script]] connect_supplies.tcl]
