@@ -6,4 +6,4 @@
 repair_design -case_ports
 
 # Buffer the bare inputs
-source [file join [file dirname [info script]] .. flow spp_top port_buffers.tcl]
+source [file join [file dirname [info script]] .. flow port_buffers.tcl]

@@ -15,8 +15,11 @@ write_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
 source [file join [file dirname [info script]] .. flow spp_top recover_power.tcl]
 spp_recover_vt 20 50
+# Hold is held to the test modes' margin here, where the repair watches functional setup: left to the
+# repair in capture below, 1,114 hold buffers went onto the request paths and setup fell from -15.7 ps
+# to -25.2 ps.
 set_opt_config -area_per_period 30 -close_reachable 0
-repair_routed_timing -setup_margin 8 -hold_margin 4 -all_gains -extract_args $extraction -design_args {-case_ports}
+repair_routed_timing -setup_margin 8 -hold_margin 15 -all_gains -extract_args $extraction -design_args {-case_ports}
 
 # Repair hold in test
 # The flow times the functional mode alone. In test the top's core and ring trees both run on scan phase 0
