@@ -18,6 +18,9 @@ spp_recover_vt 20 50
 # Hold is held to the test modes' margin here, where the repair watches functional setup: left to the
 # repair in capture below, 1,114 hold buffers went onto the request paths and setup fell from -15.7 ps
 # to -25.2 ps.
+# High effort adds rounds to the setup repair and may write the request cones anew from nets nearby. The
+# session's effort is not kept in the database, so it is set here as well as in the aim.
+set_effort high
 set_opt_config -area_per_period 30 -close_reachable 0
 repair_routed_timing -setup_margin 8 -hold_margin 15 -all_gains -extract_args $extraction -design_args {-case_ports}
 
@@ -38,3 +41,16 @@ repair_routed_timing -hold_margin 15 -extract_args $extraction -design_args {-ca
 # left on a BUFx2 at 475 ps.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_routed_timing -skip_hold -extract_args $extraction -design_args {-case_ports}
+
+# Repair functional timing once more
+# The hold repair in capture reroutes nets that functional setup had closed. In one run the functional
+# repair above ended at +7.6 ps by its extraction, and after the repairs in test a request wire of 7 um
+# between its ends ran 91 um and its path missed setup by 17.2 ps. The functional constraints are read
+# again into a mode of their own, with a scene at each corner, and the last repair watches them.
+set_mode func
+define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
+define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 8 -hold_margin 15 -all_gains -extract_args $extraction -design_args {-case_ports}
