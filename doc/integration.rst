@@ -11,16 +11,20 @@ registers are specified in Interface. These notes give what you must provide
 around the block and what was checked before it was handed over.
 
 Figures that come from the layout (pin positions, die size, insertion, power
-and drop) are those of the release layout of commit eab0d8d, and they will
-change with the floorplan. Each table that holds them says so in its title.
+and drop) will change with the floorplan, and each table that holds them names
+its layout in its title. Most are those of the layout of release 1.1 (commit
+49580fd). The release run of release 1.1 was stopped during the tile's
+sign-off, before the top's sign-off and the project's checks, so the power and
+drop figures and the checks below still come from the layout of release 1.0
+(commit eab0d8d).
 
 Outline and pins
 ----------------
 
-The die is 500.256 by 312.660 um (156,410 um²) in the layout of commit
-eab0d8d. Coordinates below are in um from its south-west corner.
+The die is 500.256 by 312.660 um (156,410 um²) in the layout of release 1.1,
+as in release 1.0. Coordinates below are in um from its south-west corner.
 
-.. list-table:: Pins by edge (layout of commit eab0d8d)
+.. list-table:: Pins by edge (layout of release 1.1, commit 49580fd)
    :header-rows: 1
    :widths: 8 30 8 7 24 23
 
@@ -51,28 +55,32 @@ eab0d8d. Coordinates below are in um from its south-west corner.
      - M4
      - y 248.284 to 309.660, 186.908 to 248.284, 125.752 to 186.908,
        64.376 to 125.752, 3.000 to 64.376
-     - y 248.316 to 308.892, 186.972 to 213.564, 125.820 to 186.876,
-       99.132 to 125.724, 4.188 to 64.284
+     - y 248.316 to 309.660, 186.972 to 213.564, 125.820 to 186.876,
+       99.132 to 125.724, 3.036 to 64.284
    * - east
      - ``col4_*`` to ``col7_*``, north to south
      - 1,112
      - M4
      - y 232.995 to 309.660, 156.330 to 232.995, 79.665 to 156.330,
        3.000 to 79.665
-     - y 233.052 to 259.644, 156.348 to 182.940, 129.660 to 156.252,
-       53.052 to 79.644
+     - y 233.052 to 259.644, 156.348 to 192.732, 119.676 to 156.252,
+       29.820 to 79.644
 
 Each link has 279 pins (274 inputs and 5 outputs), and each column channel has
 278 (274 outputs and 4 inputs). The west test group has 277: the ring (131),
 the six clocks, the two resets, ``scan_mode``, ``scan_en``, and
 ``scan_in[67:0]`` and ``scan_out[67:0]``. Every pin is a 0.024 by 0.084 um
 shape at the die edge, and pins are at least 0.096 um (two tracks) apart. The
-column and test groups are packed at that pitch. Six column groups form one run
-each, and ``col0_*``, ``col3_*`` and the test group are split into a few runs
-along their regions. The link pins follow the pins of the tile below them,
-0.374 um apart on average. The LEF gives the exact place of each pin. Its
-obstructions cover M1 to M9 over the whole outline, so the chip's wires cannot
-cross the block.
+column and test groups are packed at that pitch. ``col1_*``, ``col2_*`` and
+``col4_*`` form one run each. ``col5_*`` to ``col7_*`` each have one or two
+pins apart from their run, and ``col0_*``, ``col3_*`` and the test group are
+split into a few runs along their regions. The link pins follow the pins of the
+tile below them, 0.374 um apart on average. The regions and the spans of the
+links, of ``col1_*``, ``col2_*`` and ``col4_*`` and of the test group are those
+of release 1.0. The pins of the other five column groups were placed anew
+within their regions, so you must take the pins from the LEF of release 1.1.
+The LEF gives the exact place of each pin. Its obstructions cover M1 to M9
+over the whole outline, so the chip's wires cannot cross the block.
 
 If a port is not used, tie ``lnk<p>_valid`` and ``lnk<p>_peer_up`` low. The tile
 then sends no credits and accepts nothing. If a column channel is not used, tie
@@ -87,7 +95,7 @@ Timing is signed off at the SS corner (0.63 V) and at FF, and power and static
 drop are measured at the typical corner (0.7 V). Signals route up to M7. M8 and M9 carry only
 the top's grid, and its M9 straps are the block's supply pins.
 
-.. list-table:: Grid of the top (layout of commit eab0d8d)
+.. list-table:: Grid of the top (layout of release 1.1, as in release 1.0)
    :header-rows: 1
 
    * - Layer
@@ -119,7 +127,7 @@ The chip must place its bumps on the block's bump grid. The floorplan places
 the M8 and M9 straps from the bump positions, so that each 16 um pad covers
 two M9 straps of its own net, whichever net it carries.
 
-.. list-table:: Bumps (layout of commit eab0d8d)
+.. list-table:: Bumps (layout of release 1.1, as in release 1.0)
    :header-rows: 1
 
    * - Item
@@ -172,7 +180,7 @@ AND-OR cells, which are not glitch-free, so every clock must be stopped low
 while ``scan_mode`` changes. Phase *k* clocks tiles *k* and *k* + 4 (both
 their domains), and phase 0 also clocks the top's own registers.
 
-.. list-table:: Clock insertion in ps after the pin (layout of commit eab0d8d)
+.. list-table:: Clock insertion in ps after the pin (layout of release 1.1, commit 49580fd)
    :header-rows: 1
 
    * - Clock and registers
@@ -180,32 +188,46 @@ their domains), and phase 0 also clocks the top's own registers.
      - SS mean
      - FF mean
    * - ``core_clk``, the top's registers
-     - 423.6 to 510.4
-     - 466.5
-     - 312.8
+     - 395.9 to 471.5
+     - 433.7
+     - 296.1
    * - ``core_clk``, the registers of the eight tiles
-     - 418.1 to 510.1
-     - 460.4 to 470.1
-     - 306.2 to 315.0
+     - 376.6 to 443.1
+     - 411.5
+     - 263.0
    * - ``ring_clk``, the top's registers
-     -
-     - 277.2
-     - 185.6
+     - 245.3 to 291.4
+     - 265.0
+     - 174.6
+   * - ``ring_clk``, the registers of the eight tiles
+     - 247.8 to 310.5
+     - 279.0
+     - 187.6
    * - ``scan_clk0``, in shift
-     - 390.6 to 503.3
+     - 265.1 to 471.2
      -
      -
    * - ``scan_clk1`` to ``scan_clk3``, in shift
-     - 403.7 to 503.4
+     - 260.1 to 488.2
      -
      -
 
-The figures come from the flat timing of the group, with the tile's netlist
-and parasitics in every instance. It gives only the mean arrival of
-``ring_clk`` at the top's own registers. In the same layout the core skew over
-all registers of the group is 92.3 ps at SS and 64.0 ps at FF, against
-100 ps, and the narrowest gap between two shift phases is 887.1 ps at SS,
-against 0.8 ns.
+The figures come from the top's final clock reports, with the top's extracted
+parasitics. A tile's registers count there as the arrival at the tile's clock
+pin plus the earliest and latest insertion of the tile's timing view. The view
+has no insertion for ``scan_clk``, so the report takes the earliest insertion
+of ``ring_clk`` and the latest of ``core_clk``, and the tiles' shift windows
+above are wider than their registers' own. The tile's own report puts its
+registers 230.9 to 257.0 ps after its ``scan_clk`` pin at SS (145.2 to
+163.7 ps at FF).
+
+With the tiles counted this way, ``core_clk`` spreads over 94.9 ps at SS and
+93.4 ps at FF, and the narrowest gap between two shift phases reads 777.0 ps at
+SS. The flat checks, which time the tile's netlist in every instance and judge
+skew and phase gaps, did not run on the layout of release 1.1. In the layout
+of commit eab0d8d they gave a core skew over all registers of the group of
+92.3 ps at SS and 64.0 ps at FF, against 100 ps, and a narrowest gap between
+two shift phases of 887.1 ps at SS, against 0.8 ns.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -391,7 +413,7 @@ low, and leave a full 4.0 ns before the next pulse. Hold ``core_rst_n`` and
 ``ring_rst_n`` at the levels that the patterns give, since both synchronizers
 run on phase 0 in test.
 
-.. list-table:: Scan chains (layout of commit eab0d8d)
+.. list-table:: Scan chains (layout of release 1.1, commit 49580fd)
    :header-rows: 1
 
    * - Chains
@@ -399,22 +421,12 @@ run on phase 0 in test.
      - Phase
      - Flops
      - Inverting
-   * - 8\ *t*
-     - tile *t*
-     - *t* mod 4
-     - 1,299
-     - yes
-   * - 8\ *t* + 1
-     - tile *t*
-     - *t* mod 4
-     - 1,296
-     - no
-   * - 8\ *t* + 2, 8\ *t* + 5
+   * - 8\ *t*, 8\ *t* + 2, 8\ *t* + 5
      - tile *t*
      - *t* mod 4
      - 1,298 each
      - no
-   * - 8\ *t* + 3, 8\ *t* + 4, 8\ *t* + 6, 8\ *t* + 7
+   * - 8\ *t* + 1, 8\ *t* + 3, 8\ *t* + 4, 8\ *t* + 6, 8\ *t* + 7
      - tile *t*
      - *t* mod 4
      - 1,297 each
@@ -433,8 +445,8 @@ run on phase 0 in test.
 The 68 chains hold 87,063 flops. The kit's scan flops have only a QN output,
 so a chain with an odd number of flops inverts. Scan chain definitions gives
 the order of the flops in each chain. No chain leaves its phase group, so no
-scan path joins two phases. A pattern takes 1,299 shift cycles, the length of
-the longest chain (5.20 us at 4.0 ns), and the results of one pattern shift
+scan path joins two phases. A pattern takes 1,298 shift cycles, the length of
+the longest chain (5.19 us at 4.0 ns), and the results of one pattern shift
 out while the next shifts in.
 
 To enter test mode, hold ``core_clk``, ``ring_clk`` and the four phases low,
@@ -444,6 +456,9 @@ return to functional mode, hold every clock low, set ``scan_en`` and
 
 Power
 -----
+
+The power and drop checks did not run on the layout of release 1.1. Both
+tables below hold the figures of the layout of commit eab0d8d.
 
 .. list-table:: Power at the typical corner, 0.7 V (layout of commit eab0d8d)
    :header-rows: 1
@@ -499,19 +514,31 @@ permutation traffic.
      - 0.5 tile, 1.9 top
 
 The tile is fed where the top's M7 straps, 5.4 um apart for each net, cross
-its M6 supply pins, and its own M5 straps stand 2.7 um apart. Most of the drop
-at peak is the top's, and its worst cells lie in the spine.
+its M6 supply pins, and its own M5 straps stand 2.7 um apart, in both releases.
+In the layout of commit eab0d8d most of the drop at peak is the top's, and its
+worst cells lie in the spine.
 
 What was checked
 ----------------
 
-The release run of commit eab0d8d gave SIGNOFF PASS for the tile and
-SIGNOFF FAIL for the top, whose setup misses by 2.96 ps at one endpoint of
-the allocator at SS. Every other check of the top's sign-off passed, and the
-project's own checks ran on the same layouts. The table says what each check
-covered and what it left out.
+The release run of release 1.1 built both levels and was stopped during the
+tile's sign-off, so neither level has a sign-off verdict on the layout of
+release 1.1. Before the stop, the tile's sign-off passed lock, placement,
+size, structure, design, LVS, grid, crossings, parasitics, corners, slack, RTL
+and equivalence. It failed its electrical check, because two link inputs
+(``lnk_side[0]`` and ``lnk_side[3]``) meet logic with no buffer between. The top's flow reports
+setup +7.6 ps at SS and hold +9.9 ps at FF on its final layout, with its own
+extraction. Its final global route leaves 32 tracks over the router's capacity,
+all in the spine (31 horizontal, one vertical), and detailed routing ends with
+no violation.
 
-.. list-table::
+The table below is the check of the layout of commit eab0d8d. Its release run
+gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top, whose setup misses
+by 2.96 ps at one endpoint of the allocator at SS. Every other check of the
+top's sign-off passed, and the project's own checks ran on the same layouts.
+The table says what each check covered and what it left out.
+
+.. list-table:: Checks of the layout of commit eab0d8d
    :header-rows: 1
    :widths: 20 30 50
 
