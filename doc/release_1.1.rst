@@ -1,0 +1,160 @@
+Neston-SPP release 1.1
+======================
+
+Release 1.1 is the eight-port ingress group of commit 49580fd. Its RTL is that of commit 36cb649, which
+is the RTL frozen at commit f7574b4 with one change to the tile's framing. The port tile is hardened
+once and placed eight times, and the group top holds the crossbar, allocator, column channels and
+register ring, laid out in ASAP7 for a core clock of 1.06 GHz. Its figures come from the release run of
+that commit, a build from a clean checkout with ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``.
+That run built both levels and was stopped during the tile's sign-off, so the top's sign-off and the
+project's checks did not run on this layout.
+
+The group keeps the outline, bumps and grid of release 1.0. The tile's core stays at 1,998 sites by
+404 rows (a die of 110.052 by 111.240 um), and the group's die is 500.256 by 312.660 um with the same
+60 bumps and 180 feed points for each net. The pin regions and the spans of the link pins, of
+``col1_*``, ``col2_*`` and ``col4_*`` and of the test group are those of release 1.0. The pins of
+``col0_*``, ``col3_*`` and ``col5_*`` to ``col7_*`` were placed anew within their regions, so you must
+take the LEF of this release. Integration notes give the new spans.
+
+Changes since release 1.0
+-------------------------
+
+Time-out of one cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+Interface, Idle time-out closes a packet once its VC has been idle for ``CONTROL.timeout`` cycles, and
+a tail accepted after the close must follow a generated tail. The starve run's time-out gap phase had
+run at a time-out of 2 only. Run at 1 as well (bench of commit 68ee2c9), it failed on the frozen RTL on
+every port at a gap of two cycles between a head and its tail:
+
+.. code-block:: text
+
+   ERROR cycle 6800: column 0: port 1 VC 0 packet 13: expected channel 0 side 001a, got channel 0 side 804a, first differing flit bit 1
+   BENCH FAIL: stopped after 24 errors
+
+The close waited while the VC's last flit was in T2, and at a time-out of 1 the tail's acceptance then
+cleared the timer, so the tail was passed on as the packet's own. Commit 36cb649 removes that wait,
+which adds no gate or flop. A time-out of 1 now places the generated tail in the cycle in which the
+timer reaches 1, and time-outs of 2 and more behave as before. With the change the starve run passes
+in 81,656 cycles, and all twelve runs pass in the simulator and in Verilator (Neston-SPP verification
+plan, Time-out of one cycle). Plan, RTL freeze records the change and its reason.
+
+The change made the tile a little smaller, and the tile's sizing would then have narrowed its core by
+two sites and moved every bump of the group. The floorplan script now keeps the core of release
+1.0 while the sized core's routed utilization stays within half a point of 52%, and stops otherwise.
+In the release run the tile's final report gives 51.7% utilization with taps.
+
+Threshold voltage and hold repair of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the top missed two budgets of Plan, Cell mix and idle power. SLVT was 42.6% of its cells
+against 35%, because the setup repair at global route swapped cells to faster flavours on paths that
+ended with far more slack than they needed. Hold buffers took 8.58% of its cell area against 8%,
+because the hold repair at global route read hold on estimated routes and inserted 6,914 buffers,
+most of them on paths that met hold by far on the routed layout.
+
+The top now gives each SLVT data cell back to RVT or LVT while the setup slack through it stays over a
+floor, once after the setup repair at global route (40 ps, 80 ps for RVT) and once on the extracted
+routes ahead of the routed repair (20 ps and 50 ps). Hold is no longer repaired at global route. The
+repair after the clock trees holds 10 ps, and the routed repair holds 4 ps in functional mode and 15 ps
+in test on the extracted wires. The run record SLVT share and hold buffers of the top gives the runs
+that led there. In the table, run B is the last of them (commit 765ae6e, with hold repaired at global
+route to no margin), and release 1.1 is the flow of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, eab0d8d
+     - Run B, 765ae6e
+     - Release 1.1, 49580fd
+   * - hold margin at global route
+     - 10 ps
+     - 0
+     - not repaired
+   * - cells to RVT / LVT, global route
+     - 0 / 0
+     - 9,515 / 8,492
+     - 2,172 / 2,996
+   * - cells to RVT / LVT, routed
+     - not run
+     - 285 / 798
+     - 755 / 467
+   * - routed setup before repair
+     - −18.9 ps
+     - −22.9 ps
+     - −134.8 ps
+   * - final setup, SS, by the flow
+     - −4.5 ps, 7 ends
+     - +4.1 ps
+     - +7.6 ps
+   * - final hold, FF, by the flow
+     - +8.4 ps
+     - +12.3 ps
+     - +9.9 ps
+   * - SLVT share
+     - 42.6%
+     - 8.4%
+     - not measured
+   * - hold buffers
+     - 7,299, 8.58% of cell area
+     - 3,811, 4.69%
+     - not measured
+
+In the release run the hold repair after the trees inserted 223 buffers, the repair at global route
+found nothing to do, and the routed repair inserted 262. The setup repair at global route stopped at
+−136.3 ps on the path from ``lnk4_valid`` into tile 4, and the routed repair closed setup in four
+rounds on the extracted wires. The SLVT share and the hold buffer area of release 1.1 come from the
+project's cell mix check, which did not run.
+
+Contents
+--------
+
+You build every file of the release from the repository with ``make signoff`` and then ``make
+handoff``, which writes them into ``build/handoff/`` with a manifest of sizes, SHA-256 sums, the commit
+and the make target of each file. None of them is committed. The hand-off is made as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (for ``spp_tile`` and ``spp_top``)
+     - Made by
+   * - ``NAME.gds``: the routed layout; the group's holds the eight tiles and the kit's cells
+     - the layout flow's final stage, and the GDS merge for the group
+   * - ``NAME.v``: the final netlist with its scan chains; ``NAME.synth.v``: the synthesized netlist
+     - the layout flow, and synthesis
+   * - ``NAME.lef``: the abstract
+     - the router, from the level's own routed layout
+   * - ``NAME.ss.lib``, ``NAME.tt.lib``, ``NAME.ff.lib``: timing views
+     - the router, one corner in each session, from the functional constraints
+   * - ``NAME.spef``: parasitics
+     - the flow's extraction of the routed layout
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``, ``NAME.capture.sdc``
+     - the committed constraints
+   * - ``NAME.chains`` and ``NAME.def`` with its ``SCANCHAINS`` section
+     - the chain definition script, from the netlist and the stitch's lists (Neston-SPP scan chains)
+   * - ``ir/``: static drop at 1.25 times peak and in shift, per level and rail, with the worst
+       instances, the feed points, drop maps and a summary
+     - ``make check-ir`` and ``make ir-maps``
+
+Integration notes describe the pins, clocks, resets, test modes, power and grid that the chip must
+meet. ``make handoff`` has not been run on the release build of 1.1.
+
+Open items
+----------
+
+The open items are listed in signoff/pending and the README.
+
+The release run also leaves the following open.
+
+- The run was stopped during the tile's sign-off. The top's sign-off and the project's checks did not
+  run, so neither level has a sign-off verdict on this layout, and its power, static drop, flat timing,
+  skew, phase gaps and cell mix are not measured.
+- The tile's sign-off fails its electrical check on port buffers: ``lnk_side[0]`` and ``lnk_side[3]``
+  meet logic with no buffer or pad between.
+- The top's final global route leaves 32 tracks over the router's capacity, all in the spine (31
+  horizontal, one vertical), by the flow's spine report. Detailed routing ends with no violation.
+- The top's final clock report, with each tile at its timing view's insertion, reads the narrowest gap
+  between two shift phases as 777.0 ps at SS against 0.8 ns. It takes the tiles' shift windows from
+  the earliest insertion of ``ring_clk`` and the latest of ``core_clk``, and the flat phase check,
+  which judges the gaps, did not run.
