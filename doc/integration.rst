@@ -13,10 +13,9 @@ around the block and what was checked before it was handed over.
 Figures that come from the layout (pin positions, die size, insertion, power
 and drop) will change with the floorplan, and each table that holds them names
 its layout in its title. Most are those of the layout of release 1.1 (commit
-49580fd). The release run of release 1.1 was stopped during the tile's
-sign-off, before the top's sign-off and the project's checks, so the power and
-drop figures and the checks below still come from the layout of release 1.0
-(commit eab0d8d).
+da35b73). The power and drop figures and some of the checks below still come
+from the layout of release 1.0 (commit eab0d8d), because the project's checks
+had not finished on release 1.1 when these notes were written.
 
 Outline and pins
 ----------------
@@ -24,7 +23,7 @@ Outline and pins
 The die is 500.256 by 312.660 um (156,410 um²) in the layout of release 1.1,
 as in release 1.0. Coordinates below are in um from its south-west corner.
 
-.. list-table:: Pins by edge (layout of release 1.1, commit 49580fd)
+.. list-table:: Pins by edge (layout of release 1.1, commit da35b73)
    :header-rows: 1
    :widths: 8 30 8 7 24 23
 
@@ -63,22 +62,23 @@ as in release 1.0. Coordinates below are in um from its south-west corner.
      - M4
      - y 232.995 to 309.660, 156.330 to 232.995, 79.665 to 156.330,
        3.000 to 79.665
-     - y 233.052 to 259.644, 156.348 to 192.732, 119.676 to 156.252,
-       29.820 to 79.644
+     - y 233.052 to 259.644, 156.348 to 193.020, 122.460 to 156.252,
+       53.052 to 79.644
 
 Each link has 279 pins (274 inputs and 5 outputs), and each column channel has
 278 (274 outputs and 4 inputs). The west test group has 277: the ring (131),
 the six clocks, the two resets, ``scan_mode``, ``scan_en``, and
 ``scan_in[67:0]`` and ``scan_out[67:0]``. Every pin is a 0.024 by 0.084 um
 shape at the die edge, and pins are at least 0.096 um (two tracks) apart. The
-column and test groups are packed at that pitch. ``col1_*``, ``col2_*`` and
-``col4_*`` form one run each. ``col5_*`` to ``col7_*`` each have one or two
-pins apart from their run, and ``col0_*``, ``col3_*`` and the test group are
-split into a few runs along their regions. The link pins follow the pins of the
-tile below them, 0.374 um apart on average. The regions and the spans of the
-links, of ``col1_*``, ``col2_*`` and ``col4_*`` and of the test group are those
-of release 1.0. The pins of the other five column groups were placed anew
-within their regions, so you must take the pins from the LEF of release 1.1.
+column and test groups are packed at that pitch. ``col1_*``, ``col2_*``,
+``col4_*`` and ``col7_*`` form one run each. ``col5_*`` and ``col6_*`` each
+have two or three pins apart from their run, and ``col0_*``, ``col3_*`` and the
+test group are split into a few runs along their regions. The link pins follow
+the pins of the tile below them, 0.374 um apart on average. The regions and
+the spans of the links, of ``col1_*``, ``col2_*``, ``col4_*`` and ``col7_*``
+and of the test group are those of release 1.0. The pins of ``col0_*``,
+``col3_*``, ``col5_*`` and ``col6_*`` were placed anew within their regions,
+so you must take the pins from the LEF of release 1.1.
 The LEF gives the exact place of each pin. Its obstructions cover M1 to M9
 over the whole outline, so the chip's wires cannot cross the block.
 
@@ -180,7 +180,7 @@ AND-OR cells, which are not glitch-free, so every clock must be stopped low
 while ``scan_mode`` changes. Phase *k* clocks tiles *k* and *k* + 4 (both
 their domains), and phase 0 also clocks the top's own registers.
 
-.. list-table:: Clock insertion in ps after the pin (layout of release 1.1, commit 49580fd)
+.. list-table:: Clock insertion in ps after the pin (layout of release 1.1, commit da35b73)
    :header-rows: 1
 
    * - Clock and registers
@@ -188,27 +188,27 @@ their domains), and phase 0 also clocks the top's own registers.
      - SS mean
      - FF mean
    * - ``core_clk``, the top's registers
-     - 395.9 to 471.5
-     - 433.7
-     - 296.1
+     - 386.9 to 473.3
+     - 427.8
+     - 284.6
    * - ``core_clk``, the registers of the eight tiles
-     - 376.6 to 443.1
-     - 411.5
-     - 263.0
+     - 385.7 to 451.0
+     - 418.7
+     - 273.4
    * - ``ring_clk``, the top's registers
-     - 245.3 to 291.4
-     - 265.0
-     - 174.6
+     - 265.1 to 311.0
+     - 285.8
+     - 195.1
    * - ``ring_clk``, the registers of the eight tiles
-     - 247.8 to 310.5
-     - 279.0
-     - 187.6
+     - 258.5 to 299.1
+     - 278.7
+     - 186.4
    * - ``scan_clk0``, in shift
-     - 265.1 to 471.2
+     - 268.7 to 470.0
      -
      -
    * - ``scan_clk1`` to ``scan_clk3``, in shift
-     - 260.1 to 488.2
+     - 259.3 to 458.4
      -
      -
 
@@ -218,11 +218,11 @@ pin plus the earliest and latest insertion of the tile's timing view. The view
 has no insertion for ``scan_clk``, so the report takes the earliest insertion
 of ``ring_clk`` and the latest of ``core_clk``, and the tiles' shift windows
 above are wider than their registers' own. The tile's own report puts its
-registers 230.9 to 257.0 ps after its ``scan_clk`` pin at SS (145.2 to
-163.7 ps at FF).
+registers 228.7 to 249.4 ps after its ``scan_clk`` pin at SS (143.8 to
+162.1 ps at FF).
 
-With the tiles counted this way, ``core_clk`` spreads over 94.9 ps at SS and
-93.4 ps at FF, and the narrowest gap between two shift phases reads 777.0 ps at
+With the tiles counted this way, ``core_clk`` spreads over 87.5 ps at SS and
+75.9 ps at FF, and the narrowest gap between two shift phases reads 789.4 ps at
 SS. The flat checks, which time the tile's netlist in every instance and judge
 skew and phase gaps, did not run on the layout of release 1.1. In the layout
 of commit eab0d8d they gave a core skew over all registers of the group of
@@ -413,7 +413,7 @@ low, and leave a full 4.0 ns before the next pulse. Hold ``core_rst_n`` and
 ``ring_rst_n`` at the levels that the patterns give, since both synchronizers
 run on phase 0 in test.
 
-.. list-table:: Scan chains (layout of release 1.1, commit 49580fd)
+.. list-table:: Scan chains (layout of release 1.1, commit da35b73)
    :header-rows: 1
 
    * - Chains

@@ -1,20 +1,19 @@
 Neston-SPP release 1.1
 ======================
 
-Release 1.1 is the eight-port ingress group of commit 49580fd. Its RTL is that of commit 36cb649, which
+Release 1.1 is the eight-port ingress group of commit da35b73. Its RTL is that of commit 36cb649, which
 is the RTL frozen at commit f7574b4 with one change to the tile's framing. The port tile is hardened
 once and placed eight times, and the group top holds the crossbar, allocator, column channels and
 register ring, laid out in ASAP7 for a core clock of 1.06 GHz. Its figures come from the release run of
 that commit, a build from a clean checkout with ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``.
-That run built both levels and was stopped during the tile's sign-off, so the top's sign-off and the
-project's checks did not run on this layout.
+@VERDICTS@
 
 The group keeps the outline, bumps and grid of release 1.0. The tile's core stays at 1,998 sites by
 404 rows (a die of 110.052 by 111.240 um), and the group's die is 500.256 by 312.660 um with the same
 60 bumps and 180 feed points for each net. The pin regions and the spans of the link pins, of
-``col1_*``, ``col2_*`` and ``col4_*`` and of the test group are those of release 1.0. The pins of
-``col0_*``, ``col3_*`` and ``col5_*`` to ``col7_*`` were placed anew within their regions, so you must
-take the LEF of this release. Integration notes give the new spans.
+``col1_*``, ``col2_*``, ``col4_*`` and ``col7_*`` and of the test group are those of release 1.0. The
+pins of ``col0_*``, ``col3_*``, ``col5_*`` and ``col6_*`` were placed anew within their regions, so you
+must take the LEF of this release. Integration notes give the new spans.
 
 Changes since release 1.0
 -------------------------
@@ -37,12 +36,12 @@ cleared the timer, so the tail was passed on as the packet's own. Commit 36cb649
 which adds no gate or flop. A time-out of 1 now places the generated tail in the cycle in which the
 timer reaches 1, and time-outs of 2 and more behave as before. With the change the starve run passes
 in 81,656 cycles, and all twelve runs pass in the simulator and in Verilator (Neston-SPP verification
-plan, Time-out of one cycle). Plan, RTL freeze records the change and its reason.
+plan, Time-out of one cycle). Plan, RTL freeze records the change and its reason. @BENCH@
 
 The change made the tile a little smaller, and the tile's sizing would then have narrowed its core by
-two sites and moved every bump of the group. The floorplan script now keeps the core of release
-1.0 while the sized core's routed utilization stays within half a point of 52%, and stops otherwise.
-In the release run the tile's final report gives 51.7% utilization with taps.
+two sites and moved every bump of the group. The floorplan script now keeps the core of release 1.0
+while the sized core's routed utilization stays within half a point of 52%, and stops otherwise. In
+the release run the tile's final report gives 51.7% utilization with taps.
 
 Threshold voltage and hold repair of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,10 +55,12 @@ most of them on paths that met hold by far on the routed layout.
 The top now gives each SLVT data cell back to RVT or LVT while the setup slack through it stays over a
 floor, once after the setup repair at global route (40 ps, 80 ps for RVT) and once on the extracted
 routes ahead of the routed repair (20 ps and 50 ps). Hold is no longer repaired at global route. The
-repair after the clock trees holds 10 ps, and the routed repair holds 4 ps in functional mode and 15 ps
-in test on the extracted wires. The run record SLVT share and hold buffers of the top gives the runs
-that led there. In the table, run B is the last of them (commit 765ae6e, with hold repaired at global
-route to no margin), and release 1.1 is the flow of the release run.
+repair after the clock trees holds 10 ps, and the routed repair holds 15 ps in every mode on the
+extracted wires (see Port buffers below for the functional margin). The run record SLVT share and hold
+buffers of the top gives the runs that led there. In the table, run B is the last run of that record
+with hold repaired at global route (commit 765ae6e, to no margin), 49580fd is the layout of a first
+release run of that commit, which was stopped during the tile's sign-off, and release 1.1 is the
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -67,45 +68,71 @@ route to no margin), and release 1.1 is the flow of the release run.
    * - Figure
      - Release 1.0, eab0d8d
      - Run B, 765ae6e
-     - Release 1.1, 49580fd
+     - First run, 49580fd
+     - Release 1.1, da35b73
    * - hold margin at global route
      - 10 ps
      - 0
+     - not repaired
      - not repaired
    * - cells to RVT / LVT, global route
      - 0 / 0
      - 9,515 / 8,492
      - 2,172 / 2,996
+     - 11,931 / 5,233
    * - cells to RVT / LVT, routed
      - not run
      - 285 / 798
      - 755 / 467
+     - 301 / 1,045
+   * - hold buffers inserted, routed
+     - not recorded
+     - 213
+     - 262
+     - 3,040
    * - routed setup before repair
      - −18.9 ps
      - −22.9 ps
      - −134.8 ps
+     - −19.8 ps
    * - final setup, SS, by the flow
      - −4.5 ps, 7 ends
      - +4.1 ps
      - +7.6 ps
+     - −15.9 ps, 34 ends
    * - final hold, FF, by the flow
      - +8.4 ps
      - +12.3 ps
      - +9.9 ps
+     - +17.9 ps
    * - SLVT share
      - 42.6%
      - 8.4%
      - not measured
+     - @SLVT@
    * - hold buffers
      - 7,299, 8.58% of cell area
      - 3,811, 4.69%
      - not measured
+     - @HOLD@
 
-In the release run the hold repair after the trees inserted 223 buffers, the repair at global route
-found nothing to do, and the routed repair inserted 262. The setup repair at global route stopped at
-−136.3 ps on the path from ``lnk4_valid`` into tile 4, and the routed repair closed setup in four
-rounds on the extracted wires. The SLVT share and the hold buffer area of release 1.1 come from the
-project's cell mix check, which did not run.
+@CELLMIX@
+
+Port buffers
+~~~~~~~~~~~~
+
+The first run's tile failed the sign-off's electrical check, because ``lnk_side[0]`` and
+``lnk_side[3]`` met logic with no buffer between. The placement repairs had taken out the repeaters
+that stood there. The port buffer pass now serves both levels and runs once more after the top's
+placement repair (commit e1163e3). In the release run it added 2 buffers in the tile and 10 and 8 in
+the top.
+
+The top's placement changed with the new buffers, and its routed repair then left setup short at the
+allocator's ready registers. Left to the repair in capture, hold buffers went onto the request paths
+and made setup worse (1,114 buffers, setup from −15.7 ps to −25.2 ps), so commit da35b73 holds the
+routed repair in functional mode to the test modes' hold margin of 15 ps. In the release run that
+repair inserted 2,398 hold buffers in functional mode and 642 in capture, and it ended at −15.7 ps by
+its own extraction. The flow's final report gives setup −15.9 ps at SS on 34 endpoints.
 
 Contents
 --------
