@@ -866,7 +866,14 @@ extracted routes ahead of the routed repair, the top therefore gives each SLVT d
 LVT while the slack through it stays over a floor (40 ps at global route, 20 ps on the routes). Hold is
 not repaired at global route, whose estimated routes read hold far from what the routed layout gives,
 so that repair padded thousands of paths that meet. The repair after the trees holds 10 ps, and the
-routed repair holds 4 ps in functional mode and 15 ps in test on the extracted wires.
+routed repair holds 15 ps in every mode on the extracted wires.
+
+The request paths from the tiles into the allocator's ready registers are the top's longest: about 22
+levels of logic after the tile's request register, across most of the spine, with no room left to
+clock the ready registers later within the group's 100 ps of skew. The top's repairs therefore run at
+high effort, and the routed repair ends with one more functional pass after the hold repair in test,
+since that repair reroutes nets that the functional pass had closed (Setup of the top on the request
+paths into the ready registers, in the run records). Every port keeps a buffer through all repairs.
 
 Idle power rests on the clock gates described in Clock gating above. You
 measure it with ``make check-power-tile`` and ``make check-power-top``. Each
