@@ -12,10 +12,8 @@ around the block and what was checked before it was handed over.
 
 Figures that come from the layout (pin positions, die size, insertion, power
 and drop) will change with the floorplan, and each table that holds them names
-its layout in its title. Most are those of the layout of release 1.1 (commit
-da35b73). The power and drop figures and some of the checks below still come
-from the layout of release 1.0 (commit eab0d8d), because the project's checks
-had not finished on release 1.1 when these notes were written.
+its layout in its title. They are those of the layout of release 1.1 (commit
+71aba56), from its release run.
 
 Outline and pins
 ----------------
@@ -23,7 +21,7 @@ Outline and pins
 The die is 500.256 by 312.660 um (156,410 um²) in the layout of release 1.1,
 as in release 1.0. Coordinates below are in um from its south-west corner.
 
-.. list-table:: Pins by edge (layout of release 1.1, commit da35b73)
+.. list-table:: Pins by edge (layout of release 1.1, commit 71aba56)
    :header-rows: 1
    :widths: 8 30 8 7 24 23
 
@@ -180,7 +178,7 @@ AND-OR cells, which are not glitch-free, so every clock must be stopped low
 while ``scan_mode`` changes. Phase *k* clocks tiles *k* and *k* + 4 (both
 their domains), and phase 0 also clocks the top's own registers.
 
-.. list-table:: Clock insertion in ps after the pin (layout of release 1.1, commit da35b73)
+.. list-table:: Clock insertion in ps after the pin (layout of release 1.1, commit 71aba56)
    :header-rows: 1
 
    * - Clock and registers
@@ -188,27 +186,27 @@ their domains), and phase 0 also clocks the top's own registers.
      - SS mean
      - FF mean
    * - ``core_clk``, the top's registers
-     - 386.9 to 473.3
-     - 427.8
-     - 284.6
+     - 378.6 to 464.0
+     - 422.7
+     - 280.7
    * - ``core_clk``, the registers of the eight tiles
-     - 385.7 to 451.0
-     - 418.7
-     - 273.4
+     - 382.4 to 451.7
+     - 416.1
+     - 270.9
    * - ``ring_clk``, the top's registers
-     - 265.1 to 311.0
-     - 285.8
-     - 195.1
+     - 262.8 to 306.6
+     - 283.0
+     - 192.5
    * - ``ring_clk``, the registers of the eight tiles
-     - 258.5 to 299.1
-     - 278.7
-     - 186.4
+     - 256.0 to 300.3
+     - 278.6
+     - 185.1
    * - ``scan_clk0``, in shift
-     - 268.7 to 470.0
+     - 276.1 to 478.3
      -
      -
    * - ``scan_clk1`` to ``scan_clk3``, in shift
-     - 259.3 to 458.4
+     - 257.5 to 472.1
      -
      -
 
@@ -221,13 +219,11 @@ above are wider than their registers' own. The tile's own report puts its
 registers 228.7 to 249.4 ps after its ``scan_clk`` pin at SS (143.8 to
 162.1 ps at FF).
 
-With the tiles counted this way, ``core_clk`` spreads over 87.5 ps at SS and
-75.9 ps at FF, and the narrowest gap between two shift phases reads 789.4 ps at
-SS. The flat checks, which time the tile's netlist in every instance and judge
-skew and phase gaps, did not run on the layout of release 1.1. In the layout
-of commit eab0d8d they gave a core skew over all registers of the group of
-92.3 ps at SS and 64.0 ps at FF, against 100 ps, and a narrowest gap between
-two shift phases of 887.1 ps at SS, against 0.8 ns.
+With the tiles counted this way, ``core_clk`` spreads over 85.4 ps at SS and
+69.8 ps at FF. The flat checks, which time the tile's netlist in every
+instance, judge skew and phase gaps: over all registers of the group the core
+skew is 93.1 ps at SS and 76.8 ps at FF, against 100 ps, and the narrowest gap
+between two shift phases is 878.4 ps at SS and 916.4 ps at FF, against 0.8 ns.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -413,7 +409,7 @@ low, and leave a full 4.0 ns before the next pulse. Hold ``core_rst_n`` and
 ``ring_rst_n`` at the levels that the patterns give, since both synchronizers
 run on phase 0 in test.
 
-.. list-table:: Scan chains (layout of release 1.1, commit da35b73)
+.. list-table:: Scan chains (layout of release 1.1, commit 71aba56)
    :header-rows: 1
 
    * - Chains
@@ -457,39 +453,36 @@ return to functional mode, hold every clock low, set ``scan_en`` and
 Power
 -----
 
-The power and drop checks did not run on the layout of release 1.1. Both
-tables below hold the figures of the layout of commit eab0d8d.
-
-.. list-table:: Power at the typical corner, 0.7 V (layout of commit eab0d8d)
+.. list-table:: Power at the typical corner, 0.7 V (layout of release 1.1, commit 71aba56)
    :header-rows: 1
 
    * - Figure
      - Tile
      - Group
    * - full load, over the workload's peak window
-     - 19.50 mW
-     - 227.5 mW
+     - 19.80 mW
+     - 223.0 mW
    * - the whole workload run (sign-off)
-     - 5.29 mW
-     - 64.7 mW
+     - 5.50 mW
+     - 64.3 mW
    * - idle: links up, route tables written, no traffic
-     - 1.78 mW
-     - 19.08 mW
+     - 1.95 mW
+     - 19.93 mW
    * - idle against full load (limit 15%)
-     - 9.13%
-     - 8.39%
+     - 9.85%
+     - 8.94%
    * - 1.25 times the peak, as taken for the drop
-     - 24.41 mW
-     - 278.2 mW
+     - 24.81 mW
+     - 273.8 mW
    * - shift, every register toggling once in two shift cycles
-     - 7.71 mW
-     - 82.63 mW
+     - 7.73 mW
+     - 80.12 mW
 
 The group's figures add the top's own power to eight tiles at the tile's
 figures. The workload is all eight ports at line rate with random payloads and
 permutation traffic.
 
-.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of commit eab0d8d)
+.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of release 1.1, commit 71aba56)
    :header-rows: 1
 
    * - Load
@@ -498,47 +491,36 @@ permutation traffic.
      - Sum
      - Limit
    * - 1.25 times the peak
-     - 0.53, 0.55
-     - 1.61, 1.57
-     - 2.15, 2.12
+     - 0.60, 0.56
+     - 1.43, 1.44
+     - 2.03, 2.00
      - 3
    * - shift
-     - 0.14, 0.14
-     - 0.37, 0.39
-     - 0.51, 0.52
+     - 0.18, 0.17
+     - 0.34, 0.34
+     - 0.52, 0.51
      - 3
    * - the whole workload run (sign-off)
-     - 0.11 on the worse rail
-     - 0.62 on the worse rail
+     - 0.13 on the worse rail
+     - 0.58 on the worse rail
      -
      - 0.5 tile, 1.9 top
 
 The tile is fed where the top's M7 straps, 5.4 um apart for each net, cross
 its M6 supply pins, and its own M5 straps stand 2.7 um apart, in both releases.
-In the layout of commit eab0d8d most of the drop at peak is the top's, and its
-worst cells lie in the spine.
+Most of the drop at peak is the top's, and its worst cells lie in the spine.
 
 What was checked
 ----------------
 
-The release run of release 1.1 built both levels and was stopped during the
-tile's sign-off, so neither level has a sign-off verdict on the layout of
-release 1.1. Before the stop, the tile's sign-off passed lock, placement,
-size, structure, design, LVS, grid, crossings, parasitics, corners, slack, RTL
-and equivalence. It failed its electrical check, because two link inputs
-(``lnk_side[0]`` and ``lnk_side[3]``) meet logic with no buffer between. The top's flow reports
-setup +7.6 ps at SS and hold +9.9 ps at FF on its final layout, with its own
-extraction. Its final global route leaves 32 tracks over the router's capacity,
-all in the spine (31 horizontal, one vertical), and detailed routing ends with
-no violation.
-
-The table below is the check of the layout of commit eab0d8d. Its release run
-gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top, whose setup misses
-by 2.96 ps at one endpoint of the allocator at SS. Every other check of the
-top's sign-off passed, and the project's own checks ran on the same layouts.
+The release run of release 1.1 gave SIGNOFF PASS for the tile and for the
+top, in functional, scan shift and scan capture modes, and the project's own
+checks ran on the same layouts. Of those, the spine check fails: the top's
+final global route leaves 3 horizontal and 1 vertical gcell edges over the
+router's capacity in the spine, and detailed routing ends with no violation.
 The table says what each check covered and what it left out.
 
-.. list-table:: Checks of the layout of commit eab0d8d
+.. list-table:: Checks of the layout of release 1.1, commit 71aba56
    :header-rows: 1
    :widths: 20 30 50
 
@@ -558,15 +540,15 @@ The table says what each check covered and what it left out.
    * - equivalence
      - routed against synthesized netlist and RTL, both levels
      - ``scan_en`` is held at 0 and the scan outputs are not compared. In the
-       tile, 66 of 31,489 compare points rest on random cycles.
+       tile, 65 of 31,489 compare points rest on 20,000 random cycles.
    * - static timing
      - every mode at SS and FF, extracted parasitics, 5% derate, each level
      - The top is timed with the tile's Liberty views. One set of RC rules
        serves both corners, and crosstalk is not analysed.
    * - flat timing, skew, phase gaps
      - the group timed flat in every mode at SS and FF
-     - Setup misses by 4.4 ps at SS in func on the request path into the
-       allocator's ready registers. This is open. Hold is met in every mode.
+     - Met in every mode. Setup at SS in func has 1.2 ps to spare, on the
+       request path into the allocator's ready registers.
    * - clock-domain crossings
      - both levels
      - The structure is checked, not the data's stability. Shift is not
@@ -602,8 +584,8 @@ The table says what each check covered and what it left out.
      -
    * - spine congestion
      - global route of the top
-     - 11 gcell edges exceed the router's capacity. Detailed routing ends
-       with no violation. This is open.
+     - 3 horizontal and 1 vertical gcell edges exceed the router's
+       capacity. Detailed routing ends with no violation. This is open.
 
 Hand-off files
 --------------

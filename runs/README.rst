@@ -161,14 +161,86 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - die 156,410
    * - release 1.0, top
      - eab0d8d
-     - routed GDS, @TOPVERDICT@
+     - routed GDS, SIGNOFF FAIL (slack)
      - −3.0 (sign-off)
      - −3.0
-     - @TOPHOLD@
+     - +4.0
      - 11 edges
-     - @TOPDRC@
+     - pass, three draws
      - die 156,410
 
-Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst and
-top_signoff.rst. The sign-off lines of the last runs are in spp_tile_signoff.txt and
+   * - release 1.1, first run, tile
+     - 81a1a13
+     - routed GDS, SIGNOFF PASS
+     - +40.5 (sign-off)
+     - 0
+     - +7.5
+     - not counted
+     - 0
+     - die 12,242, cells 6,032
+   * - release 1.1, first run, top
+     - 81a1a13
+     - routed GDS, SIGNOFF FAIL (crossings, slack, electrical)
+     - −17.7 (sign-off)
+     - −181.9
+     - +17.3
+     - 43 edges
+     - pass
+     - die 156,410
+   * - top D1, allocator region
+     - 81a1a13 with a region
+     - global route, stopped (GRT-0116)
+     - −35.8 (placed)
+     - 
+     - 
+     - 17,586 edges
+     - not routed
+     - die 156,410
+   * - top D3, high effort
+     - 81a1a13 with high effort
+     - routed (flow)
+     - −17.2 (flow)
+     - −23.7
+     - +17.5 at FF (flow)
+     - not counted
+     - 0
+     - die 156,410
+   * - top D5, high effort, last functional repair
+     - 81a1a13 with both
+     - routed, sign-off slack and electrical only
+     - +0.1 (sign-off)
+     - 0
+     - +17.2
+     - not counted
+     - 0
+     - die 156,410
+   * - top D6, D5 with port buffers kept
+     - 71aba56
+     - routed, sign-off slack and electrical only
+     - +4.0 (sign-off)
+     - 0
+     - +17.3
+     - 4 edges
+     - 0
+     - die 156,410
+   * - release 1.1, tile
+     - 71aba56
+     - routed GDS, SIGNOFF PASS
+     - +40.5 (sign-off)
+     - 0
+     - +7.5
+     - not counted
+     - pass, three draws
+     - die 12,242, cells 6,032
+   * - release 1.1, top
+     - 71aba56
+     - routed GDS, SIGNOFF PASS
+     - +4.0 (sign-off)
+     - 0
+     - +17.3
+     - 4 edges
+     - pass, three draws
+     - die 156,410, cells 6,335
+Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst,
+top_signoff.rst, vt_and_hold.rst, top_setup.rst and release_1.1.rst. The sign-off lines of the last runs are in spp_tile_signoff.txt and
 spp_top_signoff.txt, and their figures in signoff.csv.

@@ -179,3 +179,36 @@ Two fixes were tried on top of that layout and not taken:
 
 The tighter request budget closes the top's setup, but the layout that follows from the new tile views
 misses skew at both corners, so the released group keeps the 3 ps setup miss open.
+
+Spine of 83 um on the layout of release 1.1
+-------------------------------------------
+
+The release run of release 1.1 (commit 71aba56) ends its final global route with 3 horizontal gcell
+edges over the router's capacity in the spine, each by one track, at x 276 to 282 um and y 128 to
+141 um, under the allocator's lower part, and one vertical edge beside tile 1. The spine check counts
+3,142 nets across the centre (2,044 crossbar bus wires, 779 of the top's own logic, 131 ring, 112
+request, 64 scan and 12 others) against 3,142 usable tracks, against the plan's 2,450 nets.
+
+A spine of 83 um, the most that the die area goal of 158,000 um² leaves (157,896 um², 1.585 to 1),
+gives 5,172 tracks across the centre against 4,986. The top was rebuilt on it from the floorplan, with
+the bump feed points written anew, and judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine
+     - Placed setup at SS
+     - Global route setup at SS
+     - Gcell edges over capacity in the spine
+   * - 80 um (release 1.1)
+     - −5.0 ps
+     - −21.0 ps
+     - 3 horizontal, 1 vertical
+   * - 83 um
+     - +20.9 ps
+     - −43.2 ps
+     - 25 horizontal
+
+The run was stopped there and not taken. The edges over capacity moved with the new placement rather
+than fall with the added tracks, so the overflow is local to where the allocator's cones and the
+crossbar buses meet, not a shortage of tracks across the whole spine. It stays open.

@@ -10,56 +10,64 @@ and scan capture modes.
 
 ![Routed group](runs/spp_top_routed.png)
 
-The routed group of release 1.0 (commit eab0d8d), drawn by `make pictures`: eight tiles in two rows
+The routed group of release 1.1 (commit 71aba56), drawn by `make pictures`: eight tiles in two rows
 around the spine that holds the top's logic (supply straps hidden).
 
 ## Status
 
-Release 1.0 is commit eab0d8d, with the RTL frozen at commit f7574b4. Its release run started from a
-clean checkout of commit deb5a74 on an empty build folder, found that the top had been built on the placed
-tile's views, and after the fix in eab0d8d rebuilt and signed off the top in the same folder, while the
-tile's build and sign-off, whose inputs had not changed, stood (runs/release_1.0.rst). Sign-off ran in
-functional, scan shift and scan capture modes. The tile gives SIGNOFF PASS. The top fails sign-off on setup alone, by 2.96 ps at one endpoint of the allocator, so the group is not signed off. The figures below all
-come from that run, on the layout of commit eab0d8d, unless a row names another run.
+Release 1.1 is commit 71aba56. Its RTL is the RTL frozen at commit f7574b4 with one change to the tile's
+framing (commit 36cb649, the time-out of one cycle). Its release run started from a clean clone of that
+commit on an empty build folder and an empty HOME, built both levels, ran both sign-off runs in
+functional, scan shift and scan capture modes, and then the project's checks (runs/release_1.1.rst).
+Both levels give SIGNOFF PASS on that one routed group. Of the project's checks every one passes but
+the spine check, whose global route leaves four gcell edges over the router's capacity. The figures
+below all come from that run unless a row names another.
 
 | Target (specification) | Limit | Tile | Top or group | Run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF FAIL: 28 checks pass, slack fails (open) | `make signoff` |
-| setup slack at SS, routed | ≥ 0 | +35.3 ps | −2.96 ps at one endpoint (open) | sign-off |
-| hold slack, every mode and corner | ≥ 0 | +9.5 ps | +4.0 ps | sign-off |
-| flat timing of the group, every mode, SS and FF | ≥ 0 | | hold met (+10.3 ps FF); setup met but for func at SS, −4.4 ps (open) | `make check-flat-timing` |
-| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request −4.4 ps (open), grant +132.5 ps | `make check-flat-timing` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks | `make signoff` |
+| setup slack at SS, routed | ≥ 0 | +40.5 ps | +4.0 ps | sign-off |
+| hold slack, every mode and corner | ≥ 0 | +7.5 ps | +17.3 ps | sign-off |
+| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +1.2 ps (func, SS), hold +8.0 ps (FF) | `make check-flat-timing` |
+| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +7.3 ps, grant +135.9 ps | `make check-flat-timing` |
 | throughput | ≥ 1.0 flit per port per cycle | | 1.0 (2.17 Tb/s) | bench, test=workload |
 | head latency without contention | ≤ 8 cycles | | 7 | bench, test=workload |
-| cells, synthesized | about 27,000 tile, the plan's top | 23,458 | 25,235 of its own | sign-off |
-| cells, placed (taps left out) | group about 236,000 | 26,164 | 47,532 of its own; group 256,844 | placed DEF |
-| tile utilization, routed | 52% ± 1 | 52.0% | | `make check-utilization` |
+| cells, synthesized | about 27,000 tile, the plan's top | 23,374 | 25,681 of its own | sign-off |
+| cells, placed (taps left out) | group about 236,000 | 25,869 | 48,475 of its own; group 255,427 | placed DEF |
+| tile utilization, routed | 52% ± 1 | 51.7% | | `make check-utilization` |
 | outline | about 1.6 to 1, die ≤ 158,000 um² | die 110.05 × 111.24 um | 500.3 × 312.7 um, 1.60 to 1, 156,410 um² | `make check-utilization`, sign-off goals |
 | channels between tiles | ≤ 12 um | | 9.6 to 10.0 um | `make check-utilization` |
-| core skew across the group | ≤ 100 ps | | 92.3 ps SS, 64.0 ps FF | `make check-skew` |
-| scan phase gaps | ≥ 0.8 ns | | 0.887 ns or more, SS and FF | `make check-scan-phases` |
-| SLVT share | ≤ 35% of cells | 5.1% | 42.6% (open) | `make check-cell-mix` |
-| hold buffer area | < 8% | 6.67% | 8.58% (open) | `make check-cell-mix` |
-| idle against full-load power | ≤ 15% | 9.13% | 8.39% (group) | `make check-power` |
-| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.534% / 0.549% (0.427% / 0.439% at peak, share 0.5%) | 2.149% VDD, 2.120% VSS (top 1.614% / 1.571%) | `make check-ir` |
-| static drop in shift, tile and top added | ≤ 3% per rail | 0.138% / 0.136% | 0.512% / 0.523% | `make check-ir` |
-| static drop by sign-off, from its own sources | tile 0.5%, top 1.9% | pass | VDD 0.535%, VSS 0.620% | sign-off ir |
-| spine cut and global-route congestion | no overflow | | cut 99.3% of usable tracks; 11 gcell edges over capacity (open) | `make check-spine` |
+| core skew across the group | ≤ 100 ps | | 93.1 ps SS, 76.8 ps FF | `make check-skew` |
+| scan phase gaps | ≥ 0.8 ns | | 0.878 ns or more, SS and FF | `make check-scan-phases` |
+| SLVT share | ≤ 35% of cells | 3.2% | 6.9% | `make check-cell-mix` |
+| hold buffer area | < 8% | 6.50% | 3.70% | `make check-cell-mix` |
+| idle against full-load power | ≤ 15% | 9.85% | 8.94% | `make check-power` |
+| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.597% / 0.560% (0.478% / 0.448% at peak, share 0.5%) | 2.026% VDD, 2.003% VSS (top 1.429% / 1.443%) | `make check-ir` |
+| static drop in shift, tile and top added | ≤ 3% per rail | 0.180% / 0.169% | 0.524% / 0.509% | `make check-ir` |
+| static drop by sign-off, from its own sources | tile 0.5%, top 1.9% | pass | pass | sign-off ir |
+| spine cut and global-route congestion | no overflow | | cut 100.0% of usable tracks (3,142 nets); 3 horizontal and 1 vertical gcell edges over capacity (open) | `make check-spine` |
 | router violations | 0 | 0 | 0 | sign-off routing |
-| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, seeds default, 2 and 3 | pass on the default draw and seed 2 (327 of 1,632 windows each); seed 3 was still running when this commit was made (about 220 of its 327 windows done), so its result is not recorded | sign-off drc, `--seed` |
-| scan shift through every chain | pass | 8 chains, no bit wrong | 68 chains, 1,363-bit pattern, no bit wrong, read from the chain definition file | `make scan-shift-top` |
-| line and branch coverage | ≥ 90% | 100% / 99.5% | 100% / 99.6% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
+| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 (327 of 1,632 windows each) | sign-off drc, `--seed` |
+| scan shift through every chain | pass | 8 chains, no bit wrong | 68 chains, 1,362-bit pattern, no bit wrong, read from the chain definition file | `make scan-shift-top` |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
 
-Tile die 12,242 um² (core 11,769 um², cell area 6,063 um²), power 5.29 mW at the workload. Group die
-156,410 um² (core 154,659 um²), with the top's own cells at 6,865 um², and group power 64.7 mW at the
-workload. Continuous integration (`.ci/run`) passed in 10 min 58 s on a clean clone with an empty HOME
-at commit 721f4c8. The table of runs is in `runs/README.rst`.
+Tile die 12,242 um² (core 11,769 um², cell area 6,032 um²), power 5.50 mW at the workload. Group die
+156,410 um² (core 154,659 um²), with the top's own cells at 6,335 um², and group power 64.3 mW at the
+workload. Continuous integration (`.ci/run`) passed in 10 min 49 s on a clean clone of commit b0f293e
+with an empty HOME, while the release run used the other cores. The table of runs is in
+`runs/README.rst`, and the runs that closed the top's setup are in `runs/top_setup.rst`.
 
-Open items stand in `signoff/pending` with their figures and causes: the top's setup miss, the spine's residual congestion at global route
-(detailed routing is clean), the flat setup miss on the same request path, the top's SLVT share and hold
-buffer area, which its repairs at global route raised, and a time-out case of one cycle that the bench
-found outside its committed runs.
+Open items stand in `signoff/pending` with their figures and causes: the spine's residual congestion at
+global route (detailed routing is clean). Also open, and not in that file:
+
+- The top's setup margin is narrow: +4.0 ps by sign-off and +1.2 ps by flat timing, on the request
+  paths from the tiles into the allocator's ready registers, which the repairs meet at high effort
+  rather than by a shorter path (`runs/top_setup.rst`).
+- Surviving mutants have no better test yet: in the tile, 27 (`xb_req_ivc[0]` of the request register
+  stuck at 1) and control mutants 90 (the ring node's `send_answer` stuck at 1) and 98 (the register
+  block's `flit_in_t3` stuck at 1); in the top's control
+  set, 96 (a reset constant of `peer_up_q` in tile 0's front) and 99 (bit 15 of a counter register's
+  reset value in tile 7).
 
 ## Building and testing
 
