@@ -429,6 +429,14 @@ so the buses cross the centre through the band and pass no allocator cells.
 Left free, the cones gathered with the allocator in the middle 160 um of the
 spine, where global routing ran out of tracks.
 
+In the layout of release 1.1 the spine check counts 3,142 nets at the centre
+(2,044 crossbar bus wires and 779 of the top's own logic among them) against
+3,142 usable tracks, and the final global route leaves four gcell edges over
+the router's capacity, three of them under the allocator's lower part. A spine
+of 83 um, the most that the area goal allows, moved the overflow instead of
+removing it (25 edges at global route, Spine of 83 um in the run records), so
+the spine stays at 80 um and its congestion is open.
+
 Die outline
 ~~~~~~~~~~~
 
