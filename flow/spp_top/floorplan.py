@@ -10,7 +10,7 @@ import sys
 
 # Outline around the tiles
 CHANNEL = 10.0           # um between the tiles of a row
-# The spine carries about 2,450 wires across its centre on M2, M4 and M6. At 75 um the global router
+# The spine carries about 3,140 wires across its centre on M2, M4 and M6. At 75 um the global router
 # ran out of M6 and M4 tracks there, so it has 5 um more.
 SPINE = 80.0             # um between the rows
 MARGIN_WEST_EAST = 15.0  # um for the column channel and test pins beside the tiles
