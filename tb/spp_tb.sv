@@ -1091,10 +1091,13 @@ module spp_tb;
 
     for (int tile = 0; tile < PORTS; tile++) check_counters(tile);
 
-    // Load every counter of one tile and read it back
-    for (int index = 0; index < COUNTERS; index++)
-      write(5, REG_COUNTER_BASE + 16'(index), rng.next());
-    check_counters(5);
+    // Load every counter of every tile and read it back
+    // Set bits 11 to 31 of each counter, which few runs reach by counting.
+    for (int tile = 0; tile < PORTS; tile++) begin
+      for (int index = 0; index < COUNTERS; index++)
+        write(tile, REG_COUNTER_BASE + 16'(index), 32'hFFFF_F800 | 32'(rng.below(2048)));
+      check_counters(tile);
+    end
   endtask
 
   // Send a head and its tail with 1 to last_gap cycles between their
