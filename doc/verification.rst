@@ -322,9 +322,9 @@ Results
 ~~~~~~~
 
 The figures below come from runs on the RTL of commit 36cb649 with the bench
-of commit 68ee2c9. For each level, ``signoff run CONFIG --only
-lock,design,bench,coverage`` and then ``--only mutants`` were run on
-``signoff/spp_top.toml`` and on ``signoff/spp_tile.toml``. The tile is tested
+of commit ee4c631. For each level, ``signoff run CONFIG --only mutants`` and
+``--only lock,design,bench,coverage`` were run on ``signoff/spp_top.toml`` and
+on ``signoff/spp_tile.toml``. The tile is tested
 through the same bench.
 
 .. list-table::
@@ -337,7 +337,7 @@ through the same bench.
      - Branches
    * - ``spp_top``
      - 30 of 30 (1 more proved equivalent)
-     - 18 of 20
+     - 19 of 20
      - 100% (690)
      - 99.6% (249 of 250)
    * - ``spp_tile``
@@ -346,15 +346,52 @@ through the same bench.
      - 100% (476)
      - 99.5% (189 of 190)
 
-Both levels pass the bars. The top's run leaves two survivors, both in the
-control draw. Mutant 99 holds bit 15 of a counter at 0 in its reset branch,
-which already loads 0. Mutant 96 is the first row of the table below. The
-tile's run leaves mutants 27, 90 and 98, all in the table below.
+Both levels pass the bars. The top's run leaves mutant 96 in the control
+draw, and the tile's run leaves mutant 27 in the draw over all modules and
+mutants 90 and 98 in the control draw. Each is a row of the table of survivors
+below, with the reason why no run can catch it.
 
-The RTL frozen at commit f7574b4 with the bench of commit 5f178b2 gave the same
-figures, except in the tile's control draw. With the same draw on that RTL,
+The bench of commit 68ee2c9 gave the same figures, except that the top's
+control draw caught 18 of 20 (Mutant 99 of the top, below). The RTL frozen at
+commit f7574b4 with the bench of commit 5f178b2 gave the figures of that bench,
+except in the tile's control draw. With the same draw on that RTL,
 the proof replaced mutant 98 as equivalent, and 19 of the 20 were caught. On
 the RTL of commit 36cb649 the proof does not replace it, and it survives.
+
+Mutant 99 of the top
+~~~~~~~~~~~~~~~~~~~~
+
+Mutant 99 holds bit 15 of the next value of tile 7's ``LINK_CRC_ERRORS`` at 0
+(``spp_tile_regs.sv`` line 112). The multiplexer of the reset branch drives the
+counter's register, so the counter can no longer hold bit 15, whether by
+counting or by a write. The bench before commit ee4c631 wrote random values
+only into the counters of tile 5, and no run counts 32,768 link CRC errors.
+The errors run now ends by writing every counter of every tile with bits 11
+to 31 set and the low bits random, and reads each one back. A counter bit from
+11 up that is held at 0 then reads wrong. The run fails on the mutant with
+this line::
+
+    mutant 99, test=errors
+    ERROR cycle 20160: tile 7 LINK_CRC_ERRORS reads 4294933388, expected 4294966156 to 4294966156
+
+With the change all twelve runs pass in the simulator and in Verilator. In the
+sign-off's bench check the errors run takes 2.0 s of the 26.2 s of all runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Bench of commit 68ee2c9
+     - Bench of commit ee4c631
+   * - Mutants caught
+     - 30 of 30
+     - 30 of 30
+   * - Control mutants caught
+     - 18 of 20
+     - 19 of 20
+   * - Cycles of the errors run
+     - 12,210
+     - 20,663
 
 Mutants 14 and 30 of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,8 +463,9 @@ only by a body that waited 17 cycles against the limit of 16 in the phase of
 four single-VC tiles. With the new phases at the end of the run it is caught
 again, but by a margin of one cycle.
 
-The survivors change nothing that Interface lets you observe, so no run is
-written for them.
+No run can catch the survivors below, and each row is an argument, not a
+test. Mutants 27 and 90 of the tile's draw change outputs of the tile that the
+bench reaches only through the group, and the group's ports do not show them.
 
 .. list-table::
    :header-rows: 1
@@ -435,28 +473,46 @@ written for them.
 
    * - Mutant
      - Why no run can catch it
-   * - ``spp_tile_front``: reset value of ``peer_up_q`` inverted
-     - The register is read only while core reset holds every register that it
-       feeds, and it takes ``lnk_peer_up`` at the first edge after the reset.
-       The peer fall that it can signal then closes no packet and cancels no
-       credit.
+   * - ``spp_tile_front``: reset value of ``peer_up_q`` inverted (top, 96)
+     - The register holds its reset value only up to the first edge after
+       core reset ends, and takes ``lnk_peer_up`` at that edge. In the cycle
+       before it ``lnk_up`` is still low, so no credit is sent, the T0 flit
+       register is empty, so nothing is accepted, and the register agent is
+       idle, so no access reads ``STATUS``. What remains is a peer fall that
+       reaches the framing two cycles later, when no packet is open and every
+       idle timer is at zero, so it closes nothing and counts nothing. On the
+       top the proof stops at its time limit before a verdict.
    * - ``spp_tile_reg_agent``: ``answer_data`` loaded in every cycle, or in
        every cycle but the access
      - The answer then carries the register's value from one or two ring
        cycles after the access. Interface does not fix when in the handshake
        the access takes place, and a core reset in between makes the answer
        status 1, whose data Interface leaves open.
-   * - ``spp_tile_request``: ``xb_req_ivc[0]`` stuck at 1
-     - Input VCs 0 and 1, and 2 and 3, then share one lock identity. Two VCs of
-       a tile hold or request one output VC only if the tile picks a head for
-       an output VC that another of its VCs holds, which it never does.
+   * - ``spp_tile_request``: ``xb_req_ivc[0]`` stuck at 1 (tile, 27)
+     - The change is on the tile's ``xb_req_ivc`` pins. The top reads the
+       input VC only to match a body or tail request with the input VC that
+       holds the lock of its output VC. With bit 0 at 1, input VCs 0 and 1,
+       and 2 and 3, share one identity, so a grant can change only when the
+       tile requests a body or tail on an output VC that another of its own
+       VCs holds. The tile never does, because a VC's body and tail follow its
+       own head, and in both views of its requests the tile picks no head for
+       an output VC that another of its VCs holds. The lock's input VC is a
+       second guard of that rule (Design review, DR-1).
    * - ``spp_tile_ring_node``: ``ring_out_data`` loaded with the answer while
-       no word passes
-     - It changes ``ring_out_data`` only while ``ring_out_valid`` is low.
-   * - ``spp_tile_regs``: ``flit_in_t3`` stuck at 1
+       no word passes (tile, 90)
+     - It changes the tile's ``ring_out_data`` only while ``ring_out_valid`` is
+       low. The next node reads ``ring_in_data`` only while ``ring_in_valid``
+       is high, so the change never reaches the ring ports of the group.
+   * - ``spp_tile_regs``: ``flit_in_t3`` stuck at 1 (tile, 98)
      - The clock gate of ``PACKET_CRC_ERRORS`` then opens in every cycle. The
-       counter still moves only on its event or a write, and its event comes
-       only in a flit's T3 cycle, in which the gate is open anyway.
+       counter still moves only on its event, a write or reset. The event
+       (``count_packet_crc``) is high only in a cycle in which ``flit_in_t3``
+       is high, because the framing's ``t2_compare`` and ``flit_in_t3`` both
+       load ``t1_valid`` at the same edge and both reset to 0. The gate is
+       therefore open whenever the counter can change, and the mutant is
+       equivalent. The sign-off's proof, which starts from zeros with
+       instances cut out, reports a difference in its first frame, which the
+       connected tile cannot produce.
 
 One branch is not reached. In ``spp_tile_ring_node``, state ``PENDING`` waits
 while the synchronized acknowledge of an earlier access is still high. After a
