@@ -49,7 +49,7 @@ below all come from that run unless a row names another.
 | router violations | 0 | 0 | 0 | sign-off routing |
 | DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 (327 of 1,632 windows each) | sign-off drc, `--seed` |
 | scan shift through every chain | pass | 8 chains, no bit wrong | 68 chains, 1,362-bit pattern, no bit wrong, read from the chain definition file | `make scan-shift-top` |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20; 19 of 20 with the bench of commit ee4c631 (`--only mutants` on the same RTL) | sign-off mutants |
 
 Tile die 12,242 um² (core 11,769 um², cell area 6,032 um²), power 5.50 mW at the workload. Group die
 156,410 um² (core 154,659 um²), with the top's own cells at 6,335 um², and group power 64.3 mW at the
@@ -63,11 +63,12 @@ global route (detailed routing is clean). Also open, and not in that file:
 - The top's setup margin is narrow: +4.0 ps by sign-off and +1.2 ps by flat timing, on the request
   paths from the tiles into the allocator's ready registers, which the repairs meet at high effort
   rather than by a shorter path (`runs/top_setup.rst`).
-- Surviving mutants have no better test yet: in the tile, 27 (`xb_req_ivc[0]` of the request register
-  stuck at 1) and control mutants 90 (the ring node's `send_answer` stuck at 1) and 98 (the register
-  block's `flit_in_t3` stuck at 1); in the top's control
-  set, 96 (a reset constant of `peer_up_q` in tile 0's front) and 99 (bit 15 of a counter register's
-  reset value in tile 7).
+- Four surviving mutants have no test that catches them: in the tile, 27 (`xb_req_ivc[0]` of the
+  request register stuck at 1), 90 (the ring node's `send_answer` stuck at 1) and 98 (the register
+  block's `flit_in_t3` stuck at 1), and in the top's control draw, 96 (a reset constant of
+  `peer_up_q` in tile 0's front). The verification plan argues for each why the group's ports cannot
+  show it; for 98 the argument is not backed by a completed proof. The top's mutant 99 is now caught
+  by the errors run (commit ee4c631).
 
 ## Building and testing
 
