@@ -223,6 +223,33 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - 4 edges
      - 0
      - die 156,410
+   * - top, spine 83 um
+     - 71aba56 with a spine of 83 um
+     - global route
+     - −43.2
+     - not recorded
+     - not timed
+     - 25 edges
+     - not routed
+     - die 157,896
+   * - top, column bands 36 um
+     - 05fe0e7 with bands of 36 um
+     - global route
+     - −73.6
+     - −7,945.5
+     - not timed
+     - 3 edges
+     - not routed
+     - die 156,410
+   * - top, column bands 40 um
+     - 05fe0e7 with bands of 40 um
+     - global route
+     - −107.0
+     - −28,962.6
+     - not timed
+     - 25 edges
+     - not routed
+     - die 156,410
    * - release 1.1, tile
      - 71aba56
      - routed GDS, SIGNOFF PASS

@@ -212,3 +212,114 @@ the bump feed points written anew, and judged at global route:
 The run was stopped there and not taken. The edges over capacity moved with the new placement rather
 than fall with the added tracks, so the overflow is local to where the allocator's cones and the
 crossbar buses meet, not a shortage of tracks across the whole spine. It stays open.
+
+Use of the spine's tracks
+-------------------------
+
+The spine check leaves the same kind of miss in every run: a few gcell edges over the router's capacity,
+each by one track, at places that move from run to run. To see why, the global router's guides of the
+release layout (commit 71aba56) were summed over the spine's horizontal gcell edges
+(``make top-spine-map``, picture ``spp_top_spine_use.png``). White marks 26 guides on an edge, about the
+router's capacity of an edge there (24 to 27 in its congestion report).
+
+.. list-table:: Guides per horizontal gcell edge in the spine, release 1.1
+   :header-rows: 1
+
+   * - x (um)
+     - Mean
+     - Edges at 26 or more
+   * - 9.7 to 106.6
+     - 9.5 to 16.1
+     - 0.7 to 5.5%
+   * - 126.0
+     - 17.1
+     - 21.5%
+   * - 184.1
+     - 21.3
+     - 37.3%
+   * - 232.6
+     - 26.2
+     - 66.1%
+   * - 251.9 (centre)
+     - 24.2
+     - 46.6%
+   * - 271.3
+     - 26.2
+     - 66.6%
+   * - 329.5
+     - 21.0
+     - 35.2%
+   * - 426.4 to 494.2
+     - 4.5 to 12.5
+     - 0.0 to 0.1%
+
+The middle 120 um of the spine runs at the router's capacity on average, and the spine's whole height is
+full from x 130 to 380 um. The few edges over capacity are where the router's last passes stop in that
+area, not a local cause. The peaks lie 20 to 30 um either side of the centre, where the buses of the
+inner tiles turn into the column cones, and not on the centre line that the cut count reads.
+
+Each of the following was judged at global route and not taken. The trials on the release layout reroute
+its global-route database with one corner loaded, which reproduces the flow's route within one edge (5
+edges against 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gcell edges over capacity
+     - Global route setup at SS
+   * - none (release 1.1, flow)
+     - 3 horizontal, 1 vertical
+     - −21.2 ps
+   * - column bands of 36 um (flow from the floorplan)
+     - 2 horizontal, 1 vertical
+     - −73.6 ps
+   * - column bands of 40 um, for the 2,044 bus wires at 90% of the band's tracks (flow from the floorplan)
+     - 24 horizontal, 1 vertical
+     - −107.0 ps
+   * - route without timing weights (trial)
+     - 4 horizontal, 1 vertical
+     - not compared
+   * - cells around each edge over capacity padded by one to three sites and legalised, then routed
+       again, up to four rounds (trial)
+     - 3 to 74 edges, no round at 0
+     - not compared
+
+The last rows show how little the result settles: the same placement with a few hundred cells moved by a
+site or two ends anywhere between 3 and 74 edges.
+
+The grid's share of the spine's tracks was measured in the same way. The spine's cells draw their supply
+through stacked vias from the M1 and M2 rails to the M5 straps, whose M4 pads stand at every rail under
+each strap, and the M6 straps take 0.67 um of every 5.4 um. Removing grid shapes from the spine's
+database, which leaves its cells unfed, is a measurement and not a layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid shapes removed from the spine (trial)
+     - Gcell edges over capacity
+   * - none
+     - 4 horizontal, 1 vertical
+   * - M6 straps
+     - 8 horizontal, 1 vertical
+   * - stacked vias under every other M5 strap
+     - 4 horizontal, 1 vertical
+   * - stacked vias under three in four M5 straps, x 110 to 400 um
+     - 3 horizontal, 1 vertical
+   * - stacked vias under every other M5 strap, x 110 to 400 um
+     - 1 vertical
+   * - every stacked via from M2 to M5
+     - 1 vertical
+   * - every stacked via from M2 to M5, and the M6 straps
+     - none
+
+Only the last left no edge over capacity. It frees 127,813 horizontal gcell-edge tracks on M4 and M6,
+2.6% of the die's horizontal resources and most of them in the spine, but the trials in between do not
+fall steadily with the tracks freed, so a thinner grid is no cure that one route can show, and it would
+raise the drop where the top's drop map already peaks. The one vertical edge, at x 138 um beside tile 1's
+``ring_clk`` pin, where the clock net may use only M4 and above, stays in every run but the last.
+
+The spine is short of horizontal tracks over its middle, not at one place, and the router's result moves
+by several edges with any small change. No change within the outline goal and the layer plan was seen to
+close it: the 83 um spine that the die area goal allows adds 3.7% of tracks and ended with 25 edges on its
+new placement. It stays open with its cause in the pending list.

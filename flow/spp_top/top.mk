@@ -215,6 +215,12 @@ $(TOP)/stamps/global_route.done: $(TOP)/stamps/global_route
 	    --floorplan $(TOP)/floorplan/floorplan.json --tech-lef $(TECH_LEF) --report $(TOP_REPORTS)/spine_global_route.txt
 	@touch $@
 
+# Map of the global router's horizontal use over the spine
+# White marks 26 guides on a gcell edge, about the router's capacity of an edge in the spine.
+top-spine-map: $(TOP)/stamps/global_route.done
+	$(PYTHON) $(TOP_LAYOUT_FLOW)/spine_map.py --guides $(TOP_RESULTS)/route.guide \
+	    --floorplan $(TOP)/floorplan/floorplan.json --png $(TOP_REPORTS)/spine_use.png
+
 # Top detailed route, routed timing repair and fill cells
 top-route: $(TOP)/stamps/route.done
 

@@ -58,7 +58,10 @@ with an empty HOME. The table of runs is in
 `runs/README.rst`, and the runs that closed the top's setup are in `runs/top_setup.rst`.
 
 Open items stand in `signoff/pending` with their figures and causes: the spine's residual congestion at
-global route (detailed routing is clean). Also open, and not in that file:
+global route (detailed routing is clean). The guides over the middle 120 um of the spine reach the
+router's capacity on average, so the few edges over it move with any change, and the trials that did not
+close it are in `runs/grid_and_spine.rst` (picture `runs/spp_top_spine_use.png`, from
+`make top-spine-map`). Also open, and not in that file:
 
 - The top's setup margin is narrow: +4.0 ps by sign-off and +1.2 ps by flat timing, on the request
   paths from the tiles into the allocator's ready registers, which the repairs meet at high effort
