@@ -13,7 +13,7 @@ BUILD := build
 
 .PHONY: all ci ci-scan-shift pictures model signoff project-checks test-model check-bench tile-synth tile-floorplan tile-global-place tile-check tile-place tile-timing \
         tile-equivalence tile-early tile-cts tile-route tile-final tile-views tile-signoff handoff check-floorplan \
-        top-synth top-early clean-tile FORCE
+        top-synth top-early prove-mutants clean-tile FORCE
 all: tile-place
 
 # Kit and threshold voltages
@@ -259,9 +259,21 @@ check-bench:
 ci-scan-shift: tile-global-place
 	$(MAKE) --no-print-directory scan-chains-tile scan-shift-tile SCAN_TILE_NETLIST=$(TILE)/global_place.v
 
+# Proofs of surviving mutants
+# A task that fails, times out or ends undecided fails the target.
+FORMAL := $(BUILD)/formal
+prove-mutants: THREADS := 4
+prove-mutants:
+	@echo "formal: packet CRC counter gate of spp_tile"
+	@mkdir -p $(FORMAL)
+	@sby -f -j $(THREADS) --prefix $(FORMAL)/spp_tile_packet_crc_gate tests/formal/spp_tile_packet_crc_gate.sby \
+	    > $(FORMAL)/spp_tile_packet_crc_gate.log 2>&1; status=$$?; \
+	grep -E "DONE|TIMEOUT|Error|summary: (successful|engine_|  (failed|reached|unreached))" $(FORMAL)/spp_tile_packet_crc_gate.log; \
+	exit $$status
+
 # Continuous integration
 ci: test-model check-bench xprop tile-global-place check-floorplan ci-scan-shift tile-equivalence \
-    tile-early top-early
+    tile-early top-early prove-mutants
 
 # Layout pictures for the README and runs/
 # The pictures are committed, and this target writes them again from the final layouts and the last drop runs.
