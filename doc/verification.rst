@@ -463,9 +463,11 @@ only by a body that waited 17 cycles against the limit of 16 in the phase of
 four single-VC tiles. With the new phases at the end of the run it is caught
 again, but by a margin of one cycle.
 
-No run can catch the survivors below, and each row is an argument, not a
-test. Mutants 27 and 90 of the tile's draw change outputs of the tile that the
-bench reaches only through the group, and the group's ports do not show them.
+No run can catch the survivors below. Each row is an argument, not a test,
+except the row of the tile's mutant 98, which rests on a proof (Proof of tile
+mutant 98, below). Mutants 27 and 90 of the tile's draw change outputs of the
+tile that the bench reaches only through the group, and the group's ports do
+not show them.
 
 .. list-table::
    :header-rows: 1
@@ -508,11 +510,16 @@ bench reaches only through the group, and the group's ports do not show them.
        counter still moves only on its event, a write or reset. The event
        (``count_packet_crc``) is high only in a cycle in which ``flit_in_t3``
        is high, because the framing's ``t2_compare`` and ``flit_in_t3`` both
-       load ``t1_valid`` at the same edge and both reset to 0. The gate is
-       therefore open whenever the counter can change, and the mutant is
-       equivalent. The sign-off's proof, which starts from zeros with
-       instances cut out, reports a difference in its first frame, which the
-       connected tile cannot produce.
+       load ``t1_valid`` at the same edge and both reset to 0. This is proved
+       on the whole tile, with every input free and a core reset first, by
+       k-induction (Yices) and by PDR (ABC) in ``make prove-mutants``. The
+       proof covers the register block's assertion that ``count_packet_crc``
+       comes only with ``flit_in_t3``, and that while ``flit_in_t3`` is low and
+       no reset or write opens the gate, the counter's next value equals its
+       value. A copy of the counter clocked on every edge is proved equal to
+       it in every cycle, so the mutant is equivalent. The sign-off's proof,
+       which starts from zeros with instances cut out, reports a difference in
+       its first frame, which the connected tile cannot produce.
 
 One branch is not reached. In ``spp_tile_ring_node``, state ``PENDING`` waits
 while the synchronized acknowledge of an earlier access is still high. After a
@@ -522,6 +529,81 @@ the agent then drops it within four core cycles. The first request after the
 reset reaches tile 0 two ring cycles after ``ring_up`` rises, when the
 synchronized acknowledge is already low. No exclusion is written, so the branch
 counts as missed.
+
+Proof of tile mutant 98
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-mutants`` runs SymbiYosys on ``spp_tile`` as synthesis reads it,
+with Yosys's ``read_slang`` and the sources of ``rtl/common`` and ``rtl/tile``.
+The clock gate, inverter and AO22 cells have formal models in ``tests/formal``,
+and every clock is modeled, so each flop moves only at an edge of its own gated
+clock. Every input of the tile is free in every step of the model, clocks, ring
+reset, ``scan_mode`` and ``scan_en`` included, and so is the initial state. The
+one constraint holds ``core_rst`` high up to the first rising edge of the core
+clock. Because the state is free before it, that edge stands for the first
+edge of any core reset. Free ring inputs cover any register access, a free
+``scan_en`` only opens gates, and a free ``scan_mode`` only switches the core
+clock between two free clocks, so the result holds in every environment of the
+tile, the group's included.
+
+The checks are bound into the RTL from ``tests/formal``, and the RTL is not
+changed. The tile's other assertions (skid buffer, request and framing) are
+left out of this run. The request's grant check assumes the top's grants, and
+with ``xb_gnt`` free it fails within two core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Result
+   * - ``count_packet_crc`` only with ``flit_in_t3``, at each core edge out of
+       reset (the assertion in ``spp_tile_regs``)
+     - proved
+   * - ``t2_compare`` only with ``flit_in_t3``, in every state after the first
+       core edge
+     - proved, and needed by k-induction because the first check is sampled
+       only at edges
+   * - next value of ``PACKET_CRC_ERRORS`` equals its value while reset,
+       a write to it and ``flit_in_t3`` are low
+     - proved
+   * - a copy of the counter clocked on every core edge equals the counter
+     - proved
+   * - a packet CRC error is counted (cover)
+     - reached in step 13 of the model, where a core cycle takes at least two
+       steps
+
+The checks are inductive at a depth of one step, and the target runs
+k-induction to eight. The target takes 13 s with four jobs: 8 s for
+k-induction, 10 s for PDR and 12 s for the cover. A task that fails, times out
+or ends undecided fails the target, which is part of CI.
+
+The same proof was run on copies of the RTL and of the checks made for the
+purpose outside the repository. Each copy that breaks the rule gives a
+counterexample. The reset value of ``t1_valid`` does not matter, since
+``t2_compare`` and ``flit_in_t3`` still load the same value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Engine
+     - Result
+   * - ``t2_compare`` reset to 1
+     - k-induction, PDR
+     - fails in step 1 (state invariant and next value)
+   * - ``t2_compare`` reset to 1, formal checks removed
+     - k-induction
+     - the assertion in ``spp_tile_regs`` fails in step 3
+   * - ``t1_valid`` reset to 1
+     - k-induction
+     - proved
+   * - next value check without the write term
+     - k-induction
+     - fails in step 7
+   * - gate of ``PACKET_CRC_ERRORS`` without the write term, depth 24
+     - k-induction
+     - the counter copy fails in step 9
 
 Protocol models
 ---------------
@@ -622,7 +704,8 @@ fails.
 CI runs sign-off's lock, design and bench checks, the mutants from the first
 passing landing and the coverage from RTL freeze. It also runs the flow through
 global placement with an equivalence check of its last netlist against the RTL,
-the early sign-off check of each level, and the floorplan and scan check.
+the early sign-off check of each level, the floorplan and scan check, and the
+proofs of ``make prove-mutants``.
 ``make signoff`` rebuilds each level from a clean checkout to GDS, runs the
 full sign-off and the scripts above, and its misses are listed with their
 figures until they are closed.

@@ -67,15 +67,15 @@ global route (detailed routing is clean). Also open, and not in that file:
   request register stuck at 1), 90 (the ring node's `send_answer` stuck at 1) and 98 (the register
   block's `flit_in_t3` stuck at 1), and in the top's control draw, 96 (a reset constant of
   `peer_up_q` in tile 0's front). The verification plan argues for each why the group's ports cannot
-  show it; for 98 the argument is not backed by a completed proof. The top's mutant 99 is now caught
-  by the errors run (commit ee4c631).
+  show it. For 98 the argument is proved on the whole tile by `make prove-mutants`, so that mutant is
+  equivalent. The top's mutant 99 is now caught by the errors run (commit ee4c631).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on an empty build folder. It runs the reference
 model's tests, the bench with coverage and mutants through the sign-off command, the reset state check, the tile's flow
 through global placement with its floorplan and scan checks, a scan shift simulation, equivalence of the
-placed tile against the RTL, and early sign-off at both levels.
+placed tile against the RTL, early sign-off at both levels, and the formal proofs of `make prove-mutants`.
 
 | Target | What it does |
 |---|---|
@@ -85,11 +85,12 @@ placed tile against the RTL, and early sign-off at both levels.
 | `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make project-checks` | the project's own checks of the routed layouts: flat timing, skew, scan phases, cell mix, utilization, spine, reset state, scan shift, idle power and static drop |
 | `make model` | the protocol models (outside CI) |
+| `make prove-mutants` | the formal proofs that surviving mutants cannot change the tile (SymbiYosys) |
 | `make handoff` | the hand-off files of the tile and the group, below |
 
 You need the installed `signoff` command, which is the project's sign-off, the OpenROAD flow scripts with
-the ASAP7 platform, Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence
-tools listed with their versions in `tools/README.rst`. `make model` needs the `rumur` package. Keep
+the ASAP7 platform, Yosys with SymbiYosys and Yices, Verilator and KLayout, and the synthesis, layout,
+simulation and equivalence tools listed with their versions in `tools/README.rst`. `make model` needs the `rumur` package. Keep
 `build/` as a link to a cache folder of your own.
 
 ## Hand-off
