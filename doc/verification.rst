@@ -574,14 +574,18 @@ with ``xb_gnt`` free it fails within two core cycles.
        steps
 
 The checks are inductive at a depth of one step, and the target runs
-k-induction to eight. The target takes 13 s with four jobs: 8 s for
-k-induction, 10 s for PDR and 12 s for the cover. A task that fails, times out
+k-induction to 24 steps, so that its base case reaches a register write. The
+target takes 16 s with four jobs: 15 s for k-induction, 7 s for PDR and 9 s for
+the cover. A task that fails, times out
 or ends undecided fails the target, which is part of CI.
 
 The same proof was run on copies of the RTL and of the checks made for the
-purpose outside the repository. Each copy that breaks the rule gives a
-counterexample. The reset value of ``t1_valid`` does not matter, since
-``t2_compare`` and ``flit_in_t3`` still load the same value.
+purpose outside the repository, with the results below. Each copy that breaks
+the rule gives a counterexample. The reset value of ``t1_valid`` does not
+matter, since ``t2_compare`` and ``flit_in_t3`` still load the same value. On a
+copy of the repository with ``t2_compare`` reset to 1, ``make prove-mutants``
+stops with an error, and so it does on the frozen RTL with the time limit cut
+to 5 s.
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +605,9 @@ counterexample. The reset value of ``t1_valid`` does not matter, since
    * - next value check without the write term
      - k-induction
      - fails in step 7
-   * - gate of ``PACKET_CRC_ERRORS`` without the write term, depth 24
+   * - gate of ``PACKET_CRC_ERRORS`` without the write term
      - k-induction
-     - the counter copy fails in step 9
+     - the counter copy fails in step 9 (undecided at a depth of 8)
 
 Protocol models
 ---------------
