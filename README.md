@@ -66,12 +66,12 @@ close it are in `runs/grid_and_spine.rst` (picture `runs/spp_top_spine_use.png`,
 - The top's setup margin is narrow: +4.0 ps by sign-off and +1.2 ps by flat timing, on the request
   paths from the tiles into the allocator's ready registers, which the repairs meet at high effort
   rather than by a shorter path (`runs/top_setup.rst`).
-- Four surviving mutants have no test that catches them: in the tile, 27 (`xb_req_ivc[0]` of the
-  request register stuck at 1), 90 (the ring node's `send_answer` stuck at 1) and 98 (the register
-  block's `flit_in_t3` stuck at 1), and in the top's control draw, 96 (a reset constant of
-  `peer_up_q` in tile 0's front). The verification plan argues for each why the group's ports cannot
-  show it. For 98 the argument is proved on the whole tile by `make prove-mutants`, so that mutant is
-  equivalent. The top's mutant 99 is now caught by the errors run (commit ee4c631).
+- Three surviving mutants have no test that catches them: in the tile, 27 (`xb_req_ivc[0]` of the
+  request register stuck at 1) and 90 (the ring node's `send_answer` stuck at 1), and in the top's
+  control draw, 96 (a reset constant of `peer_up_q` in tile 0's front). The verification plan argues for
+  each why the group's ports cannot show it. The tile's mutant 98 (the register block's `flit_in_t3`
+  stuck at 1) is proved equivalent on the whole tile by `make prove-mutants`. The top's mutant 99 is
+  now caught by the errors run (commit ee4c631).
 
 ## Building and testing
 
