@@ -435,7 +435,14 @@ In the layout of release 1.1 the spine check counts 3,142 nets at the centre
 the router's capacity, three of them under the allocator's lower part. A spine
 of 83 um, the most that the area goal allows, moved the overflow instead of
 removing it (25 edges at global route, Spine of 83 um in the run records), so
-the spine stays at 80 um and its congestion is open.
+the spine stays at 80 um and its congestion is open. The router's guides show
+why: over the middle 120 um of the spine they reach the router's capacity on
+average, with the peaks 20 to 30 um either side of the centre where the inner
+tiles' buses turn into the column cones. Taller column bands, local spreading
+and a thinner supply grid there each moved the edges over capacity without
+removing them (Use of the spine's tracks in the run records). No change within the
+area goal and the top's layers (M2 to M7) was seen to close it. A cure needs
+more horizontal tracks over the spine's middle, or fewer wires across it.
 
 Die outline
 ~~~~~~~~~~~
