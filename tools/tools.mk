@@ -13,6 +13,9 @@ SYNTHESIS_SCRIPT := tools/synth.tcl
 ROUTER := /usr/local/bin/laypnr
 ROUTER_RUN = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
 
+# The router's log line for each file that it writes, with the file's path and digest
+ROUTER_WRITTEN := wrote (\S+) sha256=([0-9a-f]{64})(\s.*)?
+
 # Clock tree options of the router
 # The tree builder spends skew on data paths unless a limit bounds it. 20 ps keeps the tile tree within
 # its 30 ps share of the group's skew once routing has added its part. SLVT buffers and a 60 ps slew aim
