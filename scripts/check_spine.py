@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-from layout_files import LayoutError, described, placed_pin, read_def, read_lef
+from layout_files import LayoutError, described, overflow_lines, placed_pin, read_def, read_lef, route_overflow
 
 # The spine's own cells, their pins and the supply vias take about a third of the tracks at the
 # centre, which leaves about 37 of the 58.7 tracks a micron on M2, M4 and M6 for wires that cross.
@@ -185,27 +185,6 @@ def spine_use(guides, tracks, layout, low, high, lines):
     return figures
 
 
-def router_overflow(path, low, high):
-    """Gcell edges that the router reported over capacity, inside the spine and elsewhere."""
-    counts = collections.Counter()
-    kind = None
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            text = line.strip()
-            if text.startswith("violation type:"):
-                kind = text.split(":", 1)[1].strip().split()[0].lower()
-            elif text.startswith("bbox"):
-                found = re.match(r"bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)", text)
-                if found is None or kind is None:
-                    raise LayoutError(f"unparsed line {number} in {path}")
-                y = (float(found.group(2)) + float(found.group(4))) / 2
-                counts[(kind, low < y < high)] += 1
-                kind = None
-            elif text and not text.startswith(("srcs:", "comment:")):
-                raise LayoutError(f"unparsed line {number} in {path}")
-    return counts
-
-
 def main():
     parser = argparse.ArgumentParser(description="Count the wires across the spine's centre and, after a global "
                                                  "route, its congestion.")
@@ -213,7 +192,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="kit LEFs and the tile's abstract")
     parser.add_argument("--layers", nargs="+", default=["M2", "M4", "M6"])
     parser.add_argument("--guides", help="route guides of the top's global route")
-    parser.add_argument("--congestion-report", help="the router's congestion report, written only on overflow")
+    parser.add_argument("--log", help="the log of the top's global route step")
+    parser.add_argument("--written-pattern", required=True,
+                        help="regular expression of the router\'s line for a written file, path and digest as groups")
+    parser.add_argument("--congestion-report", help="where the router writes its congestion report, only on overflow")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -250,25 +232,22 @@ def main():
         figures.update({"spine_cut_count": total, "spine_usable_tracks": usable,
                         "spine_cut_use_pct": 100.0 * total / usable})
 
-        # Judge congestion by the router's own report, which it writes only on overflow
-        # Horizontal congestion falls on M2, M4 and M6, the top's horizontal layers.
-        if arguments.guides:
-            print(f"spine: reading {arguments.guides}")
-            guides = read_guides(arguments.guides, set(arguments.layers))
-            if not guides:
-                raise LayoutError(f"no guides on {', '.join(arguments.layers)} in {arguments.guides}")
-            figures.update(spine_use(guides, tracks, layout, low, high, lines))
-            report = arguments.congestion_report
-            counts = router_overflow(report, low, high) if report else collections.Counter()
-            inside = counts[("horizontal", True)]
-            lines.append(f"router: {inside} horizontal gcell edges over capacity in the spine, "
-                         f"{counts[('horizontal', False)]} outside it, {counts[('vertical', True)]} vertical ones "
-                         f"in it ({report or 'no congestion report'})")
-            figures["spine_overflow_edges"] = inside
-            passed &= inside == 0
-            lines.append(f"congestion: {'pass' if inside == 0 else 'FAIL'}, from {arguments.guides}\n")
-        else:
-            lines.append("congestion: not checked, no global route given\n")
+        # Judge congestion by the last global route's log and the report that it names
+        print(f"spine: reading {arguments.log} and {arguments.guides}")
+        route, edges = route_overflow(arguments.log, arguments.guides, arguments.congestion_report,
+                                      arguments.written_pattern)
+        guides = read_guides(arguments.guides, set(arguments.layers))
+        if not guides:
+            raise LayoutError(f"no guides on {', '.join(arguments.layers)} in {arguments.guides}")
+        figures.update(spine_use(guides, tracks, layout, low, high, lines))
+        report_lines, counts = overflow_lines(route, edges, lambda edge: low < edge["y"] < high, arguments.log)
+        lines.extend(report_lines)
+        congestion_ok = not edges and route["total"] == 0
+        passed &= congestion_ok
+        figures.update({"spine_overflow_edges": counts[("horizontal", True)], "top_overflow_edges": len(edges),
+                        "route_overflow_tracks": route["total"]})
+        lines.append(f"congestion: {'pass' if congestion_ok else 'FAIL'}, gcell edges over capacity in "
+                     f"the top {len(edges)}, total overflow {route['total']} in the log\n")
     except (LayoutError, OSError) as error:
         lines.append(f"cannot run: {error}")
         passed = False

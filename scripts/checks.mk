@@ -69,21 +69,23 @@ check-utilization: check-layouts
 	@$(PYTHON) scripts/check_utilization.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \
 	    $(addprefix --lef ,$(LAYOUT_CHECK_LEFS)) --report $(LAYOUT_CHECKS)/utilization.txt
 
-# Spine cut count, and its congestion once the top is globally routed
-# The router writes a congestion report only when a route ends with overflow, and the last incremental
-# route of the global route step writes the one that matches the guides. Guides and report count only
-# when the top's layout is past placement and they are newer than the clock trees they were routed on,
-# so a report left by an earlier route of the same trees must be deleted before the step is run again.
+# Spine cut count and the congestion of the top's last global route
+# The router writes a congestion report only when a route ends with overflow, so the route's log must
+# confirm a route without one. Guides and log are passed only when the top's layout is past placement
+# and they are newer than the clock trees they were routed on. A placed top, or one whose trees were
+# built again, fails the check until it is routed again.
 after_trees = $(if $(filter 3_%,$(notdir $(CHECK_TOP_LAYOUT))),,$(shell test -f $(1) && \
     test $(1) -nt $(TOP_RESULTS)/4_cts.odb && echo $(1)))
 CHECK_TOP_GUIDES ?= $(call after_trees,$(TOP_RESULTS)/route.guide)
+CHECK_TOP_GRT_LOG ?= $(call after_trees,$(BUILD)/spp_top/orfs/logs/asap7/spp_top/base/5_1_grt.log)
 TOP_ROUTER_REPORTS = $(BUILD)/spp_top/orfs/reports/asap7/spp_top/base
-CHECK_TOP_CONGESTION ?= $(call after_trees,$(TOP_ROUTER_REPORTS)/congestion_final.rpt)
+CHECK_TOP_CONGESTION ?= $(TOP_ROUTER_REPORTS)/congestion_final.rpt
 
 check-spine: check-layouts
 	@$(PYTHON) scripts/check_spine.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(LAYOUT_CHECK_LEFS)) \
-	    $(addprefix --guides ,$(CHECK_TOP_GUIDES)) $(addprefix --congestion-report ,$(CHECK_TOP_CONGESTION)) \
-	    --report $(LAYOUT_CHECKS)/spine.txt
+	    $(addprefix --guides ,$(CHECK_TOP_GUIDES)) $(addprefix --log ,$(CHECK_TOP_GRT_LOG)) \
+	    --written-pattern '$(ROUTER_WRITTEN)' \
+	    --congestion-report $(CHECK_TOP_CONGESTION) --report $(LAYOUT_CHECKS)/spine.txt
 
 # Scan chain definitions
 # A definition is written from a netlist only where the stitch's chain lists agree with it. Each tile

@@ -7,6 +7,10 @@ import pathlib
 import re
 import sys
 
+# Read the router's log and report as the layout checks do
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+from layout_files import LayoutError, overflow_lines, route_overflow  # noqa: E402
+
 
 def read_directions(lef_path):
     """Preferred direction of each routing layer."""
@@ -71,33 +75,17 @@ def read_guides(path):
     guides = []
     net = None
     with open(path) as stream:
-        for line in stream:
+        for number, line in enumerate(stream, 1):
             words = line.split()
             if len(words) == 1 and words[0] not in ("(", ")"):
                 net = words[0]
-            elif len(words) == 5 and net is not None:
+            elif len(words) == 5 and net is not None and all(re.fullmatch(r"-?\d+", value) for value in words[:4]):
                 guides.append((net, words[4], tuple(int(value) for value in words[:4])))
+            elif words and words[0] not in ("(", ")"):
+                raise LayoutError(f"unparsed line {number} in {path}")
+    if not guides:
+        raise LayoutError(f"no guides in {path}")
     return guides
-
-
-def read_congestion(path, box):
-    """Tracks over the global router's capacity in gcells inside a box, by direction."""
-    overflow = {}
-    kind = None
-    amount = 0
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("violation type:"):
-                kind = line.split(":", 1)[1].split()[0].lower()
-            match = re.search(r"congestion:(\d+)", line)
-            if match:
-                amount = int(match.group(1))
-            match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
-            if match and kind is not None:
-                x1, y1, x2, y2 = (float(value) for value in match.groups())
-                if x1 >= box[0] and x2 <= box[2] and y1 >= box[1] and y2 <= box[3]:
-                    overflow[kind] = overflow.get(kind, 0) + amount
-    return overflow
 
 
 def main():
@@ -105,10 +93,11 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--guides")
-    parser.add_argument("--congestion", help="the global router's congestion report")
-    parser.add_argument("--no-overflow", action="store_true",
-                        help="the router wrote no congestion report, which it writes only on overflow")
+    parser.add_argument("--guides", required=True, help="route guides of the top's global route")
+    parser.add_argument("--log", required=True, help="the log of the top's global route step")
+    parser.add_argument("--written-pattern", required=True,
+                        help="regular expression of the router\'s line for a written file, path and digest as groups")
+    parser.add_argument("--congestion", help="where the router writes its congestion report, only on overflow")
     parser.add_argument("--layers", nargs="+", default=["M2", "M3", "M4", "M5", "M6", "M7"])
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -131,12 +120,23 @@ def main():
             rows.update(start + k * step for k in range(count) if low <= start + k * step <= high)
         capacity[layer] = len(rows)
 
+    # Judge the last global route by its log and the congestion report that it names
+    try:
+        print(f"spine: reading {arguments.log} and {arguments.guides}")
+        route, edges = route_overflow(arguments.log, arguments.guides, arguments.congestion,
+                                      arguments.written_pattern)
+        guides = read_guides(arguments.guides)
+    except (LayoutError, OSError) as error:
+        pathlib.Path(arguments.report).write_text(f"cannot run: {error}\nSPINE FAIL\n")
+        print(f"spine: cannot run: {error}")
+        print(f"spine: FAIL, see {arguments.report}")
+        return 1
+
     # Count the nets whose guides cross the centre inside the spine
     guided = {}
-    if arguments.guides:
-        for net, layer, (x1, y1, x2, y2) in read_guides(arguments.guides):
-            if layer in capacity and x1 <= centre < x2 and y2 > low and y1 < high:
-                guided.setdefault(layer, set()).add(net)
+    for net, layer, (x1, y1, x2, y2) in guides:
+        if layer in capacity and x1 <= centre < x2 and y2 > low and y1 < high:
+            guided.setdefault(layer, set()).add(net)
 
     # Count the routed wires that cross the centre inside the spine
     routed = {}
@@ -163,23 +163,24 @@ def main():
     used = total["routed"] if segments else total["guided"]
     lines.append(f"{'all':6s} {total['tracks']:7d} {total['guided']:12d} {total['routed']:13d} "
                  f"{100.0 * used / max(total['tracks'], 1):5.1f}%")
-    if arguments.congestion:
-        spine_box = floorplan["spine"]
-        overflow = read_congestion(arguments.congestion, spine_box)
-        lines.append("")
-        lines.append(f"Tracks over the global router's capacity in the spine ({spine_box[0]:.1f} {spine_box[1]:.1f} "
-                     f"{spine_box[2]:.1f} {spine_box[3]:.1f} um): horizontal {overflow.get('horizontal', 0)}, "
-                     f"vertical {overflow.get('vertical', 0)}")
-    elif arguments.no_overflow:
-        spine_box = floorplan["spine"]
-        lines.append("")
-        lines.append(f"Tracks over the global router's capacity in the spine ({spine_box[0]:.1f} {spine_box[1]:.1f} "
-                     f"{spine_box[2]:.1f} {spine_box[3]:.1f} um): horizontal 0, vertical 0 (no congestion report, "
-                     f"which the router writes only on overflow)")
-    pathlib.Path(arguments.report).write_text("\n".join(lines) + "\n")
+
+    # Hold every gcell edge of the top to the router's capacity
+    spine_box = floorplan["spine"]
+    lines.append("")
+    lines.append(f"Gcell edges over the global router's capacity, in the spine ({spine_box[0]:.1f} {spine_box[1]:.1f} "
+                 f"{spine_box[2]:.1f} {spine_box[3]:.1f} um) and outside it")
+    lines.extend(overflow_lines(route, edges, lambda edge: spine_box[0] <= edge["x"] <= spine_box[2]
+                                and spine_box[1] <= edge["y"] <= spine_box[3], arguments.log)[0])
+    passed = not edges and route["total"] == 0
+    lines.append(f"congestion: {'pass' if passed else 'FAIL'}, gcell edges over capacity in the top {len(edges)}, "
+                 f"total overflow {route['total']} in the log")
+    verdict = "PASS" if passed else "FAIL"
+    pathlib.Path(arguments.report).write_text("\n".join(lines) + f"\nSPINE {verdict}\n")
     for line in lines[1:]:
         print(f"spine: {line}")
+    print(f"spine: {verdict}, see {arguments.report}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -202,6 +202,12 @@ top-global-route: $(TOP)/stamps/global_route.done
 # routed repair on extracted wires then need 483 buffers in all.
 TOP_GRT_HOLD_MARGIN := -1000
 TOP_CONGESTION = $(TOP)/orfs/reports/asap7/spp_top/base/congestion_final.rpt
+TOP_GRT_LOG = $(TOP)/orfs/logs/asap7/spp_top/base/5_1_grt.log
+# Go on past an overflowing global route unless TOP_SPINE_STOP is 1
+# The route is still detailed, so that its timing can be read, and the spine check of the project checks
+# fails the layout.
+TOP_SPINE_STOP ?= 0
+top_spine_failed = $(if $(filter 1,$(TOP_SPINE_STOP)),,|| echo "spine: FAIL at global route; detailed routing goes on and check-spine fails this layout")
 $(TOP)/stamps/global_route: $(TOP)/stamps/cts.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/cts tools/top_global_route.tcl tools/top_aim.tcl \
 	    $(TOP_LAYOUT_FLOW)/route_layers.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl $(TOP_LAYOUT_FLOW)/post_global_route.tcl \
@@ -212,8 +218,9 @@ $(TOP)/stamps/global_route.done: $(TOP)/stamps/global_route
 	$(TOP_FLOW) HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt
 	LAYOUT=$(TOP_GRT) DEF=$(TOP)/global_route.def VERILOG=$(TOP)/global_route.v $(ROUTER_RUN) flow/write_layout.tcl
 	$(PYTHON) $(TOP_LAYOUT_FLOW)/spine_crossings.py --def $(TOP)/global_route.def --guides $(TOP_RESULTS)/route.guide \
-	    $$(test -f $(TOP_CONGESTION) && echo --congestion $(TOP_CONGESTION) || echo --no-overflow) \
-	    --floorplan $(TOP)/floorplan/floorplan.json --tech-lef $(TECH_LEF) --report $(TOP_REPORTS)/spine_global_route.txt
+	    --log $(TOP_GRT_LOG) --written-pattern '$(ROUTER_WRITTEN)' --congestion $(TOP_CONGESTION) \
+	    --floorplan $(TOP)/floorplan/floorplan.json --tech-lef $(TECH_LEF) --report $(TOP_REPORTS)/spine_global_route.txt \
+	    $(top_spine_failed)
 	@touch $@
 
 # Map of the global router's horizontal use over the spine
@@ -250,8 +257,10 @@ $(TOP)/stamps/final.done: $(TOP)/stamps/final
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/spp_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/spp_top.spef
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/spp_top.own.gds
-	$(PYTHON) $(TOP_LAYOUT_FLOW)/spine_crossings.py --def $(TOP_FINAL)/spp_top.def \
-	    --floorplan $(TOP)/floorplan/floorplan.json --tech-lef $(TECH_LEF) --report $(TOP_REPORTS)/spine_route.txt
+	$(PYTHON) $(TOP_LAYOUT_FLOW)/spine_crossings.py --def $(TOP_FINAL)/spp_top.def --guides $(TOP_RESULTS)/route.guide \
+	    --log $(TOP_GRT_LOG) --written-pattern '$(ROUTER_WRITTEN)' --congestion $(TOP_CONGESTION) \
+	    --floorplan $(TOP)/floorplan/floorplan.json --tech-lef $(TECH_LEF) --report $(TOP_REPORTS)/spine_route.txt \
+	    $(top_spine_failed)
 	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_LAYOUT=$(TOP_RESULTS)/6_final.odb TOP_CLOCK_STAGE=final \
 	    TOP_CLOCK_SPEF=$(TOP_FINAL)/spp_top.spef
 	LAYOUT=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/spp_top.spef LIBERTY="$(TOP_LIBS)" CORNER=ss \
