@@ -5,6 +5,12 @@ foreach library $::env(LIBERTY) {
     read_liberty $library
 }
 read_db $::env(LAYOUT)
+read_spef $::env(SPEF)
+
+# Read the constraints on the extracted clock wires
+# The budgets' reference is the register nearest the mean arrival. Picked before the parasitics were read,
+# it put the link inputs 8 ps better than sign-off's reading (+0.5 against -7.6 ps on one layout). The
+# parasitics are read again so that the port loads that the constraints set are timed.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -233,7 +233,8 @@ top-spine-map: $(TOP)/stamps/global_route.done
 top-route: $(TOP)/stamps/route.done
 
 $(TOP)/stamps/route: $(TOP)/stamps/global_route.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/global_route tools/top_routed_repair.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl
+	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/global_route tools/top_routed_repair.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl \
+	    $(TOP_LAYOUT_FLOW)/balance_tiles.tcl $(TOP_LAYOUT_FLOW)/view_insertion.tcl
 
 $(TOP)/stamps/route.done: $(TOP)/stamps/route
 	@echo "layout: detailed route and fill cells of spp_top"
