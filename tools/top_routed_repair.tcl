@@ -13,6 +13,23 @@ set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$extraction
 write_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
+
+# Balance the tiles' clock pins on the extracted routes
+# The new buffers are routed with the step's own detailed route settings.
+set ::tile_balance_route_args $::all_args
+source [file join [file dirname [info script]] .. flow spp_top balance_tiles.tcl]
+
+# Read the constraints again on the new extraction
+# Each port budget's reference is the register nearest the mean, picked on the extracted clock wires as
+# sign-off picks it.
+extract_parasitics {*}$extraction
+write_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
+report_tile_balance "extracted again"
 source [file join [file dirname [info script]] .. flow spp_top recover_power.tcl]
 spp_recover_vt 20 50
 # Hold is held to the test modes' margin here, where the repair watches functional setup: left to the
