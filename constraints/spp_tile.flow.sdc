@@ -40,9 +40,13 @@ set ring [at_mean_arrival ring_clk]
 set scan [at_mean_arrival scan_clk]
 
 # Budget the link
+# In the group the top's port buffer and its wire take about 20 ps of the link's 330 ps before the tile's
+# pin, and once the tiles were clocked with the top, flat timing of the group, then counted from a register
+# at the group's mean, missed by 2.6 ps on lnk_valid. The tile is held to 355 ps here, tighter than its
+# sign-off.
 set link_inputs [get_ports {lnk_valid lnk_flit* lnk_side* lnk_peer_up}]
 set link_outputs [get_ports {lnk_credit* lnk_up}]
-set_input_delay {*}$core -max 330 $link_inputs
+set_input_delay {*}$core -max 355 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max 330 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
@@ -58,8 +62,10 @@ set_input_delay {*}$core -max 300 $allocator_outputs
 set_input_delay {*}$core -min 0 $allocator_outputs
 
 # Budget the crossbar data
+# The longest bus, from tile 3 to column 0, met the top's sign-off by 0.0 ps with the tiles clocked with
+# the top, so the tile keeps 15 ps more than its sign-off's 700 ps.
 set crossbar_data [get_ports {xb_flit* xb_side*}]
-set_output_delay {*}$core -max 700 $crossbar_data
+set_output_delay {*}$core -max 715 $crossbar_data
 set_output_delay {*}$core -min 0 $crossbar_data
 
 # Budget the core reset
