@@ -36,6 +36,11 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/spine_vias.tcl
+# Each rail in the middle of the spine keeps the upper vias of one strap of its net in this many
+# With the M3 straps, every fourth, sixth and eighth strap left the top's drop at 1.25 times the peak at
+# 1.69%, 1.74% and 1.93%, and the final global routes 2, 6 and 2 gcell edges over capacity, so the
+# fourth is kept.
+export SPINE_VIA_EVERY ?= 4
 
 # Routing layers
 # Signals and clocks route up to M7, and M8 and M9 carry only the grid.
