@@ -68,9 +68,10 @@ proc referenced_delays {} {
 # Budget the top's own ports from the top's registers
 # The constraints take each port budget from the register nearest the mean clock arrival. Flat, that mean
 # also counts the tiles' registers, which the top's sign-off reads as macros, and in test it moved the
-# column channels' outside clock onto a register of tile 4. A port whose paths reach no tile register
+# column channels' outside clock onto a register of tile 4. Every port whose paths reach a register
 # therefore counts from the top's register nearest the mean of the top's own registers, as in the top's
-# sign-off.
+# sign-off. The link ports, whose paths end in the tiles, once counted from the group's mean, which moves
+# with the tiles and hid a tile clocked apart from the top.
 proc in_tile {name} {
     expr {[regexp {^([^/]+)/} $name -> head] && $head in $::tiles}
 }
@@ -107,22 +108,13 @@ if {$propagated} {
                   [get_name $clock] [llength $arrivals] $mean $nearest]
     }
 
-    # Find the ports whose paths reach only the top's registers
-    # A port whose paths reach nothing in this mode keeps its budget. Every delay is set only once all ports
-    # are sorted, because each change of a constraint makes the next walk time the design again.
+    # Find the ports that count from another register
+    # Every delay is set only once all ports are sorted, because each change of a constraint makes the next
+    # walk time the design again.
     set moved [dict create]
     dict for {port delay} [referenced_delays] {
         set clock [dict get $delay clock]
-        if {![dict exists $own_reference $clock] || [dict get $delay reference] eq [dict get $own_reference $clock]} {
-            continue
-        }
-        if {[dict get $delay direction] eq "input"} {
-            set reached [get_fanout -from [get_ports $port] -endpoints_only]
-        } else {
-            set reached [get_fanin -to [get_ports $port] -startpoints_only]
-        }
-        set names [lsearch -all -inline -not -exact [lmap pin $reached {get_full_name $pin}] $port]
-        if {[llength $names] > 0 && 1 ni [lmap name $names {in_tile $name}]} {
+        if {[dict exists $own_reference $clock] && [dict get $delay reference] ne [dict get $own_reference $clock]} {
             dict set moved $port $delay
         }
     }

@@ -34,13 +34,13 @@ foreach {check delay} {setup max hold min} {
 }
 
 # Time the request and grant paths across each tile edge
-# A request leaves the tile on xb_req_* and a grant enters it on xb_gnt.
+# A request leaves the tile on xb_req_*, and a grant and the output VC state enter it on xb_gnt and xb_ready.
 set edge_worst [dict create]
 puts $report "Request and grant paths"
 puts $report [format "%-8s %-8s %-6s %9s  %s" path tile check slack "startpoint -> endpoint"]
 foreach kind {request grant} {
     foreach tile $tiles {
-        set pins [get_pins [expr {$kind eq "request" ? "$tile/xb_req_*" : "$tile/xb_gnt"}]]
+        set pins [get_pins [expr {$kind eq "request" ? "$tile/xb_req_*" : "$tile/xb_gnt $tile/xb_ready*"}]]
         foreach {check delay} {setup max hold min} {
             set path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
             if {[llength $path] == 0} {
@@ -78,7 +78,7 @@ foreach kind {request grant} {
     foreach {check delay} {setup max hold min} {
         if {[dict exists $edge_worst $kind/$check]} {
             set tile [lindex [dict get $edge_worst $kind/$check] 1]
-            set pins [expr {$kind eq "request" ? "$tile/xb_req_*" : "$tile/xb_gnt"}]
+            set pins [expr {$kind eq "request" ? "$tile/xb_req_*" : "$tile/xb_gnt $tile/xb_ready*"}]
             set report [open $::env(REPORT) a]
             puts $report "\nWorst $kind $check path, through $pins"
             close $report
