@@ -304,7 +304,53 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - 0 H, 1 V
      - pass, default draw
      - die 157,862, cells 6,195
+   * - clock and supply, trial C2, top
+     - before 6fc2a00 (working tree)
+     - routed GDS
+     - 0.0 (sign-off)
+     - not recorded
+     - not recorded
+     - 4 H, 1 V
+     - not run
+     - die 157,862
+   * - clock and supply, trial C4, top
+     - before 6fc2a00 (working tree)
+     - routed GDS
+     - +16.3 (sign-off)
+     - 0
+     - +13.4
+     - 2 H, 0 V
+     - not run
+     - die 157,862
+   * - clock and supply, trial C5, top
+     - 19079e0 (layout)
+     - routed GDS
+     - +7.2 (sign-off)
+     - 0
+     - +7.3
+     - 2 H, 0 V
+     - seed 2 on the same layout (release run)
+     - die 157,862
+   * - release 1.2, tile
+     - 3948dc9
+     - routed GDS, SIGNOFF PASS
+     - +40.5 (sign-off)
+     - 0
+     - +8.5
+     - not counted
+     - pass, three draws
+     - die 12,236, cells 6,048
+   * - release 1.2, top
+     - 3948dc9
+     - routed GDS, SIGNOFF PASS
+     - +7.2 (sign-off)
+     - 0
+     - +7.3
+     - 2 H, 0 V
+     - pass, three draws
+     - die 157,862, cells 6,152
 Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst,
-top_signoff.rst, vt_and_hold.rst, top_setup.rst, release_1.1.rst and outline_1.2.rst. The sign-off lines of the last runs are in spp_tile_signoff.txt and
+top_signoff.rst, vt_and_hold.rst, top_setup.rst, release_1.1.rst, outline_1.2.rst, clock_and_supply_1.2.rst and
+release_1.2.rst. The sign-off lines of the last runs are in spp_tile_signoff.txt and
 spp_top_signoff.txt, and their figures in signoff.csv; those of the outline of release 1.2 are in
 outline_1.2_signoff.txt and outline_1.2_signoff.csv.

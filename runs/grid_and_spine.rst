@@ -219,7 +219,7 @@ Use of the spine's tracks
 The spine check leaves the same kind of miss in every run: a few gcell edges over the router's capacity,
 each by one track, at places that move from run to run. To see why, the global router's guides of the
 release layout (commit 71aba56) were summed over the spine's horizontal gcell edges
-(``make top-spine-map``, picture ``spp_top_spine_use.png``). White marks 26 guides on an edge, about the
+(``make top-spine-map``, picture ``spp_top_spine_use_1.1.png``). White marks 26 guides on an edge, about the
 router's capacity of an edge there (24 to 27 in its congestion report).
 
 .. list-table:: Guides per horizontal gcell edge in the spine, release 1.1

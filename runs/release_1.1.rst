@@ -17,8 +17,8 @@ Sign-off
    SIGNOFF PASS spp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup slack at SS +40.5 ps in the tile and +4.0 ps in the top; hold slack +7.5 ps and +17.3 ps. The
-lines of both runs are in spp_tile_signoff.txt and spp_top_signoff.txt, and their figures in
-signoff.csv.
+lines of both runs are in spp_tile_signoff_1.1.txt and spp_top_signoff_1.1.txt, and their figures in
+signoff_1.1.csv.
 
 DRC on other draws
 ------------------
@@ -62,4 +62,5 @@ Project checks
    power: PASS                idle 9.85% (tile) and 8.94% (top) of full load
    static drop: PASS          peak at 1.25 times: VDD 2.026%, VSS 2.003%; shift 0.524% and 0.509%
 
-The pictures in this folder (``make pictures``) are of this run.
+The pictures ``spp_top_routed_1.1.png``, ``spp_tile_routed_1.1.png``, ``spp_top_ir_peak_1.1.png`` and
+``spp_tile_ir_peak_1.1.png`` (``make pictures``) are of this run.
