@@ -6,8 +6,10 @@ and the later changes to the architecture were reviewed in the same way. Each
 review worked concrete cases through the plan and recomputed its budgets, and
 each fault below is shown by a failing case. The DR rows come from the first
 review, the R2 rows from the second, the R3 row from the change to a
-registered grant after the first placement, and the R4 rows from the outline
-of release 1.2, which was reviewed before its first run. The fix of each row is now part of
+registered grant after the first placement, the R4 rows from the outline
+of release 1.2, which was reviewed before its first run, and the R5 rows from
+the tiles' clock insertion of release 1.2, which was reviewed after its first
+trials and before its release run. The fix of each row is now part of
 Plan and Interface, and the last column tells you which bench run, model or
 script covers it.
 
@@ -280,6 +282,71 @@ when the fix was adopted only in part.
        site from which its east edge turns the track offset onto the top's
        tracks. Both were fixed before the first run.
      - sign-off pins, grid and LVS checks of the top
+   * - R5-1
+     - The tiles are balanced at SS alone, and wire delay does not scale with
+       the corner. In the trial with every eighth rail via, the tiles stood
+       −5.3 to +3.5 ps from the top's mean at SS and −13.8 to −1.0 ps at FF,
+       where a request into the allocator (tile 5 to ``u_alloc.ignore[5]``)
+       kept 14.1 ps of hold at sign-off, under the routed repair's 15 ps.
+     - medium
+     - SS stays the corner of the balance, because setup binds there. The
+       balance reports the tiles' offsets at both corners after the new routes
+       are extracted, and the plan gives the offsets at FF and the hold that
+       they cost.
+     - the tile balance lines of the routed repair and the sign-off's hold at
+       FF, in the release run
+   * - R5-2
+     - The flat timing check counted the link ports from the register nearest
+       the group's mean, a tile register, so it moved with the tiles and could
+       not see a tile clocked apart from the top. At FF that reference stood
+       8 ps ahead of the top's mean (link hold 12.2 ps as checked, 20.2 ps from
+       the top's register, 17.0 ps at sign-off).
+     - medium
+     - Every port whose paths reach a register now counts from the top's own
+       register nearest the top's mean, as in the top's sign-off.
+     - ``make check-flat-timing``
+   * - R5-3
+     - In the reviewed trial the tiles already stood at the top's mean, and the
+       balance added no buffer, so its cell choice, its estimate on an unwired
+       net, the legalization and the routing of a kept buffer were not
+       exercised.
+     - medium
+     - The balance was run on the outline's routed top outside the flow (eight
+       buffers, tiles from −31.3 to +1.4 ps on average) and inside the flow on
+       the trial with every fourth rail via (four buffers, tiles 1.9 ps before
+       the top after the routes were extracted again).
+     - Clock and supply of release 1.2 in the run records, and the release run
+   * - R5-4
+     - The balance reads the router's extraction, and sign-off's delays along
+       the top's trunk were 8 to 11 ps longer (top's mean 409.9 against
+       401.4 ps, tile 3 and 7 pins +10.8 ps, tile 0 and 4 pins +1.1 ps), so at
+       sign-off a tile can stand about 8 ps off where the balance put it.
+     - low
+     - The plan allows ±8 ps at sign-off, and the sign-off's own slack decides.
+     - sign-off slack at SS and FF
+   * - R5-5
+     - A buffer that the balance tried and took out again left the shared nets
+       into the tiles without wires, so they were routed again with nothing
+       gained, and a tile late by more than half a buffer stays late.
+     - low
+     - No buffer is tried where the fastest one seen so far would overshoot by
+       more than it gains. The balance only adds delay, and a late tile is
+       reported with its offset.
+     - the tile balance lines of the routed repair
+   * - R5-6
+     - The flat check's grant figure timed ``xb_gnt`` alone. At sign-off the
+       worst path from the top into a tile ran through ``xb_ready[24]`` into
+       tile 0 at 56.0 ps, against 133.1 ps through ``xb_gnt``.
+     - low
+     - The grant figure times ``xb_gnt`` and ``xb_ready``.
+     - ``make check-flat-timing``
+   * - R5-7
+     - The nets into the tiles' ``scan_clk`` pins also lose the tree's rule of
+       double spacing, which the plan did not say. The scan phase gaps passed
+       (at least 909.5 ps at SS), but no run without the change was compared.
+     - low
+     - The plan states it, and the scan phase check guards the gaps.
+     - ``make check-scan-phases``
 
 Cases within budget
 -------------------

@@ -12,16 +12,18 @@ around the block and what was checked before it was handed over.
 
 Figures that come from the layout (pin positions, die size, insertion, power
 and drop) will change with the floorplan, and each table that holds them names
-its layout in its title. They are those of the layout of release 1.1 (commit
-71aba56), from its release run.
+its layout in its title. They are those of the layout of release 1.2 (commit
+3948dc9), built from a clean checkout of that commit, and of the project's
+checks on that layout.
 
 Outline and pins
 ----------------
 
-The die is 500.256 by 312.660 um (156,410 um²) in the layout of release 1.1,
-as in release 1.0. Coordinates below are in um from its south-west corner.
+The die is 500.148 by 315.630 um (157,862 um²) in the layout of release 1.2,
+against 500.256 by 312.660 um in release 1.1. Coordinates below are in um from
+its south-west corner.
 
-.. list-table:: Pins by edge (layout of release 1.1, commit 71aba56)
+.. list-table:: Pins by edge (layout of release 1.2, commit 3948dc9)
    :header-rows: 1
    :widths: 8 30 8 7 24 23
 
@@ -35,10 +37,10 @@ as in release 1.0. Coordinates below are in um from its south-west corner.
      - ``lnk0_*`` to ``lnk3_*``, west to east, each over its tile
      - 1,116
      - M5
-     - x 16.120 to 124.172, 136.216 to 244.268, 256.312 to 364.364,
-       375.976 to 484.028
-     - x 18.300 to 122.268, 138.396 to 242.364, 258.492 to 362.460,
-       378.204 to 482.172
+     - x 16.120 to 128.276, 134.488 to 246.644, 253.396 to 365.552,
+       371.764 to 483.920
+     - x 18.300 to 126.300, 136.668 to 244.668, 255.324 to 363.324,
+       373.692 to 481.692
    * - south
      - ``lnk4_*`` to ``lnk7_*``, west to east, each under its tile
      - 1,116
@@ -50,35 +52,36 @@ as in release 1.0. Coordinates below are in um from its south-west corner.
        ``col3_*``, north to south
      - 1,389
      - M4
-     - y 248.284 to 309.660, 186.908 to 248.284, 125.752 to 186.908,
-       64.376 to 125.752, 3.000 to 64.376
-     - y 248.316 to 309.660, 186.972 to 213.564, 125.820 to 186.876,
-       99.132 to 125.724, 3.036 to 64.284
+     - y 250.659 to 312.630, 188.689 to 250.659, 126.941 to 188.689,
+       64.971 to 126.941, 3.000 to 64.971
+     - y 250.716 to 277.308, 188.700 to 215.292, 126.972 to 188.604,
+       100.284 to 126.876, 38.364 to 64.956
    * - east
      - ``col4_*`` to ``col7_*``, north to south
      - 1,112
      - M4
-     - y 232.995 to 309.660, 156.330 to 232.995, 79.665 to 156.330,
-       3.000 to 79.665
-     - y 233.052 to 259.644, 156.348 to 193.020, 122.460 to 156.252,
-       53.052 to 79.644
+     - y 235.223 to 312.630, 157.815 to 235.223, 80.407 to 157.815,
+       3.000 to 80.407
+     - y 235.260 to 261.852, 157.884 to 184.476, 131.196 to 157.788,
+       53.724 to 80.316
 
 Each link has 279 pins (274 inputs and 5 outputs), and each column channel has
 278 (274 outputs and 4 inputs). The west test group has 277: the ring (131),
 the six clocks, the two resets, ``scan_mode``, ``scan_en``, and
 ``scan_in[67:0]`` and ``scan_out[67:0]``. Every pin is a 0.024 by 0.084 um
-shape at the die edge, and pins are at least 0.096 um (two tracks) apart. The
-column and test groups are packed at that pitch. ``col1_*``, ``col2_*``,
-``col4_*`` and ``col7_*`` form one run each. ``col5_*`` and ``col6_*`` each
-have two or three pins apart from their run, and ``col0_*``, ``col3_*`` and the
-test group are split into a few runs along their regions. The link pins follow
-the pins of the tile below them, 0.374 um apart on average. The regions and
-the spans of the links, of ``col1_*``, ``col2_*``, ``col4_*`` and ``col7_*``
-and of the test group are those of release 1.0. The pins of ``col0_*``,
-``col3_*``, ``col5_*`` and ``col6_*`` were placed anew within their regions,
-so you must take the pins from the LEF of release 1.1.
-The LEF gives the exact place of each pin. Its obstructions cover M1 to M9
-over the whole outline, so the chip's wires cannot cross the block.
+shape at the die edge, and pins are at least 0.096 um (two tracks) apart. Each
+column group is packed at that pitch in one run. The test group is split into
+seven runs along its region. The ring data and the scan ports fill a run at
+each end, and the clocks, ``scan_mode``, ``scan_en``, ``core_rst_n``,
+``ring_out_valid`` and ``ring_up`` stand in short runs between them. Each link
+pin lies over the matching pin of the tile below it, within 0.05 um, and the
+link pins are 0.388 um apart on average. Over the mirrored tiles 2, 3, 6 and 7
+they therefore run in the reverse order. The spans above run from the centre
+of the first pin to that of the last. The outline, the tiles and every pin
+region have changed since release 1.1, so you must take the pins from the LEF
+of release 1.2. The LEF gives the exact place of each pin. Its obstructions
+cover M1 to M9 over the whole outline, so the chip's wires cannot cross the
+block.
 
 If a port is not used, tie ``lnk<p>_valid`` and ``lnk<p>_peer_up`` low. The tile
 then sends no credits and accepts nothing. If a column channel is not used, tie
@@ -93,7 +96,7 @@ Timing is signed off at the SS corner (0.63 V) and at FF, and power and static
 drop are measured at the typical corner (0.7 V). Signals route up to M7. M8 and M9 carry only
 the top's grid, and its M9 straps are the block's supply pins.
 
-.. list-table:: Grid of the top (layout of release 1.1, as in release 1.0)
+.. list-table:: Grid of the top (layout of release 1.2, commit 3948dc9)
    :header-rows: 1
 
    * - Layer
@@ -104,13 +107,20 @@ the top's grid, and its M9 straps are the block's supply pins.
      - 0.018 um
      - 0.54 um
      - rails of the top's own rows
+   * - M3
+     - 0.09 um
+     - 5.4 um
+     - in the spine only, one strap down each M5 strap, on the M2 to M3 via
+       of every rail of its net
    * - M5, M6
      - 0.12 um, 0.288 um
-     - 5.4 um
-     - straps for the top's own cells
+     - 5.4 um, VSS 2.7 um from VDD
+     - straps for the top's own cells. In the spine a rail keeps its vias
+       above M3 at every fourth M5 strap of its net, and at every strap near
+       its ends and in the rows beside the tiles
    * - M7
      - 0.544 um
-     - 5.4 um
+     - 5.4 um, VSS 2.7 um from VDD
      - straps over tiles and spine, with vias onto the tiles' M6 supply pins
    * - M8
      - 1.6 um
@@ -123,9 +133,11 @@ the top's grid, and its M9 straps are the block's supply pins.
 
 The chip must place its bumps on the block's bump grid. The floorplan places
 the M8 and M9 straps from the bump positions, so that each 16 um pad covers
-two M9 straps of its own net, whichever net it carries.
+two M9 straps of its own net, whichever net it carries. The bump grid of
+release 1.2 lies 0.054 um west and 1.485 um north of that of release 1.1, and
+the straps and feed points moved with it.
 
-.. list-table:: Bumps (layout of release 1.1, as in release 1.0)
+.. list-table:: Bumps (layout of release 1.2, commit 3948dc9)
    :header-rows: 1
 
    * - Item
@@ -133,13 +145,14 @@ two M9 straps of its own net, whichever net it carries.
    * - grid
      - 10 columns by 6 rows at 50 um, 60 bumps
    * - centre of bump (*i*, *j*)
-     - x = 25.128 + 50 *i*, y = 31.330 + 50 *j*
+     - x = 25.074 + 50 *i*, y = 32.815 + 50 *j*
    * - net
      - VDD where *i* + *j* is even, VSS where it is odd
    * - M9 straps
-     - VDD at x = 2.628 + 10 *k*, VSS 5 um east of each
+     - VDD at x = 2.574 + 10 *k*, VSS 5 um east of each, 50 of each net
    * - M8 straps
-     - VDD at y = 8.830 + 10 *k*, VSS 5 um north of each
+     - VDD at y = 10.315 + 10 *k* (31), VSS 5 um north of each but the
+       northmost (30)
    * - feed points
      - 3 points 5 um apart on each strap under a pad, 180 for each net,
        listed in ``signoff/spp_top.power.toml``
@@ -178,7 +191,7 @@ AND-OR cells, which are not glitch-free, so every clock must be stopped low
 while ``scan_mode`` changes. Phase *k* clocks tiles *k* and *k* + 4 (both
 their domains), and phase 0 also clocks the top's own registers.
 
-.. list-table:: Clock insertion in ps after the pin (layout of release 1.1, commit 71aba56)
+.. list-table:: Clock insertion in ps after the pin (layout of release 1.2, commit 3948dc9)
    :header-rows: 1
 
    * - Clock and registers
@@ -186,27 +199,27 @@ their domains), and phase 0 also clocks the top's own registers.
      - SS mean
      - FF mean
    * - ``core_clk``, the top's registers
-     - 378.6 to 464.0
-     - 422.7
-     - 280.7
+     - 441.1 to 520.2
+     - 481.1
+     - 310.4
    * - ``core_clk``, the registers of the eight tiles
-     - 382.4 to 451.7
-     - 416.1
-     - 270.9
+     - 446.5 to 512.3
+     - 479.1
+     - 307.0
    * - ``ring_clk``, the top's registers
-     - 262.8 to 306.6
-     - 283.0
-     - 192.5
+     - 259.1 to 323.3
+     - 280.0
+     - 185.5
    * - ``ring_clk``, the registers of the eight tiles
-     - 256.0 to 300.3
-     - 278.6
-     - 185.1
+     - 261.2 to 302.2
+     - 281.2
+     - 185.9
    * - ``scan_clk0``, in shift
-     - 276.1 to 478.3
+     - 314.7 to 506.2
      -
      -
    * - ``scan_clk1`` to ``scan_clk3``, in shift
-     - 257.5 to 472.1
+     - 304.7 to 517.9
      -
      -
 
@@ -216,20 +229,32 @@ pin plus the earliest and latest insertion of the tile's timing view. The view
 has no insertion for ``scan_clk``, so the report takes the earliest insertion
 of ``ring_clk`` and the latest of ``core_clk``, and the tiles' shift windows
 above are wider than their registers' own. The tile's own report puts its
-registers 228.7 to 249.4 ps after its ``scan_clk`` pin at SS (143.8 to
-162.1 ps at FF).
+registers 213.2 to 230.1 ps after its ``scan_clk`` pin at SS (127.8 to
+142.3 ps at FF). The phase gaps that the top's shift reports work out from
+these wider windows, down to 796.8 ps at SS, are therefore not the figures
+that are judged.
 
-With the tiles counted this way, ``core_clk`` spreads over 85.4 ps at SS and
-69.8 ps at FF. The flat checks, which time the tile's netlist in every
-instance, judge skew and phase gaps: over all registers of the group the core
-skew is 93.1 ps at SS and 76.8 ps at FF, against 100 ps, and the narrowest gap
-between two shift phases is 878.4 ps at SS and 916.4 ps at FF, against 0.8 ns.
+The tiles' ``core_clk`` pins are balanced to the mean arrival of the top's own
+registers, because every port budget counts from that mean (see Plan, Tile
+insertion against the top). The routed layout has one buffer before the
+``core_clk`` pin of each eastern tile (2, 3, 6 and 7) and none before the
+western ones. The ring and scan clock pins of the tiles are not part of this
+balance. In the flat check, the mean arrival at each tile's registers lies
+from 5.6 ps before to 1.6 ps after the top's mean at SS, and from 4.1 to
+0.1 ps before it at FF.
+
+With the tiles counted as in the clock reports, ``core_clk`` spreads over
+79.1 ps at SS and 53.6 ps at FF. The flat checks, which time the tile's
+netlist in every instance, judge skew and phase gaps: over all registers of
+the group the core skew is 87.9 ps at SS and 59.0 ps at FF, against 100 ps,
+and the narrowest gap between two shift phases is 878.5 ps at SS and 910.9 ps
+at FF, against 0.8 ns.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The constraints give the outside of the block a fixed share of each cycle,
-counted from the mean clock arrival at the group's registers (the SS mean
+counted from the mean clock arrival at the top's own registers (the SS mean
 above), not from the clock pin.
 
 .. list-table:: Delay outside the block
@@ -273,10 +298,11 @@ the column ports, the ring ports and the top's chains 64 to 67 are on phase 0.
 The minimum outside delay is 0 on every port.
 
 These budgets assume that the link layer, the switch core and the ring master
-clock their registers at the group's mean arrival. Balance the chip's tree to
-that insertion, or take the difference out of the outside budgets. Because the
-minimum is 0, the outside must cover its own hold requirement and its clock
-skew to the group with its own minimum delay.
+clock their registers at the mean arrival of the top's own registers, with
+which the tiles are balanced. Balance the chip's tree to that insertion, or
+take the difference out of the outside budgets. Because the minimum is 0, the
+outside must cover its own hold requirement and its clock skew to the group
+with its own minimum delay.
 
 Resets and up signals
 ---------------------
@@ -409,7 +435,7 @@ low, and leave a full 4.0 ns before the next pulse. Hold ``core_rst_n`` and
 ``ring_rst_n`` at the levels that the patterns give, since both synchronizers
 run on phase 0 in test.
 
-.. list-table:: Scan chains (layout of release 1.1, commit 71aba56)
+.. list-table:: Scan chains (layout of release 1.2, commit 3948dc9)
    :header-rows: 1
 
    * - Chains
@@ -453,36 +479,36 @@ return to functional mode, hold every clock low, set ``scan_en`` and
 Power
 -----
 
-.. list-table:: Power at the typical corner, 0.7 V (layout of release 1.1, commit 71aba56)
+.. list-table:: Power at the typical corner, 0.7 V (layout of release 1.2, commit 3948dc9)
    :header-rows: 1
 
    * - Figure
      - Tile
      - Group
    * - full load, over the workload's peak window
-     - 19.80 mW
-     - 223.0 mW
+     - 19.60 mW
+     - 220.9 mW
    * - the whole workload run (sign-off)
-     - 5.50 mW
-     - 64.3 mW
+     - 5.28 mW
+     - 62.4 mW
    * - idle: links up, route tables written, no traffic
-     - 1.95 mW
-     - 19.93 mW
+     - 1.77 mW
+     - 18.37 mW
    * - idle against full load (limit 15%)
-     - 9.85%
-     - 8.94%
+     - 9.03%
+     - 8.32%
    * - 1.25 times the peak, as taken for the drop
-     - 24.81 mW
-     - 273.8 mW
+     - 24.48 mW
+     - 270.2 mW
    * - shift, every register toggling once in two shift cycles
      - 7.73 mW
-     - 80.12 mW
+     - 80.51 mW
 
 The group's figures add the top's own power to eight tiles at the tile's
 figures. The workload is all eight ports at line rate with random payloads and
 permutation traffic.
 
-.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of release 1.1, commit 71aba56)
+.. list-table:: Static drop, percent of 0.7 V, VDD and VSS (layout of release 1.2, commit 3948dc9)
    :header-rows: 1
 
    * - Load
@@ -491,36 +517,37 @@ permutation traffic.
      - Sum
      - Limit
    * - 1.25 times the peak
-     - 0.60, 0.56
-     - 1.43, 1.44
-     - 2.03, 2.00
+     - 0.47, 0.49
+     - 1.69, 1.60
+     - 2.16, 2.09
      - 3
    * - shift
-     - 0.18, 0.17
-     - 0.34, 0.34
-     - 0.52, 0.51
+     - 0.13, 0.13
+     - 0.44, 0.42
+     - 0.57, 0.55
      - 3
    * - the whole workload run (sign-off)
      - 0.13 on the worse rail
-     - 0.58 on the worse rail
+     - 0.63 on the worse rail
      -
      - 0.5 tile, 1.9 top
 
 The tile is fed where the top's M7 straps, 5.4 um apart for each net, cross
-its M6 supply pins, and its own M5 straps stand 2.7 um apart, in both releases.
-Most of the drop at peak is the top's, and its worst cells lie in the spine.
+its M6 supply pins, and its own M5 straps stand 2.7 um apart, as in release
+1.1. Most of the drop at peak is the top's, and its worst cells lie in the
+middle of the spine.
 
 What was checked
 ----------------
 
-The release run of release 1.1 gave SIGNOFF PASS for the tile and for the
-top, in functional, scan shift and scan capture modes, and the project's own
-checks ran on the same layouts. Of those, the spine check fails: the top's
-final global route leaves 3 horizontal and 1 vertical gcell edges over the
-router's capacity in the spine, and detailed routing ends with no violation.
-The table says what each check covered and what it left out.
+The release run of release 1.2 gave SIGNOFF PASS for the tile and for the top in functional, scan shift
+and scan capture modes, and the project's own checks ran on the same layouts.
+Of those, the spine check fails: the top's final global route leaves 2
+horizontal gcell edges over the router's capacity in the middle of the spine,
+and detailed routing ends with no violation. The table says what each check
+covered and what it left out.
 
-.. list-table:: Checks of the layout of release 1.1, commit 71aba56
+.. list-table:: Checks of the layout of release 1.2, commit 3948dc9
    :header-rows: 1
    :widths: 20 30 50
 
@@ -539,15 +566,17 @@ The table says what each check covered and what it left out.
        run.
    * - equivalence
      - routed against synthesized netlist and RTL, both levels
-     - ``scan_en`` is held at 0 and the scan outputs are not compared. In the
-       tile, 65 of 31,489 compare points rest on 20,000 random cycles.
+     - ``scan_en`` is held at 0 and the scan outputs are not compared. In
+       release 1.1, 65 of the tile's 31,489 compare points rested on 20,000
+       random cycles; that count was not read for release 1.2.
    * - static timing
      - every mode at SS and FF, extracted parasitics, 5% derate, each level
      - The top is timed with the tile's Liberty views. One set of RC rules
        serves both corners, and crosstalk is not analysed.
    * - flat timing, skew, phase gaps
      - the group timed flat in every mode at SS and FF
-     - Met in every mode. Setup at SS in func has 1.2 ps to spare, on the
+     - Met in every mode. Every port counts from the top's own register, as
+       in the top's sign-off. Setup at SS in func has 10.5 ps to spare, on the
        request path into the allocator's ready registers.
    * - clock-domain crossings
      - both levels
@@ -584,8 +613,8 @@ The table says what each check covered and what it left out.
      -
    * - spine congestion
      - global route of the top
-     - 3 horizontal and 1 vertical gcell edges exceed the router's
-       capacity. Detailed routing ends with no violation. This is open.
+     - 2 horizontal gcell edges exceed the router's capacity, in the middle
+       of the spine. Detailed routing ends with no violation. This is open.
 
 Hand-off files
 --------------

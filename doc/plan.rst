@@ -492,20 +492,30 @@ the spine. Three changes to the top's grid open those columns:
   straps, so that no gcell column holds the stacks of both nets, and no gcell
   row holds two M6 straps.
 - In the spine, away from the five rows beside each row of tiles and the two
-  straps at each end of a rail, a rail keeps the via stacks of every fourth
-  strap of its net, staggered from rail to rail. A rail is then fed every
-  21.6 um, and a strap column keeps a quarter of its stacks.
+  straps at each end of a rail, a rail keeps the vias above M3 (M3 to M4 and
+  M4 to M5) at every fourth strap of its net, staggered from rail to rail, so
+  that a strap column keeps a quarter of its M4 pads.
 - The rows beside the tiles keep every stack, since the tiles' halos cut their
   rails into short pieces.
 
-The thinned stacks cost more drop than an estimate from the spine's mean
-current gave. Fed at every eighth strap, the top's sign-off drop was 2.3% to
-2.7% against its share of 1.9%. Fed at every fourth, the sign-off drop passes
-(1.45%), but the project's analysis at 1.25 times the workload's peak puts
-the top at 3.6% to 3.8%, because the allocator draws its peak current in the
-middle of the spine, where the stacks are thinned. This outline is therefore
-not released, and its supply needs the stacks back where the allocator stands
-(Outline of release 1.2 in the run records).
+Fed at every fourth strap alone, a rail carried its current up to 10.8 um along
+rails of 0.018 um, and the project's analysis at 1.25 times the workload's peak
+put the top at 3.6% to 3.8%, where the allocator draws its peak current in the
+middle of the spine. Every rail therefore keeps its M2 to M3 via under every
+strap, and an M3 strap of 0.09 um down each strap column joins the rails to the
+column's remaining stacks. A rail's current then runs at most 2.7 um along the
+rail, and the M3 straps take only vertical tracks (3 of 75 in each 2.7 um). On
+the release layout the top dropped 1.69% and 1.60% at 1.25 times the peak
+(1.35% and 1.28% at the peak, against its share of 1.9%). Keeping the vias above
+M3 at every sixth or eighth strap raised the drop to 1.74% and 1.93% without
+fewer edges over capacity (Clock and supply of release 1.2 in the run
+records).
+
+The final global route of the release layout leaves two horizontal gcell
+edges over capacity in the middle of the spine, one track each, against three
+horizontal and one vertical in release 1.1. The middle of the spine is filled
+to the router's capacity over its whole height, and the trials moved one to
+six such overflows among its gcells without clearing them all.
 
 Two other ways to relieve the centre were weighed against the figures:
 
@@ -584,9 +594,12 @@ analysis.
    * - M1, M2
      - rails on every row
      - rails on every row
+   * - M3
+     -
+     - in the middle of the spine, a 0.09 um strap down each M5 strap column, on the M2 to M3 via of every rail of its net
    * - M5
      - 0.12 um straps, 2.7 um apart for each net
-     - 0.12 um straps, 5.4 um apart for each net, VSS 2.7 um from VDD; in the spine a rail meets every fourth strap of its net
+     - 0.12 um straps, 5.4 um apart for each net, VSS 2.7 um from VDD; in the middle of the spine a rail keeps the vias above M3 at every fourth strap of its net
    * - M6
      - 0.288 um straps, 5.4 um apart for each net (supply pins)
      - 0.288 um straps, 5.4 um apart for each net, VSS 2.7 um from VDD
@@ -841,6 +854,99 @@ pins stood at x 447 um once mirrored, and the path from ``scan_in[27]`` missed s
 The insertion at FF is shorter, and so is its OCV share. Port budgets count
 from the mean clock arrival, so insertion does not reduce them. Registers on
 port paths must arrive within 30 ps of the mean.
+
+Tile insertion against the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile's registers and the top's must be clocked together at both corners,
+because every port budget of the top counts from the mean arrival of the top's
+own registers, while the tile's paths behind its pins were closed against the
+tile's own mean. A tile clocked early loses the difference on its link inputs
+and gains it on its requests and crossbar data, and the group's skew grows by
+it. The top's tree builder takes a tile's insertion from its timing view, and
+it aligns the tile's latest register with the top's registers rather than its
+mean. The figures of the outline's release run (routed, extracted, derated,
+in ps from the clock edge) show what that left:
+
+.. list-table:: Register arrivals of the outline's release run
+   :header-rows: 1
+
+   * - Corner
+     - Top's registers, earliest / mean / latest
+     - Tiles' registers, earliest / mean / latest
+     - Tiles against the top
+   * - SS
+     - 387.9 / 432.2 / 477.9
+     - 372.1 / 400.9 / 430.2
+     - −31.3
+   * - FF
+     - 255.8 / 286.7 / 320.8
+     - 236.3 / 260.5 / 286.6
+     - −26.2
+
+The tiles' means spread over 2.6 ps at SS there, so each can be brought to the
+top's mean by one delay. The flow balances them on the extracted routes, in
+the routed repair, and not on estimates: the placed estimate at the platform's
+clock wire resistance put the tile pins 18 ps later than routed and the top's
+registers 6 ps later, and estimates on global routes were 40 ps or more off.
+Each tile's clock pin gets buffers from a short list of sizes and threshold
+voltages, one at a time, while one more brings the tile's mean (its pin's
+arrival plus the mean insertion of its view) nearer the top's mean, and the new
+nets are routed in the same step. No buffer is tried where the fastest one seen
+so far would overshoot by more than it gains, and a tile that stands late stays
+late, since the step only adds delay. The port budgets stay as they are,
+counted from the top's mean, and the delay stands in the layout as cells and
+wires.
+
+The balance is made at SS, where setup binds. Wire delay does not scale with
+the corner as cell delay does, so the tiles' offsets at FF differ from those
+at SS by up to about 13 ps, and the step reports both. A tile early at FF
+costs hold on the requests and crossbar data into the top, and a tile late at
+FF costs hold on its link inputs, whose minimum input delay of 0 counts from
+the top's mean. Sign-off's delays along the top's trunk also run 8 to 11 ps
+longer than the router's extraction, so a tile can stand about 8 ps from where
+the balance put it at sign-off. The sign-off's own slack at both corners
+decides.
+
+.. list-table:: Tiles against the top's mean, release layout
+   :header-rows: 1
+
+   * - Corner
+     - Before the balance
+     - After, on the extracted routes
+   * - SS
+     - −9.8 ps (−16.5 to −4.0)
+     - −1.9 ps (−5.5 to +1.7)
+   * - FF
+     - −7.6 ps (−13.8 to −3.1)
+     - −3.0 ps (−4.3 to −0.6)
+
+The nets into the tiles' ``core_clk``, ``ring_clk`` and ``scan_clk`` pins
+are routed at the default spacing, without the tree's rule of double spacing,
+so that the clock pins at the middle of the inner edge leave the gcells below
+them within capacity. The scan phase check guards the scan pins' nets.
+
+The skew budget then holds at both corners. With the tiles near the top's
+mean, the group's skew is the top's own spread plus the tiles' offsets and the
+late registers inside a tile, which the view's insertion rounds off by up to
+about 10 ps. On the release layout the flat skew was 87.9 ps at SS and 59.0 ps
+at FF, against 93.1 and 76.8 ps in release 1.1.
+
+Scan phases are not touched by this balance. The tiles' ``scan_clk`` pins
+and the top's clock multiplexers are balanced per phase at the clock tree
+step. The tiles' ``core_clk`` pins branch off the core clock ahead of the
+top's clock multiplexer, test holds ``core_clk`` at 0, and each tile's own
+multiplexer selects ``scan_clk``, so the buffers before those pins carry no
+clock in test.
+
+The tile's own flow holds its link inputs to 355 ps outside and its crossbar
+data to 715 ps outside, tighter than its sign-off's 330 and 700 ps. In the
+group the top's port buffer and wire take about 20 ps of the link budget
+before the tile's pin. Once the tiles were clocked with the top, flat timing
+of the group, then counted from a register at the group's mean, missed by
+2.6 ps on ``lnk_valid``, and the longest crossbar bus, from tile 3 to column 0,
+met the top's sign-off by 0.0 ps (Clock and supply of release 1.2 in the run
+records).
 
 Port budgets
 ~~~~~~~~~~~~

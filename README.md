@@ -10,106 +10,78 @@ and scan capture modes.
 
 ![Routed group](runs/spp_top_routed.png)
 
-The routed group of release 1.1 (commit 71aba56), drawn by `make pictures`: eight tiles in two rows
+The routed group of release 1.2 (commit 3948dc9), drawn by `make pictures`: eight tiles in two rows
 around the spine that holds the top's logic (supply straps hidden).
 
 ## Status
 
-The group is not signed off: no single `make signoff` run has yet given SIGNOFF PASS at both levels with
-every project check passing. Release 1.1 (commit 71aba56) passes both sign-offs and fails the spine
-check. The outline laid out for release 1.2, which the repository's head builds, passes the spine check
-and the tile's sign-off, and its top misses setup at SS by 12.9 ps, so release 1.1 stays the release.
+The group is not signed off: the release run of release 1.2 (commit 3948dc9) gives SIGNOFF PASS at both levels in every mode, and every project check passes except the spine check, whose final global route leaves two gcell edges over the router's capacity.
 
-### Outline of release 1.2 (head)
+### Release 1.2
 
-The head builds the outline derived in the plan (Floorplan): 4.5 um channels, a tile of 114.156 by
-107.19 um with its clock, reset and test pins at the middle of its inner edge, a spine of 93.69 um, the
-eastern tiles mirrored so that their request pins face the allocator, the two nets' M5 and M6 straps half
-a pitch apart, and the spine's rail vias thinned to every fourth strap. Its release run started from a
-clean clone of commit 4f565f2 on an empty build folder and an empty HOME (`make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`). The trials that led to it, the first release run and this one are
-in `runs/outline_1.2.rst`.
+Release 1.2 is commit 3948dc9, on the outline derived in the plan (Floorplan): a tile of 114.156 by
+107.19 um with its clock, reset and test pins at the middle of its inner edge, 4.5 um channels, a
+93.69 um spine and the eastern tiles mirrored. The routed repair of the top balances each tile's clock
+pin to the top's mean arrival, and the spine's rails are fed at every strap through M3 straps. Its
+RTL is that of release 1.1. Its release run started from a clean clone of that commit on an empty build
+folder and an empty HOME (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`, `runs/release_1.2.rst`),
+and the figures below come from that run unless a row names another. The trials that led to it are in
+`runs/outline_1.2.rst` and `runs/clock_and_supply_1.2.rst`, and `doc/release_1.2.rst` gives the
+changes. Release 1.1 (commit 71aba56) was the release before; its column is from its own release run.
 
-| Figure | Release 1.1 (71aba56) | Outline of release 1.2 (4f565f2) |
-|---|---|---|
-| tile sign-off | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 26 checks |
-| top sign-off | SIGNOFF PASS, 29 checks | fails slack: setup at SS −12.9 ps on eight link inputs of the tiles |
-| tile setup / hold | +40.5 / +7.5 ps | +24.4 / +8.6 ps |
-| spine at the final global route | 3 H and 1 V gcell edges over capacity (check fails) | 0 H and 1 V (check passes) |
-| die | 500.256 × 312.660 um, 156,410 um² | 500.148 × 315.630 um, 157,862 um² |
-| tile die, utilization | 110.052 × 111.240 um, 51.7% | 114.156 × 107.190 um, 52.0% |
-| flat timing: func setup, request, grant | +1.2, +7.3, +135.9 ps | +3.4, +10.5, +115.6 ps |
-| core skew, flat, SS / FF | 93.1 / 76.8 ps | 115.9 (fails) / 90.7 ps |
-| static drop at 1.25 × peak, summed VDD / VSS | 2.026% / 2.003% | 4.151% / 4.344% (fails) |
-| top hold, sign-off | +17.3 ps | +9.4 ps |
-| group power at the workload | 64.3 mW | 62.5 mW |
+| Target (specification) | Limit | Tile | Top or group | Release 1.1 (tile; top or group) | Run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks | PASS, 26 checks; PASS, 29 checks | `make signoff` |
+| setup slack at SS, routed | ≥ 0 | +40.5 ps | +7.2 ps | +40.5 ps; +4.0 ps | sign-off |
+| hold slack, every mode and corner | ≥ 0 | +8.5 ps | +7.3 ps | +7.5 ps; +17.3 ps | sign-off |
+| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +10.5 ps (func, SS), hold +8.5 ps (FF) | +1.2 ps, +8.0 ps | `make check-flat-timing` |
+| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +10.5 ps, grant +41.3 ps through `xb_gnt` and `xb_ready` | +7.3 ps, +135.9 ps through `xb_gnt` alone | `make check-flat-timing` |
+| throughput | ≥ 1.0 flit per port per cycle | | 1.0 (2.17 Tb/s) | 1.0 | bench, test=workload |
+| head latency without contention | ≤ 8 cycles | | 7 | 7 | bench, test=workload |
+| cells, synthesized | about 27,000 tile, the plan's top | 23,374 | 25,499 of its own | 23,374; 25,681 | sign-off |
+| cells, placed | group about 236,000 | 32,339 | 48,090 of its own; group 306,802 (sign-off's counts) | 25,869; 48,475 (taps left out) | sign-off |
+| tile utilization, routed | 52% ± 1 | 51.85% | | 51.7% | `make check-utilization` |
+| outline | about 1.6 to 1, die ≤ 158,000 um² | die 114.156 × 107.19 um | 500.148 × 315.63 um, 1.58 to 1, 157,862 um² | 500.256 × 312.66 um, 156,410 um² | `make check-utilization`, sign-off goals |
+| channels between tiles | ≤ 12 um | | 4.21 to 4.75 um | 9.6 to 10.0 um | `make check-utilization` |
+| core skew across the group | ≤ 100 ps | | 87.9 ps SS, 59.0 ps FF | 93.1 ps, 76.8 ps | `make check-skew` |
+| scan phase gaps | ≥ 0.8 ns | | 878.5 ps or more at SS, 910.9 ps at FF | 878.4 ps | `make check-scan-phases` |
+| SLVT share | ≤ 35% of cells | 3.6% | 4.4% | 3.2%; 6.9% | `make check-cell-mix` |
+| hold buffer area | < 8% | 7.03% | 0.81% | 6.50%; 3.70% | `make check-cell-mix` |
+| idle against full-load power | ≤ 15% | 9.03% | 8.32% | 9.85%; 8.94% | `make check-power` |
+| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.473% / 0.489% (0.378% / 0.391% at peak, share 0.5%) | 2.159% VDD, 2.089% VSS (top 1.686% / 1.600%, 1.349% / 1.280% at peak, share 1.9%) | 2.026%, 2.003% (top 1.429%, 1.443%) | `make check-ir` |
+| static drop in shift, tile and top added | ≤ 3% per rail | 0.128% / 0.130% | 0.571% / 0.555% | 0.524%, 0.509% | `make check-ir` |
+| static drop by sign-off, from its own sources | tile 0.5%, top 1.9% | 0.13% | 0.63% | pass; pass | sign-off ir |
+| spine cut and global-route congestion | no overflow | | cut 3,331 nets against 3,684 usable tracks (90.4%); 2 horizontal gcell edges over capacity in the spine, none outside (open) | 3 horizontal and 1 vertical | `make check-spine` |
+| router violations | 0 | 0 | 0 | 0; 0 | sign-off routing |
+| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 (327 of 1,632 windows each) | pass, three draws each | sign-off drc, `--seed` |
+| scan shift through every chain | pass | 8 chains | 68 chains, 1,362-bit pattern, no bit wrong, read from the chain definition file | 68 chains, no bit wrong | `make scan-shift-top` |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 18 of 20 | sign-off mutants |
 
-The top's link inputs miss and the skew fails because the tiles' registers are clocked 31 ps before the
-top's on average (6 ps in release 1.1), since the tile's tree is shorter with its clock pins at the middle
-of its inner edge, and a port's budget counts from the top's mean arrival. The drop fails because the
-spine's rails are fed at every fourth strap, where the allocator draws its peak current. Every other
-check of both levels and of the project passes. Each miss is listed in `signoff/pending`, and
-`runs/outline_1.2.rst` ends with the steps that the figures point to.
+Tile die 12,236 um² (core 11,763 um², cell area 6,048 um²), power 5.28 mW at the workload. Group die
+157,862 um² (core 156,104 um²), with the top's own cells at 6,152 um², and group power 62.4 mW at the
+workload. The top's hold (+7.3 against +17.3 ps), the summed drop (2.16% against 2.03%) and the tile's
+hold buffers (7.03% against 6.50%) have less room than in release 1.1, and each stays within its
+limit. DRC seeds 2 and 3 ran on a build of commit 6945fb3 from a clean clone, whose final databases are
+bit-identical to the release's (`runs/release_1.2.rst`). Continuous integration (`.ci/run`) passed in
+12 min 14 s on a clean clone of commit 3948dc9 with an empty HOME. The table of runs is in
+`runs/README.rst`.
 
-### Release 1.1
+Open items stand in `signoff/pending` with their figures and causes. Also open, and not in that file:
 
-Release 1.1 is commit 71aba56. Its RTL is the RTL frozen at commit f7574b4 with one change to the tile's
-framing (commit 36cb649, the time-out of one cycle). Its release run started from a clean clone of that
-commit on an empty build folder and an empty HOME, built both levels, ran both sign-off runs in
-functional, scan shift and scan capture modes, and then the project's checks (runs/release_1.1.rst).
-Both levels give SIGNOFF PASS on that one routed group. Of the project's checks every one passes but
-the spine check, whose global route leaves four gcell edges over the router's capacity. The figures
-below all come from that run unless a row names another.
-
-| Target (specification) | Limit | Tile | Top or group | Run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks | `make signoff` |
-| setup slack at SS, routed | ≥ 0 | +40.5 ps | +4.0 ps | sign-off |
-| hold slack, every mode and corner | ≥ 0 | +7.5 ps | +17.3 ps | sign-off |
-| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +1.2 ps (func, SS), hold +8.0 ps (FF) | `make check-flat-timing` |
-| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +7.3 ps, grant +135.9 ps | `make check-flat-timing` |
-| throughput | ≥ 1.0 flit per port per cycle | | 1.0 (2.17 Tb/s) | bench, test=workload |
-| head latency without contention | ≤ 8 cycles | | 7 | bench, test=workload |
-| cells, synthesized | about 27,000 tile, the plan's top | 23,374 | 25,681 of its own | sign-off |
-| cells, placed (taps left out) | group about 236,000 | 25,869 | 48,475 of its own; group 255,427 | placed DEF |
-| tile utilization, routed | 52% ± 1 | 51.7% | | `make check-utilization` |
-| outline | about 1.6 to 1, die ≤ 158,000 um² | die 110.05 × 111.24 um | 500.3 × 312.7 um, 1.60 to 1, 156,410 um² | `make check-utilization`, sign-off goals |
-| channels between tiles | ≤ 12 um | | 9.6 to 10.0 um | `make check-utilization` |
-| core skew across the group | ≤ 100 ps | | 93.1 ps SS, 76.8 ps FF | `make check-skew` |
-| scan phase gaps | ≥ 0.8 ns | | 0.878 ns or more, SS and FF | `make check-scan-phases` |
-| SLVT share | ≤ 35% of cells | 3.2% | 6.9% | `make check-cell-mix` |
-| hold buffer area | < 8% | 6.50% | 3.70% | `make check-cell-mix` |
-| idle against full-load power | ≤ 15% | 9.85% | 8.94% | `make check-power` |
-| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.597% / 0.560% (0.478% / 0.448% at peak, share 0.5%) | 2.026% VDD, 2.003% VSS (top 1.429% / 1.443%) | `make check-ir` |
-| static drop in shift, tile and top added | ≤ 3% per rail | 0.180% / 0.169% | 0.524% / 0.509% | `make check-ir` |
-| static drop by sign-off, from its own sources | tile 0.5%, top 1.9% | pass | pass | sign-off ir |
-| spine cut and global-route congestion | no overflow | | cut 100.0% of usable tracks (3,142 nets); 3 horizontal and 1 vertical gcell edges over capacity (open) | `make check-spine` |
-| router violations | 0 | 0 | 0 | sign-off routing |
-| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 (327 of 1,632 windows each) | sign-off drc, `--seed` |
-| scan shift through every chain | pass | 8 chains, no bit wrong | 68 chains, 1,362-bit pattern, no bit wrong, read from the chain definition file | `make scan-shift-top` |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20; 19 of 20 with the bench of commit ee4c631 (`--only mutants` on the same RTL) | sign-off mutants |
-
-Tile die 12,242 um² (core 11,769 um², cell area 6,032 um²), power 5.50 mW at the workload. Group die
-156,410 um² (core 154,659 um²), with the top's own cells at 6,335 um², and group power 64.3 mW at the
-workload. Continuous integration (`.ci/run`) passed in 12 min 59 s on a clean clone of commit 2418620
-with an empty HOME. The table of runs is in
-`runs/README.rst`, and the runs that closed the top's setup are in `runs/top_setup.rst`.
-
-Open items stand in `signoff/pending` with their figures and causes: the spine's residual congestion at
-global route in release 1.1 (detailed routing is clean), and the top's setup in the outline of release
-1.2. In release 1.1 the guides over the middle 120 um of the spine reach the router's capacity on
-average, and the trials at that outline are in `runs/grid_and_spine.rst` (picture
-`runs/spp_top_spine_use.png`, from `make top-spine-map`). Also open, and not in that file:
-
-- The top's setup margin is narrow: +4.0 ps by sign-off and +1.2 ps by flat timing, on the request
-  paths from the tiles into the allocator's ready registers, which the repairs meet at high effort
-  rather than by a shorter path (`runs/top_setup.rst`).
+- The spine's middle is filled to the router's capacity over its whole height. The trials moved one to
+  six single-track overflows among its gcells without clearing them all (`runs/clock_and_supply_1.2.rst`,
+  picture `runs/spp_top_spine_use.png` from `make top-spine-map`, white at 26 guides on an edge).
+- The tile's hold buffers take 7.03% of its cell area (6.50% in release 1.1), against a limit under 8%.
+  Stitching each chain by clock gate cut them to 2.60% in a trial, and left the tile at 49.5% routed,
+  outside its band, so it waits for a smaller tile core.
+- The tiles are balanced to the top at SS. At FF they stand 0.6 to 4.3 ps before the top on the
+  router's extraction, and sign-off's delays along the top's trunk run 8 to 11 ps longer than the
+  router's, so the sign-off's own slack decides at both corners.
 - Three surviving mutants have no test that catches them: in the tile, 27 (`xb_req_ivc[0]` of the
   request register stuck at 1) and 90 (the ring node's `send_answer` stuck at 1), and in the top's
   control draw, 96 (a reset constant of `peer_up_q` in tile 0's front). The verification plan argues for
   each why the group's ports cannot show it. The tile's mutant 98 (the register block's `flit_in_t3`
-  stuck at 1) is proved equivalent on the whole tile by `make prove-mutants`. The top's mutant 99 is
-  now caught by the errors run (commit ee4c631).
+  stuck at 1) is proved equivalent on the whole tile by `make prove-mutants`.
 
 ## Building and testing
 
