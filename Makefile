@@ -325,3 +325,4 @@ include flow/spp_top/top.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include eco/eco.mk
