@@ -7,17 +7,16 @@ ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*))
-ECO_BENCH_RUNS := +test=saturation
 ECO_TILE_RTL = $(call rtl_files,$(wildcard $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/tile/*.sv))
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-patch eco-tile
 
 # Patched copy of the sources, with the design descriptions pointed at it
 eco-src: $(ECO)/stamps/src.done
 
 $(ECO)/stamps/src: FORCE
 	@$(PYTHON) flow/stamp.py $@ $(ECO_COPIED) $(ECO_PATCHES) designs/spp_tile.json designs/spp_top.json \
-	    eco/eco_design.py --setting RUNS="$(ECO_BENCH_RUNS)"
+	    eco/eco_design.py
 
 $(ECO)/stamps/src.done: $(ECO)/stamps/src
 	@echo "eco: patched copy of the sources in $(ECO_SRC)"
@@ -27,8 +26,7 @@ $(ECO)/stamps/src.done: $(ECO)/stamps/src
 	    echo "eco: applying $$patch"; \
 	    patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	$(PYTHON) eco/eco_design.py --source $(ECO_SRC) --out $(ECO)/designs $(addprefix --plusarg ,$(ECO_BENCH_RUNS)) \
-	    designs/spp_tile.json designs/spp_top.json
+	$(PYTHON) eco/eco_design.py --source $(ECO_SRC) --out $(ECO)/designs designs/spp_tile.json designs/spp_top.json
 	@touch $@
 
 # Synthesis of the patched tile RTL, with release 1.2's script and settings
@@ -41,3 +39,58 @@ $(ECO)/stamps/synth: $(ECO)/stamps/src.done FORCE
 
 $(ECO_SYNTH)/spp_tile.v: $(ECO)/stamps/synth
 	$(call synthesize,spp_tile,$(ECO_TILE_RTL),constraints/spp_tile.func.sdc,$(ECO_SYNTH),,)
+
+# Functional patch of the routed tile
+# The difference between release 1.2's routed netlist and the patched RTL's synthesis gives the cells to add
+# and the pins to move.
+ECO_TILE := $(ECO)/spp_tile
+eco-patch: $(ECO_TILE)/patch.json
+
+$(ECO)/stamps/patch: $(TILE)/stamps/final.done $(ECO)/stamps/synth FORCE
+	@$(PYTHON) flow/stamp.py $@ $(TILE_FINAL)/spp_tile.v $(ECO_SYNTH)/spp_tile.v eco/derive_patch.py eco/netlist.py \
+	    --setting LIBS="$(SLOW_LIBS)"
+
+$(ECO_TILE)/patch.json: $(ECO)/stamps/patch $(ECO_SYNTH)/spp_tile.v
+	@echo "eco: patch of the routed tile from the patched RTL's synthesis"
+	@mkdir -p $(ECO_TILE)
+	$(PYTHON) eco/derive_patch.py --old $(TILE_FINAL)/spp_tile.v --new $(ECO_SYNTH)/spp_tile.v \
+	    --liberty $(SLOW_LIBS) --out $@ > $(ECO_TILE)/patch.log 2>&1 || (tail -20 $(ECO_TILE)/patch.log; exit 1)
+	@grep -E "becomes|agrees|wrote" $(ECO_TILE)/patch.log | cut -c1-200
+
+# ECO on the routed tile, then release 1.2's final steps and GDS
+ECO_TILE_RESULTS := $(ECO_TILE)/orfs/results/asap7/spp_tile/base
+ECO_TILE_FINAL := $(ECO_TILE)/final
+ECO_TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/spp_tile/config.mk) WORK_HOME=$(abspath $(ECO_TILE)/orfs) \
+    TILE_BUILD=$(abspath $(TILE)) ASAP7_USE_VT="$(VT)" OPENROAD_EXE=$(ROUTER) NUM_CORES=$(TILE_THREADS)
+eco-tile: $(ECO)/stamps/tile.done
+$(ECO)/%: THREADS := $(TILE_THREADS)
+
+$(ECO)/stamps/tile: $(ECO_TILE)/patch.json FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ECO_TILE)/patch.json eco/tile_eco.tcl $(TILE)/stamps/final
+
+$(ECO)/stamps/tile.done: $(ECO)/stamps/tile
+	@echo "eco: cells added to the routed tile, routed and filled"
+	@mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE)/reports
+	START=$(TILE_RESULTS)/6_final.odb PATCH=$(ECO_TILE)/patch.tcl OUT=$(ECO_TILE_RESULTS)/5_route.odb \
+	REPORTS=$(ECO_TILE)/reports $(ROUTER_RUN) eco/tile_eco.tcl > $(ECO_TILE)/eco.log 2>&1 \
+	    || (tail -30 $(ECO_TILE)/eco.log; exit 1)
+	@grep -E "^eco:" $(ECO_TILE)/eco.log | cut -c1-200
+	cp $(TILE_RESULTS)/5_route.sdc $(ECO_TILE_RESULTS)/5_route.sdc
+	$(ECO_TILE_FLOW) do-finish do-gds
+	@mkdir -p $(ECO_TILE_FINAL)
+	cp $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_FINAL)/spp_tile.def
+	cp $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE_FINAL)/spp_tile.gds
+	cp $(ECO_TILE_RESULTS)/6_final.v $(ECO_TILE_FINAL)/spp_tile.v
+	$(call eco_report_tile,final,$(ECO_TILE_RESULTS)/6_final.odb)
+	@touch $@
+
+# eco_report_tile: stage, layout; each corner in a session of its own, on extracted wires
+define eco_report_tile
+	LAYOUT=$(2) PARASITICS=extracted LIBERTY="$(SLOW_LIBS)" CORNER=ss SDC=constraints/spp_tile.flow.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) SPEF=$(ECO_TILE)/reports/$(1).spef \
+	REPORT=$(ECO_TILE)/reports/$(1)_ss.txt $(ROUTER_RUN) flow/tile_report.tcl
+	LAYOUT=$(2) PARASITICS=extracted LIBERTY="$(TILE_FAST_LIBS)" CORNER=ff SDC=constraints/spp_tile.flow.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(ECO_TILE)/reports/$(1).spef \
+	REPORT=$(ECO_TILE)/reports/$(1)_ff.txt $(ROUTER_RUN) flow/tile_report.tcl
+endef

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Design descriptions of the ECO: release 1.2's, with every RTL, bench, model and data path pointed at the
-patched copy of the sources, and the bench's runs that the ECO adds. Writes OUT/NAME.json for each description given; the files are generated."""
+patched copy of the sources. Writes OUT/NAME.json for each description given; the files are generated."""
 
 import argparse
 import json
@@ -31,14 +31,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", type=pathlib.Path, required=True, help="the patched copy")
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("--plusarg", action="append", default=[], help="a bench run that the ECO adds")
     parser.add_argument("designs", nargs="+", type=pathlib.Path)
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
     for design in arguments.designs:
         data = rewrite(json.loads(design.read_text()), arguments.source)
-        runs = data["bench"]["plusargs"]
-        runs.extend(plusarg for plusarg in arguments.plusarg if plusarg not in runs)
         (arguments.out / design.name).write_text(json.dumps(data, indent=2) + "\n")
         print(f"eco_design: wrote {arguments.out / design.name}")
 
