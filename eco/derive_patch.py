@@ -592,7 +592,8 @@ def main():
                 entry["members"].append((net, word == canonical, share_loads))
                 entry["reach"] |= points_reached
         targets = []
-        for (canonical, _), entry in classes.items():
+        for (canonical, gating), entry in classes.items():
+            entry["gating"] = gating
             if len(entry["reach"]) < len(members):
                 continue
             entry["members"].sort(key=lambda member: old_position[old_drivers[member[0]][0]])
@@ -674,6 +675,21 @@ def main():
             need_zero = masks[0] & (mask ^ masks[1])
             own = entry["expression"]
             own_word = entry["value"]
+
+            # Open no clock gate where release 1.2 kept it shut, so that the change costs no idle power
+            # A gate that also opened there would still be correct, since its registers load their own value,
+            # but they would be clocked in idle.
+            if entry["gating"]:
+                direct = [positive for _, positive, loads in entry["members"]
+                          if any(pin == "ENA" for _, pin in loads)]
+                if len(set(direct)) != 1:
+                    continue
+                if direct[0]:
+                    need_zero |= mask ^ own_word
+                else:
+                    need_one |= own_word
+                if need_one & need_zero:
+                    continue
 
             # Prefer a clock gate's enable, which is early and off the data path: the packet CRC count, for
             # one, settles late in the cycle
@@ -783,7 +799,7 @@ def main():
                     if on_term is not None:
                         final = ("cell", "OR2x2_ASAP7_75t_R", (("A", final), ("B", on_term)))
                 word = evaluate(final)
-                if final != own and ((mask ^ word) & masks[0]) | (word & masks[1]) == mask:
+                if final != own and word & need_one == need_one and not word & need_zero:
                     price = cost(final, copied) + penalty
                     if found is None or price < found[0]:
                         found = (price, [(entry, final)])
@@ -917,6 +933,22 @@ def main():
     if left:
         sys.exit(f"derive_patch: the patched netlist still differs at {len(left)} points, such as {left[:3]}")
     log(f"patched netlist agrees at all {len(points)} points on {arguments.bits} other patterns")
+
+    # Check that no clock gate opens where release 1.2's stayed shut
+    original = read_verilog(arguments.old)
+    original_values = simulate(Simulator(original, library), check_values, held)
+    opened = []
+    for instance, (kind, pins) in original.cells.items():
+        if not kind.startswith("ICG"):
+            continue
+        before = value(original_values, pins["ENA"], check_values.mask)
+        after = value(patched_values, old.cells[instance][1]["ENA"], check_values.mask)
+        if after & (check_values.mask ^ before):
+            opened.append(instance)
+    if opened:
+        sys.exit(f"derive_patch: the patch opens {len(opened)} clock gates where release 1.2 kept them shut, "
+                 f"such as {opened[:3]}")
+    log("no clock gate opens where release 1.2 kept it shut")
 
     patch["summary"] = {"cells": len(patch["cells"]), "nets": len(patch["nets"]),
                         "rewired_pins": len(patch["rewire"]), "compared_points": len(points),

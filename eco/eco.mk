@@ -9,7 +9,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*))
 ECO_TILE_RTL = $(call rtl_files,$(wildcard $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/tile/*.sv))
 
-.PHONY: eco-src eco-synth eco-patch eco-tile
+.PHONY: eco-src eco-synth eco-patch eco-tile eco-tile-views eco-top
 
 # Patched copy of the sources, with the design descriptions pointed at it
 eco-src: $(ECO)/stamps/src.done
@@ -55,7 +55,7 @@ $(ECO_TILE)/patch.json: $(ECO)/stamps/patch $(ECO_SYNTH)/spp_tile.v
 	@mkdir -p $(ECO_TILE)
 	$(PYTHON) eco/derive_patch.py --old $(TILE_FINAL)/spp_tile.v --new $(ECO_SYNTH)/spp_tile.v \
 	    --liberty $(SLOW_LIBS) --out $@ > $(ECO_TILE)/patch.log 2>&1 || (tail -20 $(ECO_TILE)/patch.log; exit 1)
-	@grep -E "becomes|agrees|wrote" $(ECO_TILE)/patch.log | cut -c1-200
+	@grep -E "becomes|agrees|clock gate|wrote" $(ECO_TILE)/patch.log | cut -c1-200
 
 # ECO on the routed tile, then release 1.2's final steps and GDS
 ECO_TILE_RESULTS := $(ECO_TILE)/orfs/results/asap7/spp_tile/base
@@ -94,3 +94,93 @@ define eco_report_tile
 	PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(ECO_TILE)/reports/$(1).spef \
 	REPORT=$(ECO_TILE)/reports/$(1)_ff.txt $(ROUTER_RUN) flow/tile_report.tcl
 endef
+
+# Abstract and timing views of the ECO tile
+# Each corner is written in a session of its own, from the functional constraints without drivers.
+ECO_TILE_VIEWS := $(ECO_TILE)/views
+eco-tile-views: $(ECO)/stamps/tile_views.done
+
+$(ECO)/stamps/tile_views: $(ECO)/stamps/tile.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ECO)/stamps/tile $(ECO_TILE_RESULTS)/6_final.def constraints/spp_tile.func.sdc \
+	    flow/tile_views.tcl
+
+$(ECO)/stamps/tile_views.done: $(ECO)/stamps/tile_views
+	@echo "eco: views of the ECO tile"
+	TIMING_VIEW=1 LIBERTY="$(SLOW_LIBS)" CORNER=ss LAYOUT=$(ECO_TILE_RESULTS)/6_final.odb SDC=constraints/spp_tile.func.sdc \
+	RCX_RULES=$(RCX_RULES) VIEW_DIR=$(ECO_TILE_VIEWS) LEF=$(ECO_TILE_VIEWS)/spp_tile.lef \
+	SPEF=$(ECO_TILE_VIEWS)/spp_tile.spef $(ROUTER_RUN) flow/tile_views.tcl
+	TIMING_VIEW=1 LIBERTY="$(TILE_FAST_LIBS)" CORNER=ff LAYOUT=$(ECO_TILE_RESULTS)/6_final.odb SDC=constraints/spp_tile.func.sdc \
+	VIEW_DIR=$(ECO_TILE_VIEWS) SPEF=$(ECO_TILE_VIEWS)/spp_tile.spef $(ROUTER_RUN) flow/tile_views.tcl
+	TIMING_VIEW=1 LIBERTY="$(TILE_TYPICAL_LIBS)" CORNER=tt LAYOUT=$(ECO_TILE_RESULTS)/6_final.odb SDC=constraints/spp_tile.func.sdc \
+	VIEW_DIR=$(ECO_TILE_VIEWS) SPEF=$(ECO_TILE_VIEWS)/spp_tile.spef $(ROUTER_RUN) flow/tile_views.tcl
+	@touch $@
+
+# The group with the ECO tile
+# The top keeps release 1.2's netlist, placement and wires. Its GDS is merged again with the ECO tile's
+# GDS, and its timing and views are written again against the ECO tile's views.
+ECO_TOP := $(ECO)/spp_top
+ECO_TOP_FINAL := $(ECO_TOP)/final
+ECO_TOP_TILE_VIEWS := $(ECO_TOP)/tile_views
+ECO_TOP_HANDOFF := $(ECO_TOP)/views
+ECO_TOP_LIBS = $(SLOW_LIBS) $(ECO_TOP_TILE_VIEWS)/spp_tile.ss.lib
+ECO_TOP_FAST_LIBS = $(FAST_LIBS) $(ECO_TOP_TILE_VIEWS)/spp_tile.ff.lib
+eco-top: $(ECO)/stamps/top.done
+$(ECO)/stamps/top% : THREADS := $(TOP_THREADS)
+
+$(ECO)/stamps/top: $(ECO)/stamps/tile_views.done $(TOP)/stamps/final.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ECO)/stamps/tile_views $(TOP)/stamps/final $(TOP_LAYOUT_FLOW)/merge_gds.py \
+	    $(TOP_LAYOUT_FLOW)/report_final.tcl $(TOP_LAYOUT_FLOW)/top_views.tcl $(TOP_LAYOUT_FLOW)/top_abstract.tcl \
+	    constraints/spp_top.func.sdc
+
+eco_top_view_run = TIMING_VIEW=1 LIBERTY="$(2)" CORNER=$(1) LAYOUT=$(TOP_RESULTS)/6_final.odb \
+    SDC=constraints/spp_top.func.sdc SPEF=$(ECO_TOP_FINAL)/spp_top.spef VIEW_DIR=$(ECO_TOP_HANDOFF) $(3) \
+    $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/top_views.tcl
+$(ECO)/stamps/top.done: $(ECO)/stamps/top
+	@echo "eco: group with the ECO tile"
+	@mkdir -p $(ECO_TOP_FINAL) $(ECO_TOP_TILE_VIEWS) $(ECO_TOP)/reports $(ECO_TOP_HANDOFF)
+	cp $(addprefix $(ECO_TILE_VIEWS)/spp_tile.,lef ss.lib ff.lib tt.lib spef) $(ECO_TOP_TILE_VIEWS)/
+	cp $(TOP_FINAL)/spp_top.def $(TOP_FINAL)/spp_top.v $(TOP_FINAL)/spp_top.spef $(TOP_FINAL)/spp_top.own.gds \
+	    $(ECO_TOP_FINAL)/
+	$(KLAYOUT_PYTHON) $(TOP_LAYOUT_FLOW)/merge_gds.py --top $(ECO_TOP_FINAL)/spp_top.own.gds \
+	    --tile $(ECO_TILE_FINAL)/spp_tile.gds --kit $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	    --out $(ECO_TOP_FINAL)/spp_top.gds
+	LAYOUT=$(TOP_RESULTS)/6_final.odb SPEF=$(ECO_TOP_FINAL)/spp_top.spef LIBERTY="$(ECO_TOP_LIBS)" CORNER=ss \
+	SDC=constraints/spp_top.func.sdc REPORT=$(ECO_TOP)/reports/final_timing_ss.txt \
+	    $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/report_final.tcl
+	LAYOUT=$(TOP_RESULTS)/6_final.odb SPEF=$(ECO_TOP_FINAL)/spp_top.spef LIBERTY="$(ECO_TOP_FAST_LIBS)" CORNER=ff \
+	SDC=constraints/spp_top.func.sdc REPORT=$(ECO_TOP)/reports/final_timing_ff.txt \
+	    $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/report_final.tcl
+	$(call eco_top_view_run,ss,$(ECO_TOP_LIBS))
+	$(call eco_top_view_run,ff,$(ECO_TOP_FAST_LIBS))
+	$(call eco_top_view_run,tt,$(TYPICAL_LIBS) $(ECO_TOP_TILE_VIEWS)/spp_tile.tt.lib)
+	cp $(ECO_TOP_FINAL)/spp_top.v $(ECO_TOP_FINAL)/spp_top.spef $(ECO_TOP_HANDOFF)/
+	cp constraints/spp_top.func.sdc constraints/spp_top.shift.sdc constraints/spp_top.capture.sdc $(ECO_TOP_HANDOFF)/
+	LAYOUT=$(TOP_RESULTS)/6_final.odb LEF=$(ECO_TOP_HANDOFF)/spp_top.lef $(ROUTER_RUN) $(TOP_LAYOUT_FLOW)/top_abstract.tcl
+	@touch $@
+
+# Project checks of the group with the ECO tile
+# The checks of release 1.2 run again with the ECO tile's layout, netlist, views and RTL in place of release
+# 1.2's tile, each into a folder of its own. The top's files are release 1.2's.
+ECO_CHECKS := $(ECO)/checks
+ECO_POWER_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ECO)/designs/spp_top.json")); \
+    print(" ".join(d["files"] + d["bench"]["files"]))')
+ECO_CHECK_SETTINGS = LAYOUT_CHECKS=$(ECO_CHECKS) CHECK_WORK=$(ECO_CHECKS) \
+    CHECK_TILE_LAYOUT=$(ECO_TILE_RESULTS)/6_final.odb CHECK_TOP_LAYOUT=$(TOP_RESULTS)/6_final.odb \
+    TOP_VIEWS=$(ECO_TOP_TILE_VIEWS) XPROP_ROOT=$(ECO_SRC) \
+    SCAN_TILE_NETLIST=$(ECO_TILE_FINAL)/spp_tile.v SCAN_TILE_DEFINITION=$(ECO_CHECKS)/scan_chains/spp_tile.chains \
+    SCAN_TOP_NETLISTS="$(TOP_FINAL)/spp_top.v $(ECO_TILE_FINAL)/spp_tile.v" \
+    SCAN_TOP_DEFINITION=$(ECO_CHECKS)/scan_chains/spp_top.chains \
+    POWER_CHECKS=$(ECO_CHECKS)/power POWER_SOURCES="$(ECO_POWER_SOURCES)" \
+    POWER_TILE_LAYOUT=$(ECO_TILE_RESULTS)/6_final.odb POWER_TILE_SPEF=$(ECO_TILE_VIEWS)/spp_tile.spef \
+    POWER_TILE_NETLIST=$(ECO_TILE_FINAL)/spp_tile.v POWER_STRAP_LEF=$(ECO_TOP_TILE_VIEWS)/spp_tile.lef \
+    POWER_TOP_LIBS="$(POWER_TILE_LIBS) $(ECO_TOP_TILE_VIEWS)/spp_tile.tt.lib"
+
+.PHONY: eco-project-checks
+eco-project-checks: $(ECO)/stamps/top.done $(ECO)/stamps/src.done
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-flat-timing check-skew check-scan-phases \
+	    check-cell-mix check-utilization check-spine xprop || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) scan-chains-tile scan-shift-tile || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) scan-chains-top scan-shift-top || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-power check-ir || status=1; \
+	exit $$status

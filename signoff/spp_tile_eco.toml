@@ -15,3 +15,23 @@ gds = "$build/eco/spp_tile/final/spp_tile.gds"
 [frozen]
 start = "$build/spp_tile/final/spp_tile.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
