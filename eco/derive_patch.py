@@ -305,6 +305,9 @@ def main():
                         help="cells that the patch may add, besides copies of the new synthesis")
     parser.add_argument("--depth", type=int, default=4, help="the most logic levels from a changed register "
                         "to an input of the added cell")
+    parser.add_argument("--final-cells", default=r"^(AND|OR|AO|OA)\d+x2_ASAP7_75t_R$",
+                        help="cells that may drive a moved pin: the strong ones, since the pin may be a clock "
+                        "gate's enable, whose setup grows with a slow edge")
     parser.add_argument("--data-penalty", type=int, default=4,
                         help="cells that a change on a data path, not a clock gate's enable, counts extra")
     parser.add_argument("--literals", type=int, default=40, help="the most literals in an added term")
@@ -321,12 +324,14 @@ def main():
     new = read_verilog(arguments.new)
     log(f"old {len(old.cells)} cells, new {len(new.cells)} cells, {len(library)} library cells")
     cells = CellTable(library, arguments.added_cells)
+    final_cells = CellTable(library, arguments.final_cells)
     old_simulator = Simulator(old, library)
     new_simulator = Simulator(new, library)
     old_drivers = old.drivers(library)
     new_drivers = new.drivers(library)
     old_loads = old.loads(library)
     old_levels = logic_levels(old_simulator)
+    old_cut_points = old_simulator.cut_points()
     new_levels = logic_levels(new_simulator)
 
     # Simulate both from the same cut-point values
@@ -510,10 +515,29 @@ def main():
         if kind == "new":
             return sum(1 for cell in patch_cone(expression[1]) if cell not in copied)
         if kind == "not":
+            if complement(expression[1]) is not None:
+                return 0
             return 1 + cost(expression[1], copied)
         if kind == "cell":
             return 1 + sum(cost(operand, copied) for _, operand in expression[2])
         return 1 + cost(expression[1], copied) + cost(expression[2], copied)
+
+    barrier = [len(old_simulator.order)]
+
+    def complement(expression):
+        """An old net that already carries the complement of an old net, as an inverter's output does. It must
+        come ahead of the class being changed, so that it can't lie behind a moved pin."""
+        if expression[0] != "old" or expression[1] not in old_values:
+            return None
+        net = by_value.get(mask ^ old_values[expression[1]])
+        if net is None or "@" in net:
+            return None
+        source = old_drivers.get(net)
+        if source is None:
+            return None
+        if source[0] != "" and (source[0] not in old_position or old_position[source[0]] >= barrier[0]):
+            return None
+        return net
 
     old_order = old_simulator.order
     old_position = {instance: index for index, instance in enumerate(old_order)}
@@ -675,6 +699,7 @@ def main():
             need_zero = masks[0] & (mask ^ masks[1])
             own = entry["expression"]
             own_word = entry["value"]
+            barrier[0] = min(old_position[old_drivers[net][0]] for net, _, _ in entry["members"])
 
             # Open no clock gate where release 1.2 kept it shut, so that the change costs no idle power
             # A gate that also opened there would still be correct, since its registers load their own value,
@@ -705,7 +730,7 @@ def main():
                     on, off = truth_sets(words, need_one, need_zero, mask)
                     if on is None:
                         continue
-                    match = cells.cheapest(len(support), on, off)
+                    match = final_cells.cheapest(len(support), on, off)
                     if match is None:
                         continue
                     master, pins, inverted = match
@@ -719,7 +744,14 @@ def main():
             # (class AND NOT off) OR on. The literals come from the nets near the group, its registers and the
             # new signals, and are chosen greedily, each ruling out the most patterns where its term must stay
             # low.
-            def make_term(must_one, must_zero):
+            def from_ports(operand):
+                if operand[0] != "old":
+                    return False
+                cut = old_cut_points
+                sources = [net for net in fan_in(old, library, old_drivers, [operand[1]])[1] if net in cut]
+                return bool(sources) and all(cut[net][0] == "" for net in sources)
+
+            def make_term(must_one, must_zero, keep_late=False):
                 literals = {}
                 register_nets = [("old", old.cells[point.label][1]["QN"]) for point in members]
                 for operand in shared_old + register_nets + signals:
@@ -751,6 +783,19 @@ def main():
                     if rest and word & must_zero == 0:
                         term = rest
 
+                # Keep back one literal that comes from input ports alone, such as the reset, for the last cell
+                # Ports have the largest input delays of the tile, so their literal should pass one cell only.
+                late = None
+                if keep_late:
+                    for literal in term:
+                        if from_ports(literal[1] if literal[0] == "not" else literal):
+                            late = literal
+                            break
+                    if late is not None and len(term) > 1:
+                        term = [literal for literal in term if literal is not late]
+                    else:
+                        late = None
+
                 # Build it as AND(plain literals) and NOR(inverted ones), in trees of up to five inputs
                 positive = [literal for literal in term if literal[0] != "not"]
                 negative = [literal[1] for literal in term if literal[0] == "not"]
@@ -759,20 +804,22 @@ def main():
                     parts.append(tree(positive, "AND"))
                 if negative:
                     parts.append(("not", tree(negative, "OR")))
-                return parts[0] if len(parts) == 1 else \
+                expression = parts[0] if len(parts) == 1 else \
                     ("cell", "AND2x2_ASAP7_75t_R", (("A", parts[0]), ("B", parts[1])))
+                return (expression, late) if keep_late else expression
 
             off_one, off_zero = own_word & need_zero, own_word & need_one
             on_one, on_zero = need_one & (mask ^ own_word), need_zero
             if arguments.verbose:
                 log(f"    off term: 1 on {bin(off_one).count('1')}, 0 on {bin(off_zero).count('1')}; on term: 1 on "
                     f"{bin(on_one).count('1')}, 0 on {bin(on_zero).count('1')}")
-            off_term = make_term(off_one, off_zero) if off_one else None
+            off_split = make_term(off_one, off_zero, keep_late=True) if off_one else None
+            off_term, off_late = off_split if off_split is not None else (None, None)
             on_term = make_term(on_one, on_zero) if on_one else None
             if (off_term is not None or not off_one) and (on_term is not None or not on_one):
                 # Join the class and the terms in one cell, so that a late class passes a single gate
                 atoms = []
-                for operand in (own, off_term, on_term):
+                for operand in (own, off_term, off_late, on_term):
                     if operand is None:
                         atoms.append(None)
                     elif operand[0] == "not":
@@ -783,10 +830,14 @@ def main():
                 table = set()
                 for minterm in range(1 << len(support)):
                     bits = iter(minterm >> index & 1 for index in range(len(support)))
-                    own_bit, off_bit, on_bit = (None if atom is None else next(bits) ^ atom[1] for atom in atoms)
-                    if (own_bit and not off_bit) or on_bit:
+                    own_bit, off_bit, late_bit, on_bit = (None if atom is None else next(bits) ^ atom[1]
+                                                          for atom in atoms)
+                    off_value = off_bit and (late_bit if late_bit is not None else True)
+                    if (own_bit and not off_value) or on_bit:
                         table.add(minterm)
-                match = cells.cheapest(len(support), table, set(range(1 << len(support))) - table)
+                match = final_cells.cheapest(len(support), table, set(range(1 << len(support))) - table)
+                if match is None and off_late is not None:
+                    off_term = ("cell", "AND2x2_ASAP7_75t_R", (("A", off_term), ("B", off_late)))
                 if match is not None:
                     master, pins, inverted = match
                     final = ("cell", master, tuple(
@@ -877,6 +928,8 @@ def main():
             result = copy_net(expression[1])
         elif kind == "not" and expression[1][0] == "not":
             result = build(expression[1][1])
+        elif kind == "not" and complement(expression[1]) is not None:
+            result = complement(expression[1])
         elif kind == "cell":
             result = new_net_name()
             connections = {pin: build(operand) for pin, operand in expression[2]}
@@ -896,6 +949,7 @@ def main():
     patched_simulator = None
     for choice in chosen:
         for entry, expression in choice["changes"]:
+            barrier[0] = min(old_position[old_drivers[net][0]] for net, _, _ in entry["members"])
             required = evaluate(expression)
             positive_net = build(expression)
             moved = 0

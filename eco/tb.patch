@@ -34,7 +34,19 @@
      end else begin
        bit [7:0] status_bits = {3'(node), partner[node].peer_up, 4'h0};
        if (value[7:4] != status_bits[7:4])
-@@ -1982,6 +1982,137 @@
+@@ -580,9 +580,10 @@
+   endtask
+ 
+   // Check that every port sent its first flit in the cycle after its first credit
+-  task automatic check_first_flits(string what, int limit = 200);
++  task automatic check_first_flits(string what, int limit = 200, bit [PORTS-1:0] ports = '1);
+     int waited = 0;
+     for (int port = 0; port < PORTS; port++) begin
++      if (!ports[port]) continue;
+       while (partner[port].first_accept < 0 && waited < limit) begin
+         @(posedge core_clk);
+         waited++;
+@@ -1982,6 +1983,193 @@
      end
    endtask
  
@@ -108,6 +120,52 @@
 +    partner[port].generate_on = 1;
 +  endtask
 +
++  // Reset the ring alone in mid-traffic with the error counters of tiles 0 to 4 at all ones
++  // Tile 0 counts two more errors while the ring is in reset, and its counter takes the first access after it.
++  task automatic ring_reset_saturated(int group);
++    ring_reset_assert();
++    count_errors(0, group, COUNT_LINK_CRC, 2);
++    ring_reset_release(4);
++    reg_read(0, REG_COUNTER_BASE + COUNT_LINK_CRC, 1'b1);
++    progress($sformatf("tile 0 LINK_CRC_ERRORS reads %0d in the first access after a ring reset", last_read));
++    for (int tile = 1; tile < COUNT_FLITS_IN; tile++) reg_read(tile, REG_COUNTER_BASE + 16'(tile), 1'b1);
++    progress("phase ring reset with saturated counters done");
++  endtask
++
++  // Reset the core domain in mid-traffic with the error counters of tiles 0 to 4 at all ones
++  // The partners of those tiles send nothing from the reset on, so that every counter of theirs must read 0.
++  // Tiles 5 to 7 send across the reset.
++  task automatic core_reset_saturated(port_map_t map);
++    localparam bit [PORTS-1:0] QUIET = 8'h1F;
++    fork
++      core_reset_pulse(100);
++      begin
++        wait (lnk_up === '0);
++        for (int port = 0; port < PORTS; port++) begin
++          partner[port].watch_first();
++          if (QUIET[port]) begin
++            partner[port].generate_on = 0;
++            partner[port].clear();
++          end
++        end
++      end
++    join
++    wait (lnk_up === '1);
++    reg_read(0, REG_COUNTER_BASE + COUNT_LINK_CRC, 1'b1, ANSWER_MAPPED_OR_RESET);
++    if (ring.answer[61:60] == RING_DONE)
++      progress($sformatf("tile 0 LINK_CRC_ERRORS reads %0d in the first access after the core reset", last_read));
++    else
++      progress($sformatf("first access after the core reset answered status %0d", ring.answer[61:60]));
++    check_first_flits("core reset with saturated counters", 200, ~QUIET);
++    for (int tile = 0; tile < COUNT_FLITS_IN; tile++) check_counters(tile);
++
++    // Restore the routes and the traffic of the quiet tiles
++    write_routes(map, 2);
++    permutation_traffic(map, 2, 4'b0111);
++    wait_cycles(200);
++    progress("phase core reset with saturated counters done");
++  endtask
++
 +  // Each error counter on the tile of its own number, FLITS_IN on tile 5
 +  // The errors run goes on into this one without a new bring-up, so that the bench keeps its twelve runs.
 +  task automatic run_saturation(bit after_errors = 1'b0);
@@ -164,6 +222,16 @@
 +      reg_read(tile, address, 1'b1);
 +    end
 +
++    // Saturate the error counters of tiles 0 to 4 again and reset each domain alone
++    for (int tile = 0; tile < COUNT_FLITS_IN; tile++) begin
++      write(tile, REG_COUNTER_BASE + 16'(tile), 32'hFFFF_FFFE);
++      count_errors(tile, map[tile] + 8, tile, 2);
++      reg_read(tile, REG_COUNTER_BASE + 16'(tile), 1'b1);
++    end
++    progress("error counters of tiles 0 to 4 at all ones");
++    ring_reset_saturated(map[0] + 8);
++    core_reset_saturated(map);
++
 +    stop_traffic();
 +    drain("saturation");
 +    for (int tile = 0; tile < PORTS; tile++) check_counters(tile);
@@ -172,7 +240,7 @@
    initial begin
      // Hold the design's checks until the first reset
      // Gate-level runs start every register at a random value, and the tiles see their reset only after
-@@ -2012,7 +2143,10 @@
+@@ -2012,7 +2200,10 @@
        "idle": run_idle();
        "single_vc": run_single_vc();
        "contention": run_contention();
@@ -184,7 +252,7 @@
        "starve": run_starve();
        "ring": run_ring();
        "core_reset": run_core_reset();
-@@ -2020,6 +2154,7 @@
+@@ -2020,6 +2211,7 @@
        "link_down": run_link_down();
        "allocation": run_allocation();
        "test_mode": run_test_mode();
