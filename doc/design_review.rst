@@ -7,9 +7,11 @@ review worked concrete cases through the plan and recomputed its budgets, and
 each fault below is shown by a failing case. The DR rows come from the first
 review, the R2 rows from the second, the R3 row from the change to a
 registered grant after the first placement, the R4 rows from the outline
-of release 1.2, which was reviewed before its first run, and the R5 rows from
+of release 1.2, which was reviewed before its first run, the R5 rows from
 the tiles' clock insertion of release 1.2, which was reviewed after its first
-trials and before its release run. The fix of each row is now part of
+trials and before its release run, and the E13 rows from the plan of the
+release 1.3 ECO, which was reviewed after the first trial runs of the ECO
+script and before its release run. The fix of each row is now part of
 Plan and Interface, and the last column tells you which bench run, model or
 script covers it.
 
@@ -347,6 +349,72 @@ when the fix was adopted only in part.
      - low
      - The plan states it, and the scan phase check guards the gaps.
      - ``make check-scan-phases``
+   * - E13-1
+     - The first derived patch met the function but not the plan. For
+       ``FRAMING_ERRORS`` and ``ROUTE_DROPS`` it built enables such as
+       ``AO21(en, not_all_ones, x)``, which are high in every idle cycle, so the
+       two counters' 64 registers and two gates were clocked in idle. The idle
+       power check takes gate activity from the RTL and could not see it.
+     - medium
+     - The derivation may not raise an enable where release 1.2's was low, and
+       a check on other patterns stops the build if any gate opens more often.
+       That check fails on the patch that an earlier version of the script
+       derives ("the patch opens 2 clock gates").
+     - ``make eco-patch``
+   * - E13-2
+     - Interface still said that every counter wraps, so software reading it
+       would expect ``ROUTE_DROPS`` to go from 0xFFFF_FFFF to 0.
+     - medium
+     - Interface, Tile registers gives the rule and the release from which it
+       holds, and the integration notes tell software what changed.
+     - bench scoreboard, every run
+   * - E13-3
+     - No top configuration for the ECO existed, and ``make signoff`` judged
+       only release 1.2, so the ECO's capture and shift timing, scan shift and
+       idle power were judged by no run.
+     - medium
+     - ``signoff/spp_top_eco.toml`` was added, and ``make signoff`` runs both ECO
+       configurations and the project checks on the ECO group.
+     - ``make signoff``
+   * - E13-4
+     - The plan's bounds were configured nowhere, and its reason for
+       ``nets_rerouted`` left out the existing nets that gain a new load.
+     - medium
+     - Each bound is a goal of the ECO configuration, and the reason counts
+       the nets that the script routes again.
+     - ``signoff run signoff/spp_tile_eco.toml``, goals
+   * - E13-5
+     - The plan's timing claims did not match the report. The worst endpoint was
+       a release 1.2 path, and the tightest ECO path, from the ``core_rst`` port
+       to a gate enable, has a shorter budget than the plan stated, because of
+       the port's 330 ps input delay and the clock uncertainty.
+     - medium
+     - The plan gives that path with its budget, and the derivation joins a
+       reset literal in the last cell, which drives the enable with an x2 cell.
+       The flow report reads +22.1 ps on it at SS.
+     - tile sign-off, slack; flat timing of the group
+   * - E13-6
+     - The bench never reset a saturated counter, so a netlist whose patch left
+       out the reset term would pass every run.
+     - medium
+     - The saturation sequence resets the ring domain alone and then the core
+       domain with all five counters saturated. A counter that keeps all ones
+       through the core reset fails it at cycle 11733.
+     - bench, errors run
+   * - E13-7
+     - The plan said that the packet CRC counter's gate opens one cycle ahead
+       of the CRC result. Both come in the same cycle, the enable early and the
+       result late in it.
+     - low
+     - Reworded.
+     - RTL assertion, every bench run
+   * - E13-8
+     - The plan said nothing about scan.
+     - low
+     - The plan states that the ECO adds no register, that shift forces every
+       gate open, and that capture times the new logic. Scan shift runs on the
+       ECO netlists. Fault coverage of the new logic is not measured.
+     - ``make eco-project-checks``, scan shift
 
 Cases within budget
 -------------------
@@ -362,3 +430,11 @@ One estimate put the request and grant loop at 800 to 1,150 ps, too close to
 call. The plan budgeted it at 774 ps at SS and named a registered grant as the
 fallback. The first placement missed it by 860 ps, and the fallback is now the
 design (row R3-1).
+
+The ECO plan's cases also work out as the specification asks. A count and a
+write in one cycle at 0xFFFF_FFFF load the written value, and counting goes on
+from it. The late packet CRC count at 0xFFFF_FFFE gives 0xFFFF_FFFF, and a
+second error in the next cycle, or a flit with no error, holds it there. A core
+reset keeps every gate open and loads 0, and a ring reset alone leaves the
+counters as they are. In shift the gates are forced open, and capture at the
+scan clock's 4.0 ns has ample room. ``FLITS_IN`` keeps release 1.2's enable.

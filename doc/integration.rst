@@ -16,6 +16,20 @@ its layout in its title. They are those of the layout of release 1.2 (commit
 3948dc9), built from a clean checkout of that commit, and of the project's
 checks on that layout.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes only the port tile's error counters, as an ECO on the
+routed layout of release 1.2. ``LINK_CRC_ERRORS``, ``PACKET_CRC_ERRORS``,
+``FRAMING_ERRORS``, ``ROUTE_DROPS`` and ``TIMEOUT_CLOSES`` now hold at
+0xFFFF_FFFF instead of wrapping to 0, so a counter that reads 0xFFFF_FFFF has
+counted at least that many events since it was last written or reset. Software
+that took an error rate from the difference of two reads must treat 0xFFFF_FFFF
+as "at least", and can clear or preset a counter by writing it, as before.
+``FLITS_IN`` still wraps, so rates taken from its differences are unchanged.
+Addresses, reset values, pins, outline, clocks and timing budgets at the
+group's pins are those of release 1.2 (Interface, Tile registers).
+
 Outline and pins
 ----------------
 

@@ -598,9 +598,15 @@ The answer leaves after the acknowledge falls.
      - 0
      - bits 3:0 a packet open on each VC, bit 4 ``lnk_peer_up``, bits 7:5 ``tile_id``
 
-Counters are 32 bits and wrap. A write loads the written value. When a write
-and a count meet on one counter in the same cycle, the write wins and that
-count is lost. A write to ``STATUS`` is ignored and answered as done. Any other
+Counters are 32 bits. From release 1.3, the five error counters
+(``LINK_CRC_ERRORS``, ``PACKET_CRC_ERRORS``, ``FRAMING_ERRORS``,
+``ROUTE_DROPS`` and ``TIMEOUT_CLOSES``) hold at 0xFFFF_FFFF: an event at
+0xFFFF_FFFF leaves the counter at 0xFFFF_FFFF. ``FLITS_IN`` wraps from
+0xFFFF_FFFF to 0. Up to release 1.2 every counter wraps. A write loads the
+written value, and the counter counts on from it, so a written 0xFFFF_FFFF
+holds. When a write and a count meet on one counter in the same cycle, the
+write wins and that count is lost. A core reset clears every counter, and a
+ring reset alone leaves them as they are. A write to ``STATUS`` is ignored and answered as done. Any other
 address answers status 2.
 
 .. list-table:: Top registers (node 8)

@@ -184,3 +184,20 @@ eco-project-checks: $(ECO)/stamps/top.done $(ECO)/stamps/src.done
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) scan-chains-top scan-shift-top || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-power check-ir || status=1; \
 	exit $$status
+
+# Hand-off of the ECO group
+# Release 1.2's hand-off recipe runs on the ECO tile's files and the top's views against them, into a folder
+# of its own, so that release 1.2's hand-off stays buildable beside it.
+ECO_HANDOFF_SETTINGS = HANDOFF=$(ECO)/handoff HANDOFF_WORK=$(ECO_CHECKS)/handoff \
+    TILE_FINAL=$(ECO_TILE_FINAL) TILE_VIEWS=$(ECO_TILE_VIEWS) TILE_SYNTH=$(ECO_SYNTH) \
+    TILE_GDS=$(ECO_TILE_FINAL)/spp_tile.gds TOP_FINAL=$(ECO_TOP_FINAL) TOP_HANDOFF=$(ECO_TOP_HANDOFF) \
+    POWER_CHECKS=$(ECO_CHECKS)/power POWER_SOURCES="$(ECO_POWER_SOURCES)" \
+    POWER_TILE_LAYOUT=$(ECO_TILE_RESULTS)/6_final.odb POWER_TILE_SPEF=$(ECO_TILE_VIEWS)/spp_tile.spef \
+    POWER_TILE_NETLIST=$(ECO_TILE_FINAL)/spp_tile.v POWER_STRAP_LEF=$(ECO_TOP_TILE_VIEWS)/spp_tile.lef \
+    POWER_TOP_LIBS="$(POWER_TILE_LIBS) $(ECO_TOP_TILE_VIEWS)/spp_tile.tt.lib" CHECK_WORK=$(ECO_CHECKS) \
+    HANDOFF_TILE_FINAL_BY="make eco-tile" HANDOFF_TILE_SYNTH_BY="make eco-synth" \
+    HANDOFF_TILE_VIEWS_BY="make eco-tile-views" HANDOFF_TOP_GDS_BY="make eco-top" HANDOFF_TOP_VIEWS_BY="make eco-top"
+
+.PHONY: handoff-eco
+handoff-eco: $(ECO)/stamps/top.done
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_SETTINGS) handoff-files

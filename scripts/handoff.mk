@@ -3,13 +3,20 @@
 # Keep the default goal of the including Makefile
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff handoff-layouts handoff-views handoff-scan handoff-ir handoff-faults
+.PHONY: handoff handoff-files handoff-layouts handoff-views handoff-scan handoff-ir handoff-faults
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TILE := $(HANDOFF)/spp_tile
 HANDOFF_TOP := $(HANDOFF)/spp_top
 HANDOFF_IR := $(HANDOFF)/ir
 HANDOFF_WORK := $(BUILD)/checks/handoff
+
+# Make targets that built each level's files, as the manifest names them
+HANDOFF_TILE_FINAL_BY ?= make tile-final
+HANDOFF_TILE_SYNTH_BY ?= make tile-synth
+HANDOFF_TILE_VIEWS_BY ?= make tile-views
+HANDOFF_TOP_GDS_BY ?= make top-gds
+HANDOFF_TOP_VIEWS_BY ?= make top-views
 
 # handoff_put: folder, make target that made the files, files as SOURCE or SOURCE=NAME
 handoff_put = $(PYTHON) scripts/handoff.py put --root $(HANDOFF) --to $(1) --made-by "$(2)" $(3)
@@ -22,6 +29,10 @@ handoff_liberty = $(PYTHON) scripts/handoff.py liberty --kit $(HANDOFF_KIT_LIBS)
 # Every file of the hand-off, and its manifest
 # The folder is emptied first, so that no file of an earlier build stays in it.
 handoff: $(TILE)/stamps/views.done $(TOP)/stamps/views.done $(TOP_HANDOFF)/spp_top.lef $(TOP_FINAL)/spp_top.gds
+	$(MAKE) --no-print-directory handoff-files
+
+# The files alone, from layouts and views that are built already
+handoff-files:
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory handoff-layouts handoff-views
 	$(MAKE) --no-print-directory handoff-scan
@@ -32,11 +43,11 @@ handoff: $(TILE)/stamps/views.done $(TOP)/stamps/views.done $(TOP_HANDOFF)/spp_t
 # GDS, netlists, parasitics and constraints of each level
 # The SPEF is the flow's extraction of the routed layout, with the kit's one set of RC rules.
 handoff-layouts:
-	$(call handoff_put,$(HANDOFF_TILE),make tile-final,$(TILE_FINAL)/spp_tile.gds $(TILE_FINAL)/spp_tile.v)
-	$(call handoff_put,$(HANDOFF_TILE),make tile-synth,$(TILE_SYNTH)/spp_tile.v=spp_tile.synth.v)
-	$(call handoff_put,$(HANDOFF_TILE),make tile-views,$(TILE_VIEWS)/spp_tile.spef)
+	$(call handoff_put,$(HANDOFF_TILE),$(HANDOFF_TILE_FINAL_BY),$(TILE_FINAL)/spp_tile.gds $(TILE_FINAL)/spp_tile.v)
+	$(call handoff_put,$(HANDOFF_TILE),$(HANDOFF_TILE_SYNTH_BY),$(TILE_SYNTH)/spp_tile.v=spp_tile.synth.v)
+	$(call handoff_put,$(HANDOFF_TILE),$(HANDOFF_TILE_VIEWS_BY),$(TILE_VIEWS)/spp_tile.spef)
 	$(call handoff_put,$(HANDOFF_TILE),committed constraints,$(foreach mode,func shift capture,constraints/spp_tile.$(mode).sdc))
-	$(call handoff_put,$(HANDOFF_TOP),make top-gds,$(TOP_FINAL)/spp_top.gds)
+	$(call handoff_put,$(HANDOFF_TOP),$(HANDOFF_TOP_GDS_BY),$(TOP_FINAL)/spp_top.gds)
 	$(call handoff_put,$(HANDOFF_TOP),make top-final,$(TOP_FINAL)/spp_top.v $(TOP_FINAL)/spp_top.spef)
 	$(call handoff_put,$(HANDOFF_TOP),make top-synth-layout,$(TOP_SYNTH_LAYOUT)/spp_top.v=spp_top.synth.v)
 	$(call handoff_put,$(HANDOFF_TOP),committed constraints,$(foreach mode,func shift capture,constraints/spp_top.$(mode).sdc))
@@ -46,9 +57,9 @@ handoff-layouts:
 handoff-views:
 	$(call handoff_liberty,$(TILE_VIEWS)/spp_tile)
 	$(call handoff_liberty,$(TOP_HANDOFF)/spp_top)
-	$(call handoff_put,$(HANDOFF_TILE),make tile-views,$(TILE_VIEWS)/spp_tile.lef \
+	$(call handoff_put,$(HANDOFF_TILE),$(HANDOFF_TILE_VIEWS_BY),$(TILE_VIEWS)/spp_tile.lef \
 	    $(foreach corner,ss tt ff,$(TILE_VIEWS)/spp_tile.$(corner).lib))
-	$(call handoff_put,$(HANDOFF_TOP),make top-views,$(TOP_HANDOFF)/spp_top.lef \
+	$(call handoff_put,$(HANDOFF_TOP),$(HANDOFF_TOP_VIEWS_BY),$(TOP_HANDOFF)/spp_top.lef \
 	    $(foreach corner,ss tt ff,$(TOP_HANDOFF)/spp_top.$(corner).lib))
 
 # Scan chain definitions and the DEF of each level with its chains
@@ -76,7 +87,7 @@ handoff-scan:
 	    SCAN_TOP_DEFINITION=$(HANDOFF_TOP)/spp_top.chains
 	$(call handoff_def,spp_tile,$(TILE_FINAL)/spp_tile.def,$(HANDOFF_TILE)/spp_tile.chains,)
 	$(call handoff_def,spp_top,$(TOP_FINAL)/spp_top.def,$(HANDOFF_TOP)/spp_top.chains,$(TILE_VIEWS)/spp_tile.lef)
-	$(call handoff_put,$(HANDOFF_TILE),make tile-final and the chain definition,$(HANDOFF_WORK)/spp_tile.def)
+	$(call handoff_put,$(HANDOFF_TILE),$(HANDOFF_TILE_FINAL_BY) and the chain definition,$(HANDOFF_WORK)/spp_tile.def)
 	$(call handoff_put,$(HANDOFF_TOP),make top-final and the chain definition,$(HANDOFF_WORK)/spp_top.def)
 
 # Static drop of both levels in both modes, with the maps and a summary
