@@ -46,7 +46,7 @@ $(ECO_SYNTH)/spp_tile.v: $(ECO)/stamps/synth
 ECO_TILE := $(ECO)/spp_tile
 eco-patch: $(ECO_TILE)/patch.json
 
-$(ECO)/stamps/patch: $(TILE)/stamps/final.done $(ECO)/stamps/synth FORCE
+$(ECO)/stamps/patch: $(TILE)/stamps/final.done $(ECO_SYNTH)/spp_tile.v FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TILE_FINAL)/spp_tile.v $(ECO_SYNTH)/spp_tile.v eco/derive_patch.py eco/netlist.py \
 	    --setting LIBS="$(SLOW_LIBS)"
 
