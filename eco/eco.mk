@@ -175,9 +175,17 @@ ECO_CHECK_SETTINGS = LAYOUT_CHECKS=$(ECO_CHECKS) CHECK_WORK=$(ECO_CHECKS) \
     POWER_TILE_NETLIST=$(ECO_TILE_FINAL)/spp_tile.v POWER_STRAP_LEF=$(ECO_TOP_TILE_VIEWS)/spp_tile.lef \
     POWER_TOP_LIBS="$(POWER_TILE_LIBS) $(ECO_TOP_TILE_VIEWS)/spp_tile.tt.lib"
 
-.PHONY: eco-project-checks
+# The top's layout files against release 1.2's
+# The sign-off's frozen check refuses a start that is the final layout itself, so this check stands for the
+# top's frozen table.
+.PHONY: eco-project-checks check-eco-top-unchanged
+check-eco-top-unchanged: $(ECO)/stamps/top.done
+	@$(PYTHON) eco/check_unchanged.py $(foreach file,spp_top.def spp_top.v spp_top.spef,\
+	    $(TOP_FINAL)/$(file)=$(ECO_TOP_FINAL)/$(file))
+
 eco-project-checks: $(ECO)/stamps/top.done $(ECO)/stamps/src.done
 	@status=0; \
+	$(MAKE) --no-print-directory check-eco-top-unchanged || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-flat-timing check-skew check-scan-phases \
 	    check-cell-mix check-utilization check-spine xprop || status=1; \
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) scan-chains-tile scan-shift-tile || status=1; \
