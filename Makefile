@@ -284,7 +284,7 @@ prove-mutants:
 
 # Continuous integration
 ci: test-model check-bench xprop tile-global-place check-floorplan ci-scan-shift tile-equivalence \
-    tile-early top-early prove-mutants test-model-eco check-bench-eco
+    tile-early top-early prove-mutants test-model-eco check-bench-eco prove-mutants-eco
 
 # Layout pictures for the README and runs/
 # The pictures are committed, and this target writes them again from the final layouts and the last drop runs.

@@ -6,7 +6,7 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*))
+ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/* tests/formal/*))
 ECO_TILE_RTL = $(call rtl_files,$(wildcard $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/tile/*.sv))
 
 .PHONY: eco-src eco-synth eco-patch eco-tile eco-tile-views eco-top
@@ -209,3 +209,17 @@ ECO_HANDOFF_SETTINGS = HANDOFF=$(ECO)/handoff HANDOFF_WORK=$(ECO_CHECKS)/handoff
 .PHONY: handoff-eco
 handoff-eco: $(ECO)/stamps/top.done
 	$(MAKE) --no-print-directory $(ECO_HANDOFF_SETTINGS) handoff-files
+
+# Proof of the packet CRC counter's gate on the patched RTL
+# The proof of release 1.2 runs on the patched copy, whose check of the counter holds at all ones.
+.PHONY: prove-mutants-eco
+prove-mutants-eco: THREADS := 4
+prove-mutants-eco: $(ECO)/stamps/src.done
+	@echo "formal: packet CRC counter gate of the ECO tile"
+	@mkdir -p $(ECO)/formal
+	@cd $(ECO_SRC) && sby -f -j $(THREADS) --prefix $(abspath $(ECO))/formal/spp_tile_packet_crc_gate \
+	    tests/formal/spp_tile_packet_crc_gate.sby > $(abspath $(ECO))/formal/spp_tile_packet_crc_gate.log 2>&1; \
+	status=$$?; \
+	grep -E "DONE|TIMEOUT|Error|summary: (successful|engine_|  (failed|reached|unreached))" \
+	    $(abspath $(ECO))/formal/spp_tile_packet_crc_gate.log; \
+	exit $$status
