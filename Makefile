@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
 BUILD := build
 
-.PHONY: all ci ci-scan-shift pictures model signoff project-checks test-model check-bench check-bench-eco test-model-eco tile-synth tile-floorplan tile-global-place tile-check tile-place tile-timing \
+.PHONY: all ci ci-scan-shift pictures model signoff signoff-eco project-checks test-model check-bench check-bench-eco test-model-eco tile-synth tile-floorplan tile-global-place tile-check tile-place tile-timing \
         tile-equivalence tile-early tile-cts tile-route tile-final tile-views tile-signoff handoff check-floorplan \
         top-synth top-early prove-mutants clean-tile FORCE
 all: tile-place
@@ -315,6 +315,12 @@ signoff: tile-final tile-views top-gds top-views eco-top
 	signoff run signoff/spp_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_top.full -j $(SIGNOFF_JOBS) \
 	    $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# Sign-off of the ECO alone, both levels and the project checks of the ECO group
+signoff-eco: eco-top
+	@status=0; \
 	signoff run signoff/spp_tile_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_tile_eco.full \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/spp_top_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_top_eco.full \
