@@ -389,9 +389,10 @@ when the fix was adopted only in part.
        to a gate enable, has a shorter budget than the plan stated, because of
        the port's 330 ps input delay and the clock uncertainty.
      - medium
-     - The plan gives that path with its budget, and the derivation joins a
-       reset literal in the last cell, which drives the enable with an x2 cell.
-       The flow report reads +22.1 ps on it at SS.
+     - The plan gives that path with its budget. The derivation takes the
+       reset from the port's buffer, joins it in the last cell and drives the
+       enable with an x2 cell, and the tile's worst setup path is release 1.2's
+       again (+30.0 ps at SS in the flow's report, +40.3 ps in sign-off).
      - tile sign-off, slack; flat timing of the group
    * - E13-6
      - The bench never reset a saturated counter, so a netlist whose patch left

@@ -122,11 +122,11 @@ uncertainty and the gate's setup of 50 to 66 ps. Two kinds of path end there.
   cells and up to four added ones) and the last cell. These start at about
   330 ps and keep more than 200 ps.
 * From the ``core_rst`` input, which has 330 ps of input delay in the tile's
-  constraints, through release 1.2's enable logic and the last cell. This is the
-  tightest ECO path. The input delay counts from the registers' clock latency
-  (240 ps), 102 ps later than the gate's clock, so 416 ps are left from the port
-  to the enable, and the reset uses 394 ps of them through the port buffers,
-  release 1.2's enable gate and three cells of the patch.
+  constraints, through release 1.2's enable logic and the last cell. The input
+  delay counts from the registers' clock latency (240 ps), 102 ps later than
+  the gate's clock, so about 416 ps are left from the port to the enable. The
+  patch takes the reset from the port's buffer, never from the port, and joins
+  it in the last cell.
 
 For the packet CRC counter the gate's enable is built from registers and the
 reset only, so the ECO adds nothing to the late CRC path.
@@ -139,7 +139,8 @@ reset only, so the ECO adds nothing to the late CRC path.
      - ECO
    * - Setup at SS, worst endpoint
      - +30.1 ps (``xb_req_head``)
-     - +22.1 ps (``core_rst`` to the ``PACKET_CRC_ERRORS`` gate enable)
+     - +30.0 ps (``xb_req_head``); no gate enable among the paths listed
+       down to +30.4 ps
    * - Hold at FF
      - +7.6 ps
      - +7.6 ps
@@ -193,7 +194,8 @@ them, so no exception is listed.
      - 250
      - the 58 new nets, the 5 nets whose pins moved, and about 135 existing
        nets that gain a new load and are routed again, plus the neighbours that
-       the router moves to clear its own violations
+       the router moves to clear its own violations (206 in all on the release
+       layout)
 
 The top keeps its netlist, placement and wires, so ``cells_added``,
 ``cells_moved`` and ``nets_rerouted`` of the top are 0. Its GDS is merged again

@@ -713,3 +713,50 @@ proofs of ``make prove-mutants``.
 ``make signoff`` rebuilds each level from a clean checkout to GDS, runs the
 full sign-off and the scripts above, and its misses are listed with their
 figures until they are closed.
+
+Release 1.3 ECO
+---------------
+
+The saturating error counters of release 1.3 are verified on a patched copy of
+the RTL, bench and model (ECO plan of release 1.3). The bench's scoreboard
+applies the new rule to every counter read in every run, so all twelve runs
+check it. The errors run goes on into a saturation sequence, which keeps the
+bench at its twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What is checked
+   * - each error counter written to 0xFFFF_FFFE, then one error
+     - reads 0xFFFF_FFFF, and again after three more errors
+   * - a small value written at saturation, then two errors
+     - reads the value plus two
+   * - a write during errors in every cycle at 0xFFFF_FFFF (four counters)
+     - the written value is never lost to a count in its cycle
+   * - ``FLITS_IN`` written to 0xFFFF_FFFF, then one flit
+     - reads 0
+   * - the five error counters saturated, then a ring reset alone
+     - all read 0xFFFF_FFFF from the first access after the ring comes up
+   * - a core reset in mid-traffic with the counters saturated
+     - every counter of those tiles reads 0, with an access in the first cycle
+       after the reset
+
+A write that meets a ``TIMEOUT_CLOSES`` count is not simulated, since a port
+can't close a packet in every cycle, and rests on the equivalence proof. The
+sequence fails on release 1.2's RTL (``ERROR cycle 3063: tile 0
+LINK_CRC_ERRORS reads 2, expected 4294967295``), on an RTL whose ``FLITS_IN``
+saturates too (``ERROR cycle 9371: tile 5 FLITS_IN reads 4294967295, expected
+0``), on one whose saturated counters ignore the core reset (``ERROR cycle
+11733: tile 0 LINK_CRC_ERRORS reads 4294967295, expected 0``) and on one whose
+counters a ring reset clears (``ERROR cycle 11124: tile 0 LINK_CRC_ERRORS
+reads 0, expected 4294967295``). These lines come from runs of the bench on
+scratch copies of the patched sources; the first two were run before the reset
+steps were added to the sequence.
+
+Mutants drawn on the patched RTL leave the tile's survivors of release 1.2 (27,
+90 and 98) and no survivor in the counters. The formal check that proves mutant
+98 equivalent follows the packet CRC counter with its gate held open, and
+``eco/formal.patch`` makes it hold at all ones. ``make prove-mutants-eco`` then
+passes by k-induction and PDR in 15 s, and the check of release 1.2 fails on the
+patched RTL at its open-gate assertion.

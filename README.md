@@ -11,66 +11,61 @@ and scan capture modes.
 ![Routed group](runs/spp_top_routed.png)
 
 The routed group of release 1.2 (commit 3948dc9), drawn by `make pictures`: eight tiles in two rows
-around the spine that holds the top's logic (supply straps hidden).
+around the spine that holds the top's logic (supply straps hidden). Release 1.3 keeps this top layout.
 
 ## Status
 
-The group is not signed off: the release run of release 1.2 (commit 3948dc9) gives SIGNOFF PASS at both levels in every mode, and every project check passes except the spine check, whose final global route leaves two gcell edges over the router's capacity.
+The group is not signed off: in the release run of release 1.3 both levels of release 1.2 and both levels
+of the ECO give SIGNOFF PASS or stand open only on rows of `signoff/pending`, and every project check
+passes except the spine check, whose final global route leaves two gcell edges over the router's
+capacity in the top's layout, which release 1.3 keeps from release 1.2.
 
-### Release 1.2
+### Release 1.3
 
-Release 1.2 is commit 3948dc9, on the outline derived in the plan (Floorplan): a tile of 114.156 by
-107.19 um with its clock, reset and test pins at the middle of its inner edge, 4.5 um channels, a
-93.69 um spine and the eastern tiles mirrored. The routed repair of the top balances each tile's clock
-pin to the top's mean arrival, and the spine's rails are fed at every strap through M3 straps. Its
-RTL is that of release 1.1. Its release run started from a clean clone of that commit on an empty build
-folder and an empty HOME (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`, `runs/release_1.2.rst`),
-and the figures below come from that run unless a row names another. The trials that led to it are in
-`runs/outline_1.2.rst` and `runs/clock_and_supply_1.2.rst`, and `doc/release_1.2.rst` gives the
-changes. Release 1.1 (commit 71aba56) was the release before; its column is from its own release run.
+Release 1.3 is release 1.2 with the tile's five error counters holding at 0xFFFF_FFFF
+(`doc/release_1.3.rst`), made as an ECO on release 1.2's routed tile (`doc/eco_1.3.rst`). Release 1.2's
+RTL, bench and scripts stand unchanged, the change is a set of patches in `eco/`, and `make signoff`
+rebuilds release 1.2, signs it off, applies the ECO and signs off the ECO group (`signoff/spp_tile_eco.toml`,
+`signoff/spp_top_eco.toml`). The ECO adds 58 cells on the enables of five clock gates and moves no cell;
+the top keeps release 1.2's netlist, placement and wires. Figures come from the release run recorded in
+`runs/release_1.3.rst` unless a row names another run.
 
-| Target (specification) | Limit | Tile | Top or group | Release 1.1 (tile; top or group) | Run |
+| Target (specification) | Limit | Release 1.3 tile | Release 1.3 top or group | Release 1.2 (tile; top or group) | Run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks | PASS, 26 checks; PASS, 29 checks | `make signoff` |
-| setup slack at SS, routed | ≥ 0 | +40.5 ps | +7.2 ps | +40.5 ps; +4.0 ps | sign-off |
-| hold slack, every mode and corner | ≥ 0 | +8.5 ps | +7.3 ps | +7.5 ps; +17.3 ps | sign-off |
-| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +10.5 ps (func, SS), hold +8.5 ps (FF) | +1.2 ps, +8.0 ps | `make check-flat-timing` |
-| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +10.5 ps, grant +41.3 ps through `xb_gnt` and `xb_ready` | +7.3 ps, +135.9 ps through `xb_gnt` alone | `make check-flat-timing` |
-| throughput | ≥ 1.0 flit per port per cycle | | 1.0 (2.17 Tb/s) | 1.0 | bench, test=workload |
-| head latency without contention | ≤ 8 cycles | | 7 | 7 | bench, test=workload |
-| cells, synthesized | about 27,000 tile, the plan's top | 23,374 | 25,499 of its own | 23,374; 25,681 | sign-off |
-| cells, placed | group about 236,000 | 32,339 | 48,090 of its own; group 306,802 (sign-off's counts) | 25,869; 48,475 (taps left out) | sign-off |
-| tile utilization, routed | 52% ± 1 | 51.85% | | 51.7% | `make check-utilization` |
-| outline | about 1.6 to 1, die ≤ 158,000 um² | die 114.156 × 107.19 um | 500.148 × 315.63 um, 1.58 to 1, 157,862 um² | 500.256 × 312.66 um, 156,410 um² | `make check-utilization`, sign-off goals |
-| channels between tiles | ≤ 12 um | | 4.21 to 4.75 um | 9.6 to 10.0 um | `make check-utilization` |
-| core skew across the group | ≤ 100 ps | | 87.9 ps SS, 59.0 ps FF | 93.1 ps, 76.8 ps | `make check-skew` |
-| scan phase gaps | ≥ 0.8 ns | | 878.5 ps or more at SS, 910.9 ps at FF | 878.4 ps | `make check-scan-phases` |
-| SLVT share | ≤ 35% of cells | 3.6% | 4.4% | 3.2%; 6.9% | `make check-cell-mix` |
-| hold buffer area | < 8% | 7.03% | 0.81% | 6.50%; 3.70% | `make check-cell-mix` |
-| idle against full-load power | ≤ 15% | 9.03% | 8.32% | 9.85%; 8.94% | `make check-power` |
-| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.473% / 0.489% (0.378% / 0.391% at peak, share 0.5%) | 2.159% VDD, 2.089% VSS (top 1.686% / 1.600%, 1.349% / 1.280% at peak, share 1.9%) | 2.026%, 2.003% (top 1.429%, 1.443%) | `make check-ir` |
-| static drop in shift, tile and top added | ≤ 3% per rail | 0.128% / 0.130% | 0.571% / 0.555% | 0.524%, 0.509% | `make check-ir` |
-| static drop by sign-off, from its own sources | tile 0.5%, top 1.9% | 0.13% | 0.63% | pass; pass | sign-off ir |
-| spine cut and global-route congestion | no overflow | | cut 3,331 nets against 3,684 usable tracks (90.4%); 2 horizontal gcell edges over capacity in the spine, none outside (open) | 3 horizontal and 1 vertical | `make check-spine` |
-| router violations | 0 | 0 | 0 | 0; 0 | sign-off routing |
-| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 (327 of 1,632 windows each) | pass, three draws each | sign-off drc, `--seed` |
-| scan shift through every chain | pass | 8 chains | 68 chains, 1,362-bit pattern, no bit wrong, read from the chain definition file | 68 chains, no bit wrong | `make scan-shift-top` |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 18 of 20 | sign-off mutants |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks with frozen and goals | OPEN only on the two tool rows of the top's frozen table | PASS, 26 checks; PASS, 29 checks | `make signoff` |
+| setup slack at SS, routed | ≥ 0 | +40.3 ps | +7.2 ps | +40.5 ps; +7.2 ps | sign-off |
+| hold slack, every mode and corner | ≥ 0 | +8.5 ps | +7.3 ps | +8.5 ps; +7.3 ps | sign-off |
+| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +10.5 ps (func, SS), hold +8.5 ps (FF) | +10.5 ps, +8.5 ps | `make check-flat-timing` |
+| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +10.5 ps, grant +41.3 ps | +10.5 ps, +41.3 ps | `make check-flat-timing` |
+| ECO: cells added, removed, moved, resized | plan: ≤ 60, 0, 0, 0 | 58, 0, 0, 0 | 0 added or moved (top DEF equal to release 1.2's) | | sign-off frozen and goals, `make check-eco-top-unchanged` |
+| ECO: nets routed again | plan: ≤ 250 tile, 0 top | 206 | 0 | | sign-off frozen, `make check-eco-top-unchanged` |
+| equivalence with the patched RTL's synthesis | proved | pass | pass | | sign-off equiv |
+| core skew across the group | ≤ 100 ps | | 88.2 ps SS, 59.1 ps FF | 87.9 ps, 59.0 ps | `make check-skew` |
+| scan phase gaps | ≥ 0.8 ns | | 878.2 ps or more | 878.5 ps | `make check-scan-phases` |
+| SLVT share | ≤ 35% of cells | 3.6% | 4.4% | 3.6%; 4.4% | `make check-cell-mix` |
+| hold buffer area | < 8% | 7.03% | 0.81% | 7.03%; 0.81% | `make check-cell-mix` |
+| tile utilization, routed | 52% ± 1 | 51.9% | | 51.85% | `make check-utilization` |
+| idle against full-load power | ≤ 15% | 9.03% | 8.32% | 9.03%; 8.32% | `make check-power` |
+| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.473% / 0.489% | 2.159% VDD, 2.089% VSS | 2.159%, 2.089% | `make check-ir` |
+| static drop in shift, tile and top added | ≤ 3% per rail | 0.128% / 0.130% | 0.571% / 0.555% | 0.571%, 0.555% | `make check-ir` |
+| spine congestion | no overflow | | 2 horizontal gcell edges over capacity (open, release 1.2's top) | 2 | `make check-spine` |
+| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | see the run record | pass, three draws each | sign-off drc, `--seed` |
+| scan shift through every chain | pass | 8 chains | 68 chains of the ECO netlists | pass | `make scan-shift-top` |
+| reset state from an unknown start | no unknown control output | pass (patched RTL) | pass (patched RTL) | pass | `make xprop` |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | see the run record | 29 of 30, 18 of 20; 30 of 30, 19 of 20 | sign-off mutants |
 
-Tile die 12,236 um² (core 11,763 um², cell area 6,048 um²), power 5.28 mW at the workload. Group die
-157,862 um² (core 156,104 um²), with the top's own cells at 6,152 um², and group power 62.4 mW at the
-workload. The top's hold (+7.3 against +17.3 ps), the summed drop (2.16% against 2.03%) and the tile's
-hold buffers (7.03% against 6.50%) have less room than in release 1.1, and each stays within its
-limit. DRC seeds 2 and 3 ran on a build of commit 6945fb3 from a clean clone, whose final databases are
-bit-identical to the release's (`runs/release_1.2.rst`). Continuous integration (`.ci/run`) passed in
-12 min 14 s on a clean clone of commit 3948dc9 with an empty HOME. The table of runs is in
-`runs/README.rst`.
+Tile power is 5.29 mW at the workload (5.28 mW in release 1.2). The table of runs is in
+`runs/README.rst`, and release 1.2's figures and its own release run stay in `runs/release_1.2.rst`.
 
 Open items stand in `signoff/pending` with their figures and causes. Also open, and not in that file:
 
 - The spine's middle is filled to the router's capacity over its whole height. The trials moved one to
   six single-track overflows among its gcells without clearing them all (`runs/clock_and_supply_1.2.rst`,
   picture `runs/spp_top_spine_use.png` from `make top-spine-map`, white at 26 guides on an edge).
+- The sign-off's frozen check stops on the ECO top, whose DEF is release 1.2's byte for byte ("frozen.start
+  is the final layout itself"), so the top's frozen table and its goals stand as `tool:` rows of
+  `signoff/pending`, and `make check-eco-top-unchanged` stands in for them.
+- Fault coverage of the ECO's new logic in scan capture is not measured.
 - The tile's hold buffers take 7.03% of its cell area (6.50% in release 1.1), against a limit under 8%.
   Stitching each chain by clock gate cut them to 2.60% in a trial, and left the tile at 49.5% routed,
   outside its band, so it waits for a smaller tile core.
@@ -81,25 +76,30 @@ Open items stand in `signoff/pending` with their figures and causes. Also open, 
   request register stuck at 1) and 90 (the ring node's `send_answer` stuck at 1), and in the top's
   control draw, 96 (a reset constant of `peer_up_q` in tile 0's front). The verification plan argues for
   each why the group's ports cannot show it. The tile's mutant 98 (the register block's `flit_in_t3`
-  stuck at 1) is proved equivalent on the whole tile by `make prove-mutants`.
+  stuck at 1) is proved equivalent on the whole tile by `make prove-mutants`, and on the patched RTL by
+  `make prove-mutants-eco`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on an empty build folder. It runs the reference
 model's tests, the bench with coverage and mutants through the sign-off command, the reset state check, the tile's flow
 through global placement with its floorplan and scan checks, a scan shift simulation, equivalence of the
-placed tile against the RTL, early sign-off at both levels, and the formal proofs of `make prove-mutants`.
+placed tile against the RTL, early sign-off at both levels, the formal proofs of `make prove-mutants`, and
+for the release 1.3 ECO the model's tests, the bench and the formal proof on the patched copy of the
+sources.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make tile-final tile-views` | the tile from RTL to routed GDS, LEF, Liberty per corner and SPEF |
 | `make top-final top-gds top-views` | the top with its eight tiles to a merged GDS |
-| `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks, then `make signoff-eco`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make eco-top` | the release 1.3 ECO: patched sources, the derived patch, the ECO tile and the group with it |
+| `make signoff-eco` | the ECO's two sign-off runs and the project checks on the ECO group (`make eco-project-checks`) |
 | `make project-checks` | the project's own checks of the routed layouts: flat timing, skew, scan phases, cell mix, utilization, spine, reset state, scan shift, idle power and static drop |
 | `make model` | the protocol models (outside CI) |
 | `make prove-mutants` | the formal proofs that surviving mutants cannot change the tile (SymbiYosys) |
-| `make handoff` | the hand-off files of the tile and the group, below |
+| `make handoff` | the hand-off files of the tile and the group, below; `make handoff-eco` writes release 1.3's into `build/eco/handoff/` |
 
 You need the installed `signoff` command, which is the project's sign-off, the OpenROAD flow scripts with
 the ASAP7 platform, Yosys with SymbiYosys and Yices, Verilator and KLayout, and the synthesis, layout,
