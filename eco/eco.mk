@@ -210,6 +210,17 @@ ECO_HANDOFF_SETTINGS = HANDOFF=$(ECO)/handoff HANDOFF_WORK=$(ECO_CHECKS)/handoff
 handoff-eco: $(ECO)/stamps/top.done
 	$(MAKE) --no-print-directory $(ECO_HANDOFF_SETTINGS) handoff-files
 
+# Picture of the ECO's added cells on the routed tile, committed in runs/
+# Each counter's clock gate is marked with the name of the register that it clocks.
+ECO_COUNTERS = LINK_CRC_ERRORS PACKET_CRC_ERRORS FRAMING_ERRORS ROUTE_DROPS TIMEOUT_CLOSES
+eco_gate = u_regs.g_counter\\[$(1)\\].u_gate.u_icg
+ECO_GATE_MARKS = $(foreach index,0 1 2 3 4,$(word $(shell echo $$(($(index) + 1))),$(ECO_COUNTERS))=$(call eco_gate,$(index)))
+.PHONY: pictures-eco
+pictures-eco: $(ECO)/stamps/tile.done
+	$(PYTHON) scripts/eco_cells_map.py --def $(ECO_TILE_FINAL)/spp_tile.def --patch $(ECO_TILE)/patch.json \
+	    --mark $(ECO_GATE_MARKS) --title "spp_tile, release 1.3 ECO: added cells" --width 420 --bin 0.5 \
+	    --out runs/spp_tile_eco_cells.png
+
 # Proof of the packet CRC counter's gate on the patched RTL
 # The proof of release 1.2 runs on the patched copy, whose check of the counter holds at all ones.
 .PHONY: prove-mutants-eco
