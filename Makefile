@@ -348,3 +348,4 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include tests/faults/faults.mk
