@@ -414,7 +414,8 @@ when the fix was adopted only in part.
      - low
      - The plan states that the ECO adds no register, that shift forces every
        gate open, and that capture times the new logic. Scan shift runs on the
-       ECO netlists. Fault coverage of the new logic is not measured.
+       ECO netlists. ``make eco-faults`` measures the stuck-at coverage of the
+       new cells in capture (496 of 500 faults).
      - ``make eco-project-checks``, scan shift
 
 Cases within budget

@@ -160,7 +160,11 @@ The ECO adds no register, so the chains and their definitions are release
 no effect. In capture the new logic is live and is timed in the capture mode at
 the scan clock's 4.0 ns, and the next state it gives is seen through the counter
 registers on the chains. The scan shift simulation runs on the ECO netlists.
-Fault coverage of the new logic is not measured.
+``make eco-faults`` measures the stuck-at coverage of the 58 new cells over one
+capture cycle. It proves each fault on a cell pin either detected, with a
+pattern that it then simulates on the whole netlist, or undetectable. Four of
+the 500 faults are undetectable: each opens a counter's gate only in cycles
+where its registers would load their own values.
 
 Frozen table and bounds
 -----------------------

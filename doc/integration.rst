@@ -621,7 +621,8 @@ covered and what it left out.
        model. Current density is not judged.
    * - scan
      - a shift simulation of all 68 chains in the routed netlists
-     - No ATPG patterns were generated, and fault coverage was not measured.
+     - No ATPG patterns were generated. Fault coverage was measured only for
+       the release 1.3 ECO's new cells in capture (``make eco-faults``).
    * - reset state
      - four-state simulation of both netlists from an unknown state
      -

@@ -11,8 +11,9 @@ Everything else at the group's pins and registers is release 1.2's.
 The group's top keeps release 1.2's netlist, placement and wires. The tile keeps
 release 1.2's pins, outline, clock tree and the place of every cell, and gains
 58 cells on the enables of the five counters' clock gates. Its abstract is
-unchanged, and its timing views differ from release 1.2's by the rounding of a
-few table indices. Release 1.2's commit still builds release 1.2, and the same
+unchanged. Its timing views are written again from the ECO layout, and the
+group's sign-off reads the same slack from them as from release 1.2's, to within
+0.01 ps. Release 1.2's commit still builds release 1.2, and the same
 ``make signoff`` then applies the ECO and signs off both.
 
 Changes since release 1.2

@@ -760,3 +760,44 @@ Mutants drawn on the patched RTL leave the tile's survivors of release 1.2 (27,
 ``eco/formal.patch`` makes it hold at all ones. ``make prove-mutants-eco`` then
 passes by k-induction and PDR in 15 s, and the check of release 1.2 fails on the
 patched RTL at its open-gate assertion.
+
+``make eco-faults`` measures the stuck-at coverage of the 58 new cells in scan
+capture. Every pin of every new cell is stuck at 0 and at 1, and one capture
+cycle on ``scan_clk`` (``scan_mode`` = 1, ``scan_en`` = 0) must make some
+register capture a value other than the good circuit's. The check cuts the
+combinational cone at the registers, models each gated counter register as
+``ENA ? D : Q``, and proves each fault detected or undetectable with a SAT
+miter. It then simulates every found pattern on the whole netlist, clock muxes
+and gate latches included, with cell functions read from Liberty by a reader of
+its own, and fails on an undecided fault or a pattern that shows nothing. On the
+ECO tile of the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults
+     - Raw
+     - Collapsed by equivalence
+   * - in the list
+     - 500
+     - 195
+   * - detected
+     - 496
+     - 191
+   * - undetectable
+     - 4
+     - 4
+   * - coverage
+     - 99.20%
+     - 97.95%
+
+The four undetectable faults hold release 1.2's enable term of a counter's
+gate open (``LINK_CRC_ERRORS``, ``FRAMING_ERRORS``, ``ROUTE_DROPS`` and
+``TIMEOUT_CLOSES``). The gate then also opens in cycles with no event, no write
+and no reset, where the registers reload their own values, so no captured bit
+changes. Such a fault costs clock power only. The same fault on
+``PACKET_CRC_ERRORS`` is detected, since that gate's old term is the flit's T3
+stage and not the count. The check failed as it should on a patch that names a
+cell missing from the netlist, on an empty patch, on a missing
+Yosys and on a log that reads one proof as timed out. No ATPG patterns exist
+for the rest of the tile.

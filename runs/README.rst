@@ -349,8 +349,28 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - 2 H, 0 V
      - pass, three draws
      - die 157,862, cells 6,152
+   * - release 1.3, tile (ECO on release 1.2's routed tile)
+     - aeeba8a
+     - routed GDS, SIGNOFF PASS
+     - +40.3 (sign-off)
+     - 0
+     - +8.5
+     - not counted
+     - pass, three draws
+     - die 12,236, cells 6,054
+   * - release 1.3, top (release 1.2's layout with the ECO tile)
+     - aeeba8a
+     - routed GDS, SIGNOFF OPEN (two tool rows)
+     - +7.2 (sign-off)
+     - 0
+     - +7.3
+     - 2 H, 0 V
+     - pass, three draws
+     - die 157,862, cells 6,152
 Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst,
 top_signoff.rst, vt_and_hold.rst, top_setup.rst, release_1.1.rst, outline_1.2.rst, clock_and_supply_1.2.rst and
-release_1.2.rst. The sign-off lines of the last runs are in spp_tile_signoff.txt and
-spp_top_signoff.txt, and their figures in signoff.csv; those of the outline of release 1.2 are in
-outline_1.2_signoff.txt and outline_1.2_signoff.csv.
+release_1.2.rst and release_1.3.rst. The sign-off lines of release 1.2 are in spp_tile_signoff.txt and
+spp_top_signoff.txt, those of the release 1.3 ECO in spp_tile_eco_signoff.txt and spp_top_eco_signoff.txt,
+and the figures of all four runs of the release run of aeeba8a in signoff.csv; those of the outline of
+release 1.2 are in outline_1.2_signoff.txt and outline_1.2_signoff.csv. spp_tile_eco_cells.png shows the
+ECO's new cells on the routed tile.

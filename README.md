@@ -27,8 +27,14 @@ Release 1.3 is release 1.2 with the tile's five error counters holding at 0xFFFF
 RTL, bench and scripts stand unchanged, the change is a set of patches in `eco/`, and `make signoff`
 rebuilds release 1.2, signs it off, applies the ECO and signs off the ECO group (`signoff/spp_tile_eco.toml`,
 `signoff/spp_top_eco.toml`). The ECO adds 58 cells on the enables of five clock gates and moves no cell;
-the top keeps release 1.2's netlist, placement and wires. Figures come from the release run recorded in
-`runs/release_1.3.rst` unless a row names another run.
+the top keeps release 1.2's netlist, placement and wires. Figures come from the release run of commit aeeba8a
+recorded in `runs/release_1.3.rst`, which rebuilt release 1.2's databases unchanged before the ECO,
+unless a row names another run.
+
+![ECO cells on the routed tile](runs/spp_tile_eco_cells.png)
+
+The ECO's 58 new cells (red) beside the five counters' clock gates that they drive, on release 1.2's routed
+tile, drawn by `make pictures-eco` from the release run's layout.
 
 | Target (specification) | Limit | Release 1.3 tile | Release 1.3 top or group | Release 1.2 (tile; top or group) | Run |
 |---|---|---|---|---|---|
@@ -49,10 +55,11 @@ the top keeps release 1.2's netlist, placement and wires. Figures come from the 
 | static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.473% / 0.489% | 2.159% VDD, 2.089% VSS | 2.159%, 2.089% | `make check-ir` |
 | static drop in shift, tile and top added | ≤ 3% per rail | 0.128% / 0.130% | 0.571% / 0.555% | 0.571%, 0.555% | `make check-ir` |
 | spine congestion | no overflow | | 2 horizontal gcell edges over capacity (open, release 1.2's top) | 2 | `make check-spine` |
-| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | see the run record | pass, three draws each | sign-off drc, `--seed` |
+| DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 | pass, three draws each | sign-off drc, `--seed` |
 | scan shift through every chain | pass | 8 chains | 68 chains of the ECO netlists | pass | `make scan-shift-top` |
 | reset state from an unknown start | no unknown control output | pass (patched RTL) | pass (patched RTL) | pass | `make xprop` |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | see the run record | 29 of 30, 18 of 20; 30 of 30, 19 of 20 | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 19 of 20 | sign-off mutants |
+| stuck-at faults of the ECO's new cells detected in capture | none set | 496 of 500 (99.2%) | | | `make eco-faults` |
 
 Tile power is 5.29 mW at the workload (5.28 mW in release 1.2). The table of runs is in
 `runs/README.rst`, and release 1.2's figures and its own release run stay in `runs/release_1.2.rst`.
@@ -64,8 +71,12 @@ Open items stand in `signoff/pending` with their figures and causes. Also open, 
   picture `runs/spp_top_spine_use.png` from `make top-spine-map`, white at 26 guides on an edge).
 - The sign-off's frozen check stops on the ECO top, whose DEF is release 1.2's byte for byte ("frozen.start
   is the final layout itself"), so the top's frozen table and its goals stand as `tool:` rows of
-  `signoff/pending`, and `make check-eco-top-unchanged` stands in for them.
-- Fault coverage of the ECO's new logic in scan capture is not measured.
+  `signoff/pending`, and `make check-eco-top-unchanged` stands in for them. Tried again with sign-off 1.6d,
+  the check stopped the same way, and release 1.2's routed database can't serve as its start, since the
+  sign-off's OpenROAD can't read it.
+- Fault coverage in scan capture is measured only for the ECO's 58 new cells (`make eco-faults`:
+  496 of 500 stuck-at faults detected; the four others only open a gate where its registers reload their
+  own values). No ATPG patterns exist for the rest of the group.
 - The tile's hold buffers take 7.03% of its cell area (6.50% in release 1.1), against a limit under 8%.
   Stitching each chain by clock gate cut them to 2.60% in a trial, and left the tile at 49.5% routed,
   outside its band, so it waits for a smaller tile core.
@@ -99,6 +110,8 @@ sources.
 | `make project-checks` | the project's own checks of the routed layouts: flat timing, skew, scan phases, cell mix, utilization, spine, reset state, scan shift, idle power and static drop |
 | `make model` | the protocol models (outside CI) |
 | `make prove-mutants` | the formal proofs that surviving mutants cannot change the tile (SymbiYosys) |
+| `make eco-faults` | stuck-at coverage of the ECO's new cells in scan capture, after `make eco-top` |
+| `make pictures-eco` | the picture of the ECO's new cells on the routed tile, `runs/spp_tile_eco_cells.png` |
 | `make handoff` | the hand-off files of the tile and the group, below; `make handoff-eco` writes release 1.3's into `build/eco/handoff/` |
 
 You need the installed `signoff` command, which is the project's sign-off, the OpenROAD flow scripts with
