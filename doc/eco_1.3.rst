@@ -176,6 +176,9 @@ since the function changes. The fill cells are taken out before the new cells
 are placed and put back after routing, and the placement check does not count
 them, so no exception is listed.
 
+The bounds below were set after the first trial runs of the ECO script, and
+not before its first run.
+
 .. list-table:: Bounds of the tile ECO, goals of its sign-off configuration
    :header-rows: 1
 
