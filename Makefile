@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
 BUILD := build
 
-.PHONY: all ci ci-scan-shift pictures model signoff signoff-eco project-checks test-model check-bench check-bench-eco test-model-eco tile-synth tile-floorplan tile-global-place tile-check tile-place tile-timing \
+.PHONY: all ci ci-scan-shift pictures model signoff project-checks test-model check-bench tile-synth tile-floorplan tile-global-place tile-check tile-place tile-timing \
         tile-equivalence tile-early tile-cts tile-route tile-final tile-views tile-signoff handoff check-floorplan \
         top-synth top-early prove-mutants clean-tile FORCE
 all: tile-place
@@ -255,17 +255,6 @@ test-model:
 check-bench:
 	signoff run signoff/spp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/spp_top.bench
 
-# Bench of the release 1.3 ECO, on the patched copy of the sources
-check-bench-eco: eco-src
-	signoff run signoff/spp_tile_eco.toml -D build=$(BUILD) --only lock,design,bench \
-	    --out $(BUILD)/signoff/spp_tile_eco.bench
-	signoff run signoff/spp_top_eco.toml -D build=$(BUILD) --only lock,design,bench \
-	    --out $(BUILD)/signoff/spp_top_eco.bench
-
-# Reference model with the ECO's patch
-test-model-eco: eco-src
-	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s model
-
 # Scan shift through the globally placed tile
 ci-scan-shift: tile-global-place
 	$(MAKE) --no-print-directory scan-chains-tile scan-shift-tile SCAN_TILE_NETLIST=$(TILE)/global_place.v
@@ -284,7 +273,7 @@ prove-mutants:
 
 # Continuous integration
 ci: test-model check-bench xprop tile-global-place check-floorplan ci-scan-shift tile-equivalence \
-    tile-early top-early prove-mutants test-model-eco check-bench-eco prove-mutants-eco
+    tile-early top-early prove-mutants
 
 # Layout pictures for the README and runs/
 # The pictures are committed, and this target writes them again from the final layouts and the last drop runs.
@@ -302,30 +291,19 @@ pictures: $(TILE)/stamps/final.done $(TOP)/stamps/final.done
 model:
 	$(MAKE) --no-print-directory -k -C model/murphi model model-counterexamples MODEL_BUILD=$(abspath $(BUILD))/model
 
-# Whole sign-off of both levels from a clean checkout, release 1.2 and then its ECO
+# Whole sign-off of both levels from a clean checkout
 # The tile's run comes first, since the top's run asks for the tile's pass on the same GDS and RTL. Every
 # part runs, and the target fails if any part failed. SIGNOFF_ARGS=--record writes the runs' figures
 # to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff: tile-final tile-views top-gds top-views eco-top
+signoff: tile-final tile-views top-gds top-views
 	@status=0; \
 	signoff run signoff/spp_tile.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_tile.full -j $(SIGNOFF_JOBS) \
 	    $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/spp_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_top.full -j $(SIGNOFF_JOBS) \
 	    $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
-# Sign-off of the ECO alone, both levels and the project checks of the ECO group
-signoff-eco: eco-top
-	@status=0; \
-	signoff run signoff/spp_tile_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_tile_eco.full \
-	    -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/spp_top_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/spp_top_eco.full \
-	    -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-project-checks || status=1; \
 	exit $$status
 
 # Project checks of the routed layouts

@@ -129,7 +129,9 @@ foreach inst $added {
     log_step "placed [$inst getName] ([[$inst getMaster] getName]) at [$inst getLocation]"
 }
 
-# Check that no existing cell moved
+# Give the existing cells back their placement status
+# The legalisation above ran with them locked; this loop only restores each one's status. The sign-off's
+# frozen check is what proves that no existing cell moved.
 foreach item $existing {
     lassign $item inst status
     $inst setPlacementStatus $status

@@ -36,6 +36,7 @@ COUNTERS = (
     "TIMEOUT_CLOSES",
     "FLITS_IN",
 )
+WRAPPING_COUNTERS = ("FLITS_IN",)
 
 
 # CRC-32, bit by bit
@@ -176,6 +177,18 @@ def patch_head(flit, out_vc):
     return (crc << BODY_BITS) | (body ^ (delta << PATCH_LSB))
 
 
+# Counter registers
+def counter_next(name, value, count=False, written=None):
+    """One cycle of a counter: a write wins over a count, and only FLITS_IN wraps."""
+    if written is not None:
+        return written & MASK32
+    if not count:
+        return value
+    if name in WRAPPING_COUNTERS:
+        return (value + 1) & MASK32
+    return min(value + 1, MASK32)
+
+
 # Route table
 Route = namedtuple("Route", "valid channel vc")
 
@@ -248,7 +261,11 @@ class TileModel:
         return mask
 
     def _count(self, name):
-        self.counters[name] += 1
+        self.counters[name] = counter_next(name, self.counters[name], count=True)
+
+    # Put a count of the write's own cycle ahead of the write, since the write wins
+    def write_counter(self, name, value):
+        self.counters[name] = counter_next(name, self.counters[name], written=value)
 
     def _send(self, vc, route, flit, side, source):
         side = (side & ~SIDE_VC) | route.vc
@@ -364,6 +381,8 @@ def run_tile(events, routes=None):
             tile.peer_down()
         elif kind == "route":
             tile.write_route(event[1], event[2])
+        elif kind == "counter":
+            tile.write_counter(event[1], event[2])
         else:
             raise ValueError("unknown event %r" % (kind,))
     return tile

@@ -150,6 +150,19 @@ package spp_score_pkg;
       if (sure) count_low[port][index]++;
     endfunction
 
+    // Counts run on from the last write without a limit here, and the register's rule is applied when a
+    // value is compared: the error counters hold at all ones and FLITS_IN wraps.
+    function bit [31:0] counter_value(int index, longint count);
+      if (index != COUNT_FLITS_IN && count > longint'(32'hFFFF_FFFF)) return 32'hFFFF_FFFF;
+      return 32'(count);
+    endfunction
+
+    // Compare modulo 2^32, so that a range across the wrap of FLITS_IN holds
+    function bit counter_in_range(int index, longint low, longint high, bit [31:0] value);
+      bit [31:0] first = counter_value(index, low);
+      return value - first <= counter_value(index, high) - first;
+    endfunction
+
     // Hold a route entry uncertain from its write request until the answer
     function void route_write_start(int port, int group, bit [5:0] value);
       route_before[port][group] = route[port][group];
