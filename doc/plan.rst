@@ -364,6 +364,201 @@ Reset and test control
 The west end of the spine holds the reset synchronizers, the clock multiplexers
 for the top's own registers and the root of the ``scan_en`` buffer tree.
 
+Release 1.4: chains by clock gate and a lower tile
+--------------------------------------------------
+
+Release 1.4 keeps release 1.3's function and changes the tile's scan stitch,
+the tile's height and the spine's height, inside the same outline. The
+sections below (Tile size, Spine, Die outline, Scan and test, Paths across the
+tile edge) give the figures of release 1.4, and this section gives how they
+were derived.
+
+Scan stitch
+~~~~~~~~~~~
+
+In release 1.3 the tile's chains ran by place, and 8,722 of its 10,371 scan
+shift hops joined registers under two different clock gates. Each such hop
+loses the common clock path's credit and sits at the flow's hold margin, and
+the hold buffers on them were most of the tile's 7.03% of cell area in hold
+buffers (Hold buffers of the tile in the run records of release 1.2).
+
+The tile's chains now run by clock gate first and then by place. The stitch
+groups the scan flops by the cell that drives their clock pin after global
+placement (one of the tile's 52 clock gates, or the core or ring clock
+multiplexer for ungated registers). It walks the groups from the core's
+south-west corner: each group is one run, entered at the flop nearest to where
+the last run ended and followed from flop to nearest flop, and the next group
+is the one with a flop nearest to that end. The whole order is then cut into 8
+chains of equal flop count (1,297 or 1,298 registers each, as in release 1.3),
+with the same ``scan_in`` and ``scan_out`` ports and the tile's one scan phase.
+A flop that alone feeds another flop's data pin under the same clock gate,
+such as a synchronizer's first stage, keeps that flop next in its chain. On
+the tile of release 1.3, this order leaves about 50 hops between two clock
+gates (one at each change of run and chain), against 743 in the trial of
+release 1.2 that kept pipeline pairs together across gates.
+
+No chain begins or ends on a register outside the core clock's domain. Where
+the cut leaves a chain's first or last register on the ring clock's
+multiplexer, the stitch moves the nearest segment of the core's domain to that
+end, and it stops the flow if a chain still begins or ends outside the core
+domain. The top keeps its stitch by place (4 chains), since its hold buffers
+are 0.81% of its cell area, with the same rule at the ends.
+
+The scan crossing entries of the sign-off that followed the chain order follow
+from this rule:
+
+- The tile's entry for chains that end on ring node registers
+  (``u_ring_node.ring_out_data`` to ``scan_out``) is dropped: no chain ends on
+  a ring-domain register.
+- The top's entry for ``scan_in`` into the tiles' chains that begin on
+  ring-domain registers is dropped: every tile chain begins on a core-domain
+  register.
+- The top's entry for the tiles' ``scan_out`` that leave ring-domain
+  registers is dropped for the same reason.
+- The top's entry for its own chain that ended on a ring reset register
+  (``u_ring_reset.rst[7]``, after release 1.2's placement) is dropped: the
+  top's chains end on core-domain registers whatever the placement.
+
+A new placement can no longer need an entry of this kind, because the stitch
+refuses the order that would.
+
+The four shift phases stay as they are: a tile's chains all run on its
+``scan_clk``, and no chain leaves its phase group.
+
+Tile sizing
+~~~~~~~~~~~
+
+The tile's core was sized at a growth of 1.135 over the synthesized logic,
+which included 7.03% of cell area in hold buffers. The trial of release 1.2
+that stitched by clock gate routed at 49.5% in the core where the release's
+tile routed at 51.9%, with its hold buffers at 2.60%. The growth with chains
+by clock gate is therefore 1.135 × 49.5 / 51.9 = 1.083. The core keeps its
+2,074 sites (111.996 um), so that the pin order and pitch on the outer and
+inner edges and the group's width stay, and its height is sized for 52%
+routed at that growth:
+
+- logic: 4,526.0 um² of synthesized cells, 756.6 um² of scan swap for 10,379
+  flops and 54.7 um² of port buffers, 5,337.3 um² in all
+- rows = ⌈5,337.3 × 1.083 / (0.52 × 111.996 × 0.27 − taps of a row)⌉ = 373
+- core 111.996 by 100.71 um (11,279 um²), 49.1% placed and 51.9% routed as
+  sized; tile 114.156 by 102.87 um with the margins of 20 sites and 4 rows
+
+The tile is 4.32 um lower than release 1.3's 107.19 um, and 4.1% smaller in
+area (11,743 against 12,236 um²). The outer and inner edges keep their pin
+groups, order and span (110.156 um), so the mean pin pitches stay 0.395 and
+0.234 um. The outline goes into the tile's sign-off configuration as its
+``die_area_um2`` goal (114.156 × 102.87 = 11,743 um²). The floorplan script
+derives the rows from the synthesized netlist and stops nowhere on the
+release's old height.
+
+If the growth comes out above 1.093 the tile routes above 53% and the core
+must be sized again; below 1.073 it routes under 51%.
+
+Group outline, grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays 500.148 by 315.63 um (157,862 um², 1.585 to 1, within the
+goal of 158,000 um² and the range of 1.55 to 1.65). The two tile rows free
+2 × 4.32 = 8.64 um, which the spine takes whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3
+     - Release 1.4
+   * - north and south margins
+     - 3.75 um (3.78 on the rows)
+     - same
+   * - tile rows
+     - 2 × 107.19 um
+     - 2 × 102.87 um
+   * - spine
+     - 93.5 um (93.69 on the rows, y 111.0 to 204.63)
+     - 102.14 um (102.33 on the rows, y 106.65 to 208.98)
+   * - channels
+     - 4.212, 4.752, 4.212 um
+     - same
+   * - die
+     - 500.148 × 315.63 um
+     - same
+
+At about 39.3 usable horizontal tracks a micron, the spine's centre gains
+about 340 tracks, from about 3,680 to about 4,020 for the same 3,378 nets.
+
+The bumps stay at ten by six on the 50 um pitch, centred on the unchanged
+outline, and the M8 and M9 straps and the feed points stay where they are
+(the floorplan script writes the same 360 feed points as release 1.3). The
+top's grid is laid from the unchanged core, so its
+straps keep their positions, and only the pieces that the tiles' halos cut
+move with the tiles' edges. The tiles' lower edges move: the
+south row's top edge from y 111.0 to 106.65 um and the north row's bottom edge
+from y 204.63 to 208.98 um. The thinned band of rail vias in the middle of the
+spine (Spine) is found from the tiles' edges and grows with the spine; the
+five rows beside each tile row keep every stack as before.
+
+For chip integration the outline, the bumps and every pin on the west and east
+edges stay. The link pins on the north and south edges keep their x positions.
+Only the tiles' inner pins, which stand inside the die, move with the tiles.
+
+Request, grant and crossbar paths across the taller spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile's inner edge stands 4.32 um further from the spine's centre line.
+Every path between a tile's inner edge and the centre gains that wire once,
+about 4.0 ps at the 0.93 ps/um that the loop budget assumes for buffered
+wire (4.2 ps with 5% derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3 margin
+     - Added wire and delay
+     - Expected margin
+   * - request, tile register to allocator (top sign-off)
+     - +7.2 ps
+     - 4.32 um, about 4.2 ps
+     - about +3 ps
+   * - request, flat timing
+     - +10.5 ps
+     - 4.32 um, about 4.2 ps
+     - about +6 ps
+   * - grant, top register to tile (flat)
+     - +41.3 ps
+     - 4.32 um, about 4.2 ps
+     - about +37 ps
+   * - farthest crossbar bus, tile 3 to column 0
+     - met; the tile's flow holds 15 ps of its 700 ps budget in reserve
+     - 4.32 um, about 4.2 ps
+     - within the tile's 15 ps reserve
+
+The request's expected margin is thin. The layout therefore keeps every
+measure that set it: the eastern tiles mirrored so that all request pins lie
+within 125 um of the centre, the allocator placed at the spine's centre above
+and below the column bands, and the 30 um column bands centred on the spine's
+middle, so that the bands and the allocator keep their distances to each other
+and each gains the same 4.32 um to the tiles. The request and grant pins stay
+at the ends of the tile's inner edge that face the centre. The top's repairs
+at high effort stay, and the margin is judged on the layout.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Tile: hold buffers at most 3% of the tile's cell area (release 1.3:
+  7.03%), routed utilization 52 ± 1%, and every tile target of release 1.3:
+  setup and hold in func, shift and capture at SS and FF, SLVT under its
+  share, idle power, drop at 1.25 times peak and in shift within the tile's
+  share, and DRC on three draws.
+- Group: setup and hold in every mode at SS and FF, flat timing, core skew
+  at most 100 ps, scan phase windows at least 0.8 ns apart, SLVT and
+  hold-buffer shares, idle power, drop at 1.25 times peak and in shift with
+  the levels' shares, head latency at most 8 cycles, one flit per port per
+  cycle, the 68 chains shifting, and the spine check (no gcell edge over
+  capacity).
+- Release 1.4 goes out only if its layouts meet every target that release 1.3
+  met and the tile's hold buffers fall to 3% or less.
+
 Floorplan
 ---------
 

@@ -1,4 +1,4 @@
-# Port tile: modes, port budgets and crossings, shared by release 1.2 and the release 1.3 ECO
+# Port tile: modes, port budgets and crossings
 
 [[mode]]
 name = "func"
@@ -106,13 +106,9 @@ to = ["u_ring_node.request_data", "u_ring_node.status"]
 reason = "the agent holds the answer stable until the next access, and the node loads it only when the synchronized acknowledge is high"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring_node.ring_out_data"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "three chains end on ring node registers, and scan_out is read only while shifting, when every register of the tile runs on scan_clk"
-
-[[crossing]]
 scheme = "static"
 from = ["tile_id"]
 reason = "tile_id is tied at the top of the group and never changes while a clock runs"
+
+# No chain begins or ends on a register outside the core clock's domain (the stitch's rule, Plan, Scan stitch),
+# so scan_in and scan_out meet no clock domain crossing and need no entry here.

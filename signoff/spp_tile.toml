@@ -9,3 +9,8 @@ build = "build"
 synth = "$build/spp_tile/synth/spp_tile.v"
 def = "$build/spp_tile/final/spp_tile.def"
 gds = "$build/spp_tile/final/spp_tile.gds"
+
+# Release 1.4's tile: 2,074 sites by 373 rows with its margins, 114.156 by 102.87 um (Plan, Tile sizing)
+[[goal]]
+figure = "die_area_um2"
+max = 11743.3

@@ -1,4 +1,4 @@
-# Group top: modes, port budgets and crossings, shared by release 1.2 and the release 1.3 ECO
+# Group top: modes, port budgets and crossings
 
 [[mode]]
 name = "func"
@@ -60,23 +60,5 @@ scheme = "reset"
 from = ["u_core_reset.rst[17]"]
 reason = "the core domain's reset state, passed to the top's ring node for GROUP_STATUS through a two-flop synchronizer in the ring domain"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_tile*.scan_in"]
-modes = ["func"]
-reason = "three chains of each tile begin on ring-domain registers, and scan_in is loaded only while shifting, when every register of the tile runs on its scan phase"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tile*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "chains that end on ring-domain registers of the tiles, and scan_out is read only while shifting, when every register runs on its scan phase"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring_reset.rst[7]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the top's own chains are stitched by place, and in the release layout chain 67 ends on a copy of the ring domain's reset register; scan_out is read only while shifting, when every register runs on its scan phase"
+# No chain begins or ends on a register outside the core clock's domain (the stitch's rule, Plan, Scan stitch),
+# so scan_in and scan_out meet no clock domain crossing and need no entry here.

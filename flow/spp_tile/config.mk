@@ -41,7 +41,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # Stitch the chains after the first placement
+# Each chain runs by clock gate first and then by place, so that few scan shift hops cross between two
+# gates' leaves and need hold buffers. No chain begins or ends on a register outside the core clock's
+# domain.
 export SCAN_CHAINS = 8
+export SCAN_STITCH = gate
+export SCAN_END_ROOT = u_core_clock_mux.u_mux
 export SCAN_CHAIN_FILE = $(TILE_BUILD)/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan/stitch.tcl
 

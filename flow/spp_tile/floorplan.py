@@ -10,20 +10,18 @@ import sys
 
 # Tile outline
 UTILIZATION = 0.52       # of the routed tile
-# Clock trees, the scan enable tree, hold buffers, scan flops and repair grew the routed tile's cell area
-# to 1.135 times the synthesized logic (53.8% routed in a core sized for 52% at 1.098), so the core is
-# sized for that growth.
-GROWTH = 1.135
+# Clock trees, the scan enable tree, hold buffers, scan flops and repair grow the routed tile's cell area
+# over the synthesized logic. With the chains stitched by place the growth was 1.135, 7.0% of the cell area
+# being hold buffers on scan shift hops between two clock gates. A trial that stitched the chains by clock
+# gate routed at 49.5% where that growth gave 51.9%, and cut the hold buffers to 2.6% of the cell area, so
+# the growth with chains stitched by clock gate is 1.135 x 49.5 / 51.9 = 1.083.
+GROWTH = 1.083
 # Timing-driven global placement buffers and resizes as it goes, which added 2.4% to the logic area.
 PLACED_GROWTH = 1.024
-# Height over width of the core. Two rows of four tiles with 4.5 um channels, 15 and 3.75 um margins and a
-# 93.5 um spine make the group 1.58 to 1 with a core of about 112.0 by 105.0 um.
-ASPECT = 0.938
-# The tile's outline fixes the group's outline, pins and bumps, which chip integration takes from the
-# release. The core therefore keeps the release's 2,074 sites by 389 rows while the sized core's routed
-# utilization there stays within RELEASE_BAND of UTILIZATION, and the script stops otherwise.
-RELEASE_CORE = (2074, 389)
-RELEASE_BAND = 0.005
+# The tile keeps the width of releases 1.2 and 1.3, 2,074 sites, so that the pin order and pitch of its
+# outer and inner edges and the group's width stay; the core's height is sized for UTILIZATION, and the
+# tile is lower than the 389 rows of those releases.
+CORE_SITES = 2074
 MARGIN_SITES = 20        # core to die on the east and west edges
 MARGIN_ROWS = 4          # core to die on the north and south edges
 TAP_DISTANCE = 20.0      # um between taps in the tap script's checkerboard
@@ -131,32 +129,19 @@ def main():
     port_bits = sum(width for _, width in ports.values())
     buffer_area = port_bits * buffer[0] * buffer[1]
 
-    # Size the core, then add the taps it needs and size it again
+    # Size the core's height at the kept width, with the taps that it needs
     logic_area = cell_area + scan_growth + buffer_area
     tap = sizes["TAPCELL_ASAP7_75t_R"]
-    tap_area = 0.0
-    for _ in range(3):
-        core_area = (logic_area * GROWTH + tap_area) / UTILIZATION
-        width = math.sqrt(core_area / ASPECT)
-        rows = round(width * ASPECT / site[1])
-        sites = round(core_area / (rows * site[1]) / site[0])
-        core_width = sites * site[0]
-        core_height = rows * site[1]
-        taps_per_row = 2 + math.floor(core_width / TAP_DISTANCE)
-        tap_area = rows * taps_per_row * tap[0] * tap[1]
-    print(f"floorplan: sized core {core_width:.3f} x {core_height:.3f} um")
-
-    # Keep the release's core
-    sites, rows = RELEASE_CORE
+    sites = CORE_SITES
     core_width = sites * site[0]
-    core_height = rows * site[1]
     taps_per_row = 2 + math.floor(core_width / TAP_DISTANCE)
-    tap_area = rows * taps_per_row * tap[0] * tap[1]
+    tap_row_area = taps_per_row * tap[0] * tap[1]
+    rows = math.ceil(logic_area * GROWTH / (UTILIZATION * core_width * site[1] - tap_row_area))
+    core_height = rows * site[1]
+    tap_area = rows * tap_row_area
     utilization = (logic_area * PLACED_GROWTH + tap_area) / (core_width * core_height)
     final_utilization = (logic_area * GROWTH + tap_area) / (core_width * core_height)
-    if abs(final_utilization - UTILIZATION) > RELEASE_BAND:
-        sys.exit(f"floorplan: the release's core would be {100 * final_utilization:.1f}% routed, more than "
-                 f"{100 * RELEASE_BAND:.1f} points from {100 * UTILIZATION:.0f}%; size the tile again")
+    print(f"floorplan: core of {sites} sites by {rows} rows for {100 * UTILIZATION:.0f}% routed at a growth of {GROWTH}")
 
     # Add the die margin
     margin_x = MARGIN_SITES * site[0]

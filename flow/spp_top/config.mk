@@ -50,7 +50,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Scan
 # The top's own chains take scan ports 64 to 67, after the tiles' 64 chains.
+# The top's chains stay stitched by place: its hold buffers are under 1% of its cell area. No chain begins
+# or ends on a register outside the core clock's domain.
 export SCAN_CHAINS = 4
+export SCAN_STITCH = place
+export SCAN_END_ROOT = u_core_clock_mux.u_mux
 export SCAN_CHAIN_FIRST = 64
 export SCAN_CHAIN_FILE = $(TOP_BUILD)/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan/stitch.tcl

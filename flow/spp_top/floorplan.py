@@ -15,7 +15,7 @@ CHANNEL = 4.5            # um between the tiles of a row
 # The spine carries about 3,300 nets across its centre on M2, M4 and M6. At 80 um its middle ran at the
 # global router's capacity on average, so it takes what the narrower channels and margins give, up to the
 # area goal.
-SPINE = 93.5             # um between the rows
+SPINE = 102.14           # um between the rows
 MIRROR_EAST = True       # the eastern tiles' request pins face the centre
 MARGIN_WEST_EAST = 15.0  # um for the column channel and test pins beside the tiles
 MARGIN_NORTH_SOUTH = 3.75  # um for the link port buffers
