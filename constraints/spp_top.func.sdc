@@ -64,14 +64,6 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 330 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Bound the idle scan ports at the ring registers
-# Some chains of each tile begin or end on ring-domain registers, and their scan ports are static in this
-# mode. The core crossing bound ignores clock latency, but these ports' budgets already hold the core
-# tree's mean insertion of about 500 ps, which left the wire across the die about 50 ps. Two core periods
-# are allowed instead.
-set_max_delay 1886 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
-set_max_delay 1886 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports scan_out*]
-
 # Budget the ring
 # The ring master takes 2000 ps on each side.
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]

@@ -13,7 +13,9 @@ trials and before its release run, and the E13 rows from the plan of the
 release 1.3 ECO, which was reviewed after the first trial runs of the ECO
 script and before its release run. The fix of each row is now part of
 Plan and Interface, and the last column tells you which bench run, model or
-script covers it.
+script covers it. The R14 rows come from the plan of release 1.4, which
+was reviewed while the first layout runs of its new outline were under way,
+and their fixes are now in the plan and the constraints.
 
 A fault is high when it loses or corrupts packets, deadlocks or starves a port,
 or misses a sign-off target. It is medium when it stalls or slows traffic, or
@@ -417,6 +419,170 @@ when the fix was adopted only in part.
        ECO netlists. ``make eco-faults`` measures the stuck-at coverage of the
        new cells in capture (496 of 500 faults).
      - ``make eco-project-checks``, scan shift
+   * - R14-1
+     - Pins at the new height. The tile keeps 2,074 sites, so its outer and
+       inner edges stay 114.156 um long with 2 um free at each end: 279 link
+       pins over 110.156 um (0.395 um mean pitch) and 471 inner pins over the
+       same span (0.234 um), in the same groups (ring 130, crossbar data 92
+       and 180 around the 26 control pins at x 53.9 to 60.0 um, request 43 at
+       the end), each at least two M5 tracks (0.096 um) apart. Only the east
+       and west edges are shorter, and they hold no pin. The top places each
+       tile at the same x on its M5 tracks, so the inner pins, the link pins
+       over each tile and the crossbar pin pitch are unchanged, and the rows
+       move only in y (106.65 and 208.98 um, both on the row grid). The die
+       height stays, so the west and east pins stay.
+     - none
+     - The plan holds. The first tile floorplan of the new outline gives these
+       spans and counts.
+     - ``make check-floorplan``; ``make top-floorplan`` stops if no site puts
+       the tile's pins on the M5 tracks
+   * - R14-2
+     - Scan phase windows with chains by clock gate. The stitch changes only
+       the scan input and ``scan_out`` connections after global placement.
+       The clock nets, the 50 clock gates, both multiplexers and every sink
+       stay, and the trees are built after the stitch, so the chain order
+       changes neither the trees nor the widths. The lower core shortens both
+       trees of a tile alike, and each tile's ``scan_clk`` pin moves 4.32 um
+       away from the spine, about 4 ps for both tiles of a phase, which the
+       per-phase balance at the clock tree step takes up. Even unbalanced,
+       4 ps against release 1.3's narrowest gap of 878.2 ps at SS leaves about
+       874 ps against the 800 ps required.
+     - none
+     - The plan holds.
+     - ``make check-scan-phases``
+   * - R14-3
+     - Chain ends with ``SCAN_END_ROOT``. By clock gate, the tile's ungated
+       ring-domain registers form one run of about 140 flops, shorter than a
+       chain of 1,297, so a cut splits it at most once: chain *i* then ends and
+       chain *i* + 1 begins on a ring register. The stitch moves to the end of
+       chain *i* its last segment whose last flop is clocked from the core
+       multiplexer, and to the head of chain *i* + 1 its first segment whose
+       first flop is, and it stops the flow if a chain has none. Segments move
+       whole, chain lengths stay, and each move adds one or two hops between
+       the ring and core trees. On the first tile layout the walk began in the
+       ring node, and the stitch moved ``u_reg_agent.access_address[12]`` to
+       the head of chain 0. At the top, stitched by place, chains 64, 65 and 67
+       began on ring reset copies and chain 66 ended on one, and each got a
+       core segment at that end. ``scan_in`` and ``scan_out`` then meet core
+       registers alone at both levels.
+     - none
+     - The plan holds, and neither the tile's entry nor the top's three
+       entries are needed. The tile's sign-off of its first layout found no
+       crossing without an entry.
+     - signoff check crossings (``make tile-signoff``, ``make top-signoff``);
+       ``make scan-shift-tile``, ``make scan-shift-top``
+   * - R14-4
+     - The top's functional constraints still bound ``scan_in`` to
+       ``ring_clk`` and ``ring_clk`` to ``scan_out`` by two ``set_max_delay``
+       of 1,886 ps, with the written reason that some tile chains begin or end
+       on ring-domain registers. After R14-3 no chain does, so both exceptions
+       match no path, and the sign-off's exceptions check fails an exception
+       that matches no path in any mode. The plan lists the dropped crossing
+       entries but not these two.
+     - high
+     - Remove both exceptions and their comment from the top's functional
+       constraints with the crossing entries, and name them in Plan, Scan
+       stitch.
+     - signoff check exceptions of ``spp_top`` (``make top-signoff``)
+   * - R14-5
+     - Request and farthest bus across the taller spine at SS. Each inner edge
+       stands 4.32 um farther from the unchanged centre line at y 157.8 um
+       (south row top edge 110.97 to 106.65 um, north row bottom edge 204.66
+       to 208.98 um), while the allocator, the 30 um column bands and the
+       column registers keep their places, so each path gains 4.32 um once,
+       4.0 ps at 0.93 ps/um and 4.2 ps with derate. The request goes from
+       +7.2 to about +3.0 ps at the top's sign-off and from +10.5 to about
+       +6.3 ps flat, and the grant from +41.3 to about +37 ps. The farthest bus
+       grows from 380 to 384 um, or 669 ps of 943 ps on the budget. The plan's
+       expected margin for that bus ("within the tile's 15 ps reserve") is
+       wrongly reasoned: the reserve lies inside the tile, and the top's
+       sign-off already times the bus with the tile's own view, so the 4.2 ps
+       comes from the top's own slack on the bus. Release 1.3 did not record
+       that slack, but it was at least the top's worst of +7.2 ps. In the top's
+       sign-off of the first layouts, read at SS while it ran, the request
+       stood at +16.5 ps, the bus from tile 3 to column 0 at +54.9 ps, and the
+       opposite diagonal, tile 4 to column 7, at +10.1 ps, the top's narrowest
+       path.
+     - low
+     - The plan gives the bus margin as the top's own slack less 4.2 ps, and
+       names both diagonals (tile 3 to column 0, tiles 0 and 4 to column 7)
+       with the request as thin margins.
+     - sign-off slack of ``spp_top`` (``make top-signoff``);
+       ``make check-flat-timing``
+   * - R14-6
+     - Hold at FF in shift. No chain hop joins two phases. A tile's 8 chains
+       run inside the tile on its one ``scan_clk``, the top's four chains hold
+       only its own registers on phase 0, and the top's ``scan_in`` and
+       ``scan_out`` bits reach the tiles' ports through port buffers with no
+       register between. Within a phase, a hop under one clock gate shares the
+       clock path to the gate's output, so only that gate's leaf skew acts on
+       it. The 52 hops between two gates on the first tile layout and the one
+       or two hops that R14-3 adds between the ring and core trees, which share
+       only the path to the tile's ``scan_clk`` pin, take the hold buffers at
+       the flow's margin.
+     - none
+     - The plan holds. The tile's sign-off of its first layout read +7.8 ps of
+       hold at FF in every mode (release 1.3: +8.5 ps).
+     - ``make check-flat-timing``; ``make scan-shift-top``
+   * - R14-7
+     - Drop of the denser tile. The tile draws the same power (5.285 mW at the
+       workload in release 1.3, 5.324 mW on the first layout) in a core of
+       11,279 instead of 11,763 um², 4.3% more per um², on a grid with the
+       same pitches, so its drop grows by about 4.3%. Release 1.3's sums at
+       1.25 times the peak (2.159% and 2.089%) less the top's 1.686% and
+       1.600% leave the tile about 0.473% and 0.489%, or 0.378% and 0.391% at
+       the peak. Scaled, the tile comes to about 0.394% and 0.408% of its
+       0.5% share, and the sums to about 2.18% and 2.11% of 3%. The placement
+       density of 0.55 still bounds the hot spots. In shift the sums (0.571%
+       and 0.555%) stay far below 3%.
+     - none
+     - The plan holds. The tile's sign-off of its first layout read 0.129% and
+       0.144% (0.13% in release 1.3). ``make check-ir-tile`` needs the straps
+       of a top laid around the new tile, since release 1.3's top no longer
+       matches the tile's outline.
+     - ``make check-ir``; signoff check ir
+   * - R14-8
+     - The plan says that the tile routes above 53% at a growth over 1.093 and
+       under 51% below 1.073. By its own sizing, each 0.01 of growth moves the
+       routed utilization by 0.47 point (5,337.3 um² of logic in 11,279 um²),
+       so 1.093 gives 52.4% and 1.073 gives 51.5%. The band of 51% to 53%
+       spans a growth of 1.064 to 1.106.
+     - low
+     - Correct the bounds to 1.064 and 1.106. The first tile layout grew by
+       about 1.076 (5,793 um² of cells and taps, 51.4% in the flow's report),
+       inside either band.
+     - ``make check-utilization``; ``make check-floorplan``
+   * - R14-9
+     - The release 1.4 section says that Tile size, Spine, Die outline and
+       Scan and test give release 1.4's figures, but they still give release
+       1.3's: 389 rows and a tile 107.19 um tall, a 93.5 um spine with about
+       3,680 tracks, a height sum of 107.19 + 93.5 + 107.19 um, chains of about
+       1,240 flops in a tile and 800 at the top, and no word of the stitch by
+       clock gate or of the rule for chain ends. The section also names 52 clock
+       gates where the tile has 50 (the stitch's 52 groups count the two
+       multiplexers), and gives release 1.3's row edges as y 111.0 and
+       204.63 um for 110.97 and 204.66 um. The chain definition's example in
+       Scan chains begins chain 9 on a ring node register, which the stitch now
+       refuses.
+     - low
+     - Give release 1.4's figures in those sections (373 rows, 114.156 by
+       102.87 um, a 102.14 um spine with about 4,020 tracks, chains of 1,297 or
+       1,298 flops and 1,007 or 1,008 at the top), describe the stitch and the
+       end rule in Scan and test, and take the example from a new chain
+       definition.
+     - ``make tile-floorplan`` and ``make top-floorplan`` print the figures;
+       ``make scan-chains-top`` writes the chain definition
+   * - R14-10
+     - Other targets. Hold buffers fall well under the plan's own 3% (the
+       specification asks under 8%). The first tile layout holds 891 hold
+       buffers of 78.1 um², 1.35% of its cell area. The outline stays 500.148
+       by 315.63 um (157,862 um², 1.585 to 1), the channels 4.212, 4.752 and
+       4.212 um, and the bumps ten by six at 50 um with the same 360 feed
+       points, because the die is unchanged.
+     - none
+     - The plan holds.
+     - ``make check-cell-mix``; ``make check-utilization``; the release run of
+       release 1.4
 
 Cases within budget
 -------------------

@@ -384,8 +384,8 @@ buffers (Hold buffers of the tile in the run records of release 1.2).
 
 The tile's chains now run by clock gate first and then by place. The stitch
 groups the scan flops by the cell that drives their clock pin after global
-placement (one of the tile's 52 clock gates, or the core or ring clock
-multiplexer for ungated registers). It walks the groups from the core's
+placement (one of the tile's 50 clock gates, or the core or ring clock
+multiplexer for ungated registers, 52 groups in all). It walks the groups from the core's
 south-west corner: each group is one run, entered at the flop nearest to where
 the last run ended and followed from flop to nearest flop, and the next group
 is the one with a flop nearest to that end. The whole order is then cut into 8
@@ -421,6 +421,10 @@ from this rule:
 
 A new placement can no longer need an entry of this kind, because the stitch
 refuses the order that would.
+The top's functional constraints also lose their two ``set_max_delay``
+bounds from ``scan_in`` to ``ring_clk`` and from ``ring_clk`` to
+``scan_out``, which bounded the same ports at ring-domain registers and now
+match no path.
 
 The four shift phases stay as they are: a tile's chains all run on its
 ``scan_clk``, and no chain leaves its phase group.
@@ -451,8 +455,8 @@ groups, order and span (110.156 um), so the mean pin pitches stay 0.395 and
 derives the rows from the synthesized netlist and stops nowhere on the
 release's old height.
 
-If the growth comes out above 1.093 the tile routes above 53% and the core
-must be sized again; below 1.073 it routes under 51%.
+The core is sized again if the growth comes out above 1.106, where the tile
+routes above 53%, or below 1.064, where it routes under 51%.
 
 Group outline, grid and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,7 +478,7 @@ goal of 158,000 um² and the range of 1.55 to 1.65). The two tile rows free
      - 2 × 107.19 um
      - 2 × 102.87 um
    * - spine
-     - 93.5 um (93.69 on the rows, y 111.0 to 204.63)
+     - 93.5 um (93.69 on the rows, y 110.97 to 204.66)
      - 102.14 um (102.33 on the rows, y 106.65 to 208.98)
    * - channels
      - 4.212, 4.752, 4.212 um
@@ -492,8 +496,8 @@ outline, and the M8 and M9 straps and the feed points stay where they are
 top's grid is laid from the unchanged core, so its
 straps keep their positions, and only the pieces that the tiles' halos cut
 move with the tiles' edges. The tiles' lower edges move: the
-south row's top edge from y 111.0 to 106.65 um and the north row's bottom edge
-from y 204.63 to 208.98 um. The thinned band of rail vias in the middle of the
+south row's top edge from y 110.97 to 106.65 um and the north row's bottom edge
+from y 204.66 to 208.98 um. The thinned band of rail vias in the middle of the
 spine (Spine) is found from the tiles' edges and grows with the spine; the
 five rows beside each tile row keep every stack as before.
 
@@ -528,10 +532,15 @@ wire (4.2 ps with 5% derate):
      - +41.3 ps
      - 4.32 um, about 4.2 ps
      - about +37 ps
-   * - farthest crossbar bus, tile 3 to column 0
-     - met; the tile's flow holds 15 ps of its 700 ps budget in reserve
+   * - farthest crossbar buses, tile 3 to column 0 and tile 4 to column 7
+     - met at the top's sign-off
      - 4.32 um, about 4.2 ps
-     - within the tile's 15 ps reserve
+     - the top's own slack less 4.2 ps
+
+The tile's flow holds its crossbar data to 715 ps against the 700 ps budget,
+but the top's sign-off already counts that reserve in its slack, so the added
+wire comes out of the top's own margin on the two diagonal buses. The
+request, the grant and both diagonals are read on the layout.
 
 The request's expected margin is thin. The layout therefore keeps every
 measure that set it: the eastern tiles mirrored so that all request pins lie
@@ -577,16 +586,12 @@ Tile size
 
 The tile's core is sized from its synthesized netlist at 52% routed
 utilization. The scan flops, one buffer for each port bit and the taps are
-added to the synthesized cell area, and the sum is grown by 1.135 for the
-clock trees, the scan enable tree, hold buffers and repair, which is the growth
-that the routed tile showed over its synthesized logic. At ``SKID_DEPTH`` 7 the
-synthesized cells take 4,508 um², and the core needs about 11,770 um².
-
-The core is 2,074 sites by 389 rows (111.996 by 105.03 um, 11,763 um²), which
-is wider and lower than the 1,998 sites by 404 rows (107.892 by 109.08 um,
-11,769 um²) of release 1.1, for the same area and so the same utilization.
-With margins of 20 sites and 4 rows the tile is 114.156 by 107.19 um. The
-routed tile of release 1.1 was at 51.7%.
+added to the synthesized cell area, and the sum is grown by 1.083 for the
+clock trees, the scan enable tree, hold buffers and repair (Tile sizing above).
+The core keeps the 2,074 sites of releases 1.2 and 1.3 and takes the rows that
+this area needs: 373 rows (111.996 by 100.71 um, 11,279 um²), where releases
+1.2 and 1.3 had 389 rows (105.03 um) at a growth of 1.135. With margins of 20
+sites and 4 rows the tile is 114.156 by 102.87 um.
 
 The pins of each group are cut into slices of four bits, each with its own
 span of the edge, so that the pin placer spreads them along the whole edge.
@@ -670,10 +675,12 @@ materially more horizontal tracks over the spine's middle, or fewer wires
 across it.
 
 The usable tracks grow with the spine's height at about 39.3 a micron. The
-spine is 93.5 um (93.69 um once the tiles stand on the rows), which gives
-about 3,680 usable tracks at the centre. It is paid for by the narrower
-channels (8.1 um of height), the north and south margins of 3.75 um (2.5 um)
-and the rest of the margin to the area goal (2.9 um).
+spine was 93.5 um (93.69 um once the tiles stand on the rows) in releases 1.2
+and 1.3, which gave about 3,680 usable tracks at the centre, paid for by the
+narrower channels (8.1 um of height), the north and south margins of 3.75 um
+(2.5 um) and the rest of the margin to the area goal (2.9 um). In release 1.4
+it also takes the 8.64 um that the two lower tile rows free, and is 102.14 um
+(102.33 um on the rows, about 4,020 usable tracks).
 
 Height alone did not close the spine. At 90 um the final global route still
 left 24 to 32 gcell edges over capacity, and every one of them stood in a
@@ -741,7 +748,7 @@ Die outline
      - 500.148 um
      - 15 + 4 × 110.05 + 3 × 10 + 15 = 500.3 um
    * - height
-     - 3.75 (north margin) + 107.19 (tile) + 93.5 (spine) + 107.19 (tile) + 3.75 (south margin), rounded up to the row grid
+     - 3.75 (north margin) + 102.87 (tile) + 102.14 (spine) + 102.87 (tile) + 3.75 (south margin), rounded up to the row grid; release 1.3: 107.19 tiles and a 93.5 spine
      - 315.63 um
      - 5 + 111.24 + 80 + 111.24 + 5 = 312.7 um
 
@@ -978,7 +985,9 @@ Scan and test
 -------------
 
 Full scan uses ASAP7's SDFH flops, which have only a QN output, so the chains
-invert. Each tile has 8 chains of about 1,100 flops (about 1,240 at a depth of
+invert. A tile's chains run by clock gate and then by place, and the
+top's by place, and every chain begins and ends on a core-domain register
+(Scan stitch above). Each tile has 8 chains of about 1,100 flops (about 1,240 at a depth of
 7), and the top has 4 chains of about 800. Phase group *k* holds tiles *k* and
 *k* + 4, and the top's own registers are in phase group 0. No chain leaves its
 phase group, so no scan path joins two phases.
@@ -1126,6 +1135,17 @@ mean, the group's skew is the top's own spread plus the tiles' offsets and the
 late registers inside a tile, which the view's insertion rounds off by up to
 about 10 ps. On the release layout the flat skew was 87.9 ps at SS and 59.0 ps
 at FF, against 93.1 and 76.8 ps in release 1.1.
+
+In release 1.4 the columns' load gates are balanced the same way before the
+tiles. The tree builder hangs each load gate on a leaf of the core tree and
+balances its branch on its own wire estimate, which put the 272 registers of
+each gate within 3.5 ps of the allocator's on the placed estimate. On the
+routed top of the taller spine those branches came out 8 to 25 ps ahead of the
+top's other registers, and the flat skew at SS was 101.7 ps with the column
+registers earliest. Each load gate's clock pin now gets buffers one at a time
+while one more brings its registers' mean nearer the mean of the top's
+registers outside the column gates, and the tiles are then balanced to the
+top's new mean.
 
 Scan phases are not touched by this balance. The tiles' ``scan_clk`` pins
 and the top's clock multiplexers are balanced per phase at the clock tree

@@ -85,12 +85,16 @@ proc report_tile_balance {stage} {
 # mean, and buffers are added while one more brings it nearer. A new net reads no wire until it is
 # extracted again, which its short span between buffer and pin allows.
 global_route -start_incremental
+set added {}
+set touched {}
+
+# Balance the top's own leaves first, since the tiles follow the top's mean
+source [file join [file dirname [info script]] balance_leaves.tcl]
+
 report_tile_balance "before"
 set target [top_core_mean]
 set cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_R
     BUFx4_ASAP7_75t_R}
-set added {}
-set touched {}
 set smallest 1e9
 foreach pin [lsort -dictionary [lmap pin [get_pins u_tile*/core_clk] {get_full_name $pin}]] {
     set start [tile_core_arrival [get_pins $pin]]

@@ -234,7 +234,7 @@ top-route: $(TOP)/stamps/route.done
 
 $(TOP)/stamps/route: $(TOP)/stamps/global_route.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP)/stamps/global_route tools/top_routed_repair.tcl $(TOP_LAYOUT_FLOW)/recover_power.tcl \
-	    $(TOP_LAYOUT_FLOW)/balance_tiles.tcl $(TOP_LAYOUT_FLOW)/view_insertion.tcl
+	    $(TOP_LAYOUT_FLOW)/balance_tiles.tcl $(TOP_LAYOUT_FLOW)/balance_leaves.tcl $(TOP_LAYOUT_FLOW)/view_insertion.tcl
 
 $(TOP)/stamps/route.done: $(TOP)/stamps/route
 	@echo "layout: detailed route and fill cells of spp_top"
