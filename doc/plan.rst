@@ -1136,16 +1136,17 @@ late registers inside a tile, which the view's insertion rounds off by up to
 about 10 ps. On the release layout the flat skew was 87.9 ps at SS and 59.0 ps
 at FF, against 93.1 and 76.8 ps in release 1.1.
 
-In release 1.4 the columns' load gates are balanced the same way before the
-tiles. The tree builder hangs each load gate on a leaf of the core tree and
-balances its branch on its own wire estimate, which put the 272 registers of
-each gate within 3.5 ps of the allocator's on the placed estimate. On the
-routed top of the taller spine those branches came out 8 to 25 ps ahead of the
-top's other registers, and the flat skew at SS was 101.7 ps with the column
-registers earliest. Each load gate's clock pin now gets buffers one at a time
-while one more brings its registers' mean nearer the mean of the top's
-registers outside the column gates, and the tiles are then balanced to the
-top's new mean.
+In release 1.4 the top's own clock leaves are balanced before the tiles. The
+tree builder hangs each column's load gate on an early leaf of the core tree,
+to make up for the gate's delay, and balances the gated branches on its own
+wire estimate, which put every group of the top's registers within 3.5 ps of
+the others on the placed estimate. On the routed top of the taller spine the
+column registers under those gates, and the ungated registers that share
+their leaves, came out 8 to 30 ps ahead of the allocator's registers, and the
+flat skew at SS was 101.7 ps. Each leaf net of the top's registers whose mean
+stands more than 3 ps ahead of the top's mean now gets buffers in front of its
+registers' clock pins, one at a time, while one more brings it nearer, and the
+tiles are then balanced to the top's new mean. Late leaves are left alone.
 
 Scan phases are not touched by this balance. The tiles' ``scan_clk`` pins
 and the top's clock multiplexers are balanced per phase at the clock tree

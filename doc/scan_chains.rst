@@ -35,6 +35,12 @@ Plan, Scan and test).
      - ``scan_in[67:64]``
      - ``scan_clk0``
 
+Inside a tile, a chain runs through the registers of one clock gate after another, and through each
+gate's registers by place, so that only about 50 of a tile's 10,371 shift hops join two clock gates. The
+top's own chains run by place. Every chain at both levels begins and ends on a register of the core
+clock's domain, so ``scan_in`` and ``scan_out`` never meet the ring clock's domain. Chain lengths are
+1,297 or 1,298 registers in a tile and 1,007 or 1,008 in the top.
+
 Inside a tile, chain *k* of tile *t* uses the tile's own ``scan_in[k]`` and
 ``scan_out[k]`` and its ``scan_clk``. The kit's scan flops (SDFH) have only a QN
 output, and the router adds inverters on some scan nets, so a register can hold
