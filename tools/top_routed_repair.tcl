@@ -2,6 +2,8 @@
 
 # Repair setup and hold of the functional mode on the extracted routes
 # The margins cover the gap between the router's extraction and sign-off's, and the fill cells to come.
+# Sign-off read the diagonal crossbar bus from tile 4 to column 7 11.4 ps worse than this repair's
+# extraction (-3.1 ps against +8.3 ps) on the first routed top of the taller spine, so setup takes 14 ps.
 # The repair stopped 4.8 ps short on the allocator's ready registers (RSZ-9933), at the area price per
 # period that the tree's repair set, and counted the ends that missed most as met (RCX-0998), a setting
 # that the file keeps from the tree's repair. Here the price is raised, every end is worked on, and a
@@ -39,7 +41,7 @@ spp_recover_vt 20 50
 # session's effort is not kept in the database, so it is set here as well as in the aim.
 set_effort high
 set_opt_config -area_per_period 30 -close_reachable 0
-repair_routed_timing -setup_margin 8 -hold_margin 15 -all_gains -extract_args $extraction -design_args {-case_ports}
+repair_routed_timing -setup_margin 14 -hold_margin 15 -all_gains -extract_args $extraction -design_args {-case_ports}
 
 # Repair hold in test
 # The flow times the functional mode alone. In test the top's core and ring trees both run on scan phase 0
@@ -70,4 +72,4 @@ define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 8 -hold_margin 15 -all_gains -extract_args $extraction -design_args {-case_ports}
+repair_routed_timing -setup_margin 14 -hold_margin 15 -all_gains -extract_args $extraction -design_args {-case_ports}
