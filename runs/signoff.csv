@@ -19,26 +19,6 @@ spp_tile,setup_slack_ns,0.040495
 spp_tile,synth_cells,23374
 spp_tile,timed_endpoints,63504
 spp_tile,wire_length_um,221564
-spp_tile_eco,bench_cycles,14864
-spp_tile_eco,bench_flits_per_port_cycle,1
-spp_tile_eco,bench_head_latency_cycles,7
-spp_tile_eco,bench_idle_end_ns,3526.31
-spp_tile_eco,bench_idle_start_ns,1638.31
-spp_tile_eco,bench_peak_end_ns,11012.2
-spp_tile_eco,bench_peak_start_ns,9879.43
-spp_tile_eco,cell_area_um2,6053.73
-spp_tile_eco,core_area_um2,11762.9
-spp_tile_eco,die_area_um2,12236.4
-spp_tile_eco,excepted_endpoints,1212
-spp_tile_eco,exceptions,19
-spp_tile_eco,hold_slack_ns,0.008473
-spp_tile_eco,max_delays_ns,0.943
-spp_tile_eco,period_ns,0.943
-spp_tile_eco,power_mw,5.28512
-spp_tile_eco,setup_slack_ns,0.04032
-spp_tile_eco,synth_cells,23504
-spp_tile_eco,timed_endpoints,63504
-spp_tile_eco,wire_length_um,222240
 spp_top,bench_cycles,14864
 spp_top,bench_flits_per_port_cycle,1
 spp_top,bench_head_latency_cycles,7
@@ -60,24 +40,3 @@ spp_top,setup_slack_ns,0.007242
 spp_top,synth_cells,25499
 spp_top,timed_endpoints,34028
 spp_top,wire_length_um,1.55624e+06
-spp_top_eco,bench_cycles,14864
-spp_top_eco,bench_flits_per_port_cycle,1
-spp_top_eco,bench_head_latency_cycles,7
-spp_top_eco,bench_idle_end_ns,3526.31
-spp_top_eco,bench_idle_start_ns,1638.31
-spp_top_eco,bench_peak_end_ns,11012.2
-spp_top_eco,bench_peak_start_ns,9879.43
-spp_top_eco,cell_area_um2,6151.94
-spp_top_eco,core_area_um2,156104
-spp_top_eco,die_area_um2,157862
-spp_top_eco,excepted_endpoints,411
-spp_top_eco,exceptions,21
-spp_top_eco,group_raw_tbps,2.17179
-spp_top_eco,hold_slack_ns,0.007292
-spp_top_eco,max_delays_ns,2.829
-spp_top_eco,period_ns,0.943
-spp_top_eco,power_mw,62.4446
-spp_top_eco,setup_slack_ns,0.007237
-spp_top_eco,synth_cells,25499
-spp_top_eco,timed_endpoints,34028
-spp_top_eco,wire_length_um,1.55624e+06
