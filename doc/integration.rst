@@ -12,9 +12,33 @@ around the block and what was checked before it was handed over.
 
 Figures that come from the layout (pin positions, die size, insertion, power
 and drop) will change with the floorplan, and each table that holds them names
-its layout in its title. They are those of the layout of release 1.2 (commit
-3948dc9), built from a clean checkout of that commit, and of the project's
-checks on that layout.
+its layout in its title. Where a table names release 1.2 (commit 3948dc9), its
+figures come from that layout. Release 1.4's figures of timing, clock
+insertion and skew, power and drop are in the run record of release 1.4, and
+its pins in its LEF (Changes in release 1.4).
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 keeps release 1.3's function, registers, outline, bumps, supply
+grid above the tiles, clocks, modes and timing budgets at the group's pins.
+Inside the block each port tile is 4.32 um lower (114.156 by 102.87 um), its
+scan chains run by clock gate, and the spine between the rows of tiles is
+8.64 um taller. At the block's edge:
+
+- The die stays 500.148 by 315.630 um, the bumps stay at ten by six on the
+  50 um pitch, and the M8 and M9 straps and feed points are unchanged.
+- Every pin stays in its region and on its layer, and the placed spans of the
+  pin groups are those of release 1.2 to within 2.1 um (``col5_*`` now ends at
+  y 185.148 and ``col6_*`` begins at y 129.180). The pin placer put 1,831 of
+  the 4,733 pins on other tracks within their regions, so take every pin from
+  the LEF of release 1.4.
+- The 68 scan chains keep their ports, scan clocks and phases. Their lengths
+  and register orders change, and every chain now begins and ends on a
+  register of the core clock's domain, so take the chain definitions of
+  release 1.4 (Neston-SPP scan chains).
+- Release 1.3's saturating error counters stand in the sources, with nothing
+  else changed at the ports and registers.
 
 Changes in release 1.3
 ----------------------

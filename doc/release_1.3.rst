@@ -19,6 +19,9 @@ group's sign-off reads the same slack from them as from release 1.2's, to within
 Changes since release 1.2
 -------------------------
 
+These notes describe release 1.3 at its own commit (aeeba8a). From release 1.4
+on, the patches below stand in the sources and ``eco/`` holds none.
+
 The RTL, bench and reference model of release 1.2 stand unchanged in the
 repository. The change is in three patches in ``eco/``, which the build applies
 to a copy of the sources:

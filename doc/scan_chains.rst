@@ -36,7 +36,7 @@ Plan, Scan and test).
      - ``scan_clk0``
 
 Inside a tile, a chain runs through the registers of one clock gate after another, and through each
-gate's registers by place, so that only about 50 of a tile's 10,371 shift hops join two clock gates. The
+gate's registers by place, so that only 52 of a tile's 10,371 shift hops join two clock gates. The
 top's own chains run by place. Every chain at both levels begins and ends on a register of the core
 clock's domain, so ``scan_in`` and ``scan_out`` never meet the ring clock's domain. Chain lengths are
 1,297 or 1,298 registers in a tile and 1,007 or 1,008 in the top.
@@ -80,8 +80,8 @@ Register names are the netlist's instance names without Verilog escapes, and
 
    design spp_top
    chain 9 scan_in scan_in[9] scan_out scan_out[9] clock scan_clk1 length 1297 output inverted
-   1 true u_tile1/u_ring_node.ring_out_data[29]$_DFFE_PP_
-   2 inverted u_tile1/u_ring_node.ring_out_data[27]$_DFFE_PP_
+   1 true u_tile1/g_vc[1].u_skid.g_entry[0].flit[186]$_DFF_P_
+   2 inverted u_tile1/g_vc[1].u_skid.g_entry[0].flit[157]$_DFF_P_
 
 After L shift cycles, register I holds the bit that entered at ``scan_in`` in
 cycle L − I + 1, complemented where its polarity is ``inverted``. A bit leaves

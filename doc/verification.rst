@@ -757,9 +757,11 @@ steps were added to the sequence.
 Mutants drawn on the patched RTL leave the tile's survivors of release 1.2 (27,
 90 and 98) and no survivor in the counters. The formal check that proves mutant
 98 equivalent follows the packet CRC counter with its gate held open, and
-``eco/formal.patch`` makes it hold at all ones. ``make prove-mutants-eco`` then
-passes by k-induction and PDR in 15 s, and the check of release 1.2 fails on the
-patched RTL at its open-gate assertion.
+``eco/formal.patch`` made it hold at all ones. ``make prove-mutants-eco`` then
+passed by k-induction and PDR in 15 s, and the check of release 1.2 failed on the
+patched RTL at its open-gate assertion. From release 1.4 the patch stands in
+``tests/formal/``, and ``make prove-mutants`` runs the patched check on the
+sources.
 
 ``make eco-faults`` measures the stuck-at coverage of the 58 new cells in scan
 capture. Every pin of every new cell is stuck at 0 and at 1, and one capture

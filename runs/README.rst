@@ -367,10 +367,85 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - 2 H, 0 V
      - pass, three draws
      - die 157,862, cells 6,152
+   * - release 1.4 outline, tile (chains by clock gate, 373 rows)
+     - 81db184
+     - routed GDS, sign-off passes all but record
+     - +37.0 (sign-off)
+     - 0
+     - +7.8
+     - not counted
+     - pass
+     - die 11,743, cells 5,744, 51.4% routed, hold buffers 1.36%
+   * - release 1.4 outline, top (102.33 um spine)
+     - 81db184
+     - routed GDS, sign-off fails exceptions
+     - +10.1 (sign-off)
+     - 0
+     - +11.4
+     - 1 H, 0 V
+     - pass
+     - flat skew 101.7 at SS (fail), the column registers earliest
+   * - trial: column bands 38.64 um
+     - 81db184 and the band's height
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 4 H, 0 V
+     - not routed
+     - not taken
+   * - trial: the columns' load gates balanced
+     - 81db184 and a gate balance
+     - routed
+     - +9.2 (router)
+     - 0
+     - +36.2 (router)
+     - 4 H, 0 V
+     - not run
+     - flat skew 107.7 at SS; not taken
+   * - top leaves balanced
+     - 6011c5d
+     - routed, sign-off slack fails
+     - −3.1 (sign-off, tile 4 to column 7)
+     - −3.1
+     - not read
+     - 4 H, 0 V
+     - not run
+     - flat skew 88.4 / 80.8
+   * - routed setup margin 14 ps
+     - 4914c87
+     - routed, sign-off slack passes
+     - +6.8 (sign-off)
+     - 0
+     - +11.8
+     - 4 H, 0 V
+     - not run
+     - flat setup +16.3, request +17.5
+   * - release 1.4, tile
+     - 554ae43
+     - routed GDS, SIGNOFF PASS
+     - +37.0 (sign-off)
+     - 0
+     - +7.8
+     - not counted
+     - pass, three draws
+     - die 11,743, cells 5,744, hold buffers 1.36%
+   * - release 1.4, top
+     - 554ae43
+     - routed GDS, SIGNOFF PASS
+     - +6.8 (sign-off)
+     - 0
+     - +11.8
+     - 4 H, 0 V
+     - pass, three draws
+     - die 157,862, cells 6,192
+
 Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst,
-top_signoff.rst, vt_and_hold.rst, top_setup.rst, release_1.1.rst, outline_1.2.rst, clock_and_supply_1.2.rst and
-release_1.2.rst and release_1.3.rst. The sign-off lines of release 1.2 are in spp_tile_signoff.txt and
-spp_top_signoff.txt, those of the release 1.3 ECO in spp_tile_eco_signoff.txt and spp_top_eco_signoff.txt,
-and the figures of all four runs of the release run of aeeba8a in signoff.csv; those of the outline of
-release 1.2 are in outline_1.2_signoff.txt and outline_1.2_signoff.csv. spp_tile_eco_cells.png shows the
-ECO's new cells on the routed tile.
+top_signoff.rst, vt_and_hold.rst, top_setup.rst, release_1.1.rst, outline_1.2.rst, clock_and_supply_1.2.rst,
+release_1.2.rst, release_1.3.rst and release_1.4.rst. The sign-off lines of release 1.4's release run are in
+spp_tile_signoff.txt and spp_top_signoff.txt and its figures in signoff.csv; those of release 1.2 are in
+spp_tile_signoff_1.2.txt and spp_top_signoff_1.2.txt, and those of the release 1.3 ECO in
+spp_tile_eco_signoff.txt and spp_top_eco_signoff.txt (the figures of release 1.3's run are in signoff.csv at
+commit aeeba8a's record, 32437c7). Those of the outline of release 1.2 are in outline_1.2_signoff.txt and
+outline_1.2_signoff.csv. spp_tile_eco_cells.png shows release 1.3's ECO cells on its routed tile.
+spp_top_spine_use.png is the spine map of release 1.4's final global route.

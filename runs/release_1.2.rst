@@ -29,7 +29,7 @@ Sign-off
    SIGNOFF PASS spp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup slack at SS is +40.5 ps in the tile and +7.2 ps in the top, and hold slack +8.5 ps and
-+7.3 ps. The lines of both runs are in spp_tile_signoff.txt and spp_top_signoff.txt, and their
++7.3 ps. The lines of both runs are in spp_tile_signoff_1.2.txt and spp_top_signoff_1.2.txt, and their
 figures in signoff.csv.
 
 DRC on other draws

@@ -50,7 +50,7 @@ release 1.2's::
 
 The sign-off lines of both ECO levels are in ``spp_tile_eco_signoff.txt`` and ``spp_top_eco_signoff.txt``,
 and the figures of all four runs in ``signoff.csv``. Release 1.2's lines from this run equal those of its
-own release run (``spp_tile_signoff.txt``, ``spp_top_signoff.txt``) in every verdict and figure.
+own release run (``spp_tile_signoff_1.2.txt``, ``spp_top_signoff_1.2.txt``) in every verdict and figure.
 
 Release 1.2 rebuilt
 -------------------

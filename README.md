@@ -10,114 +10,124 @@ and scan capture modes.
 
 ![Routed group](runs/spp_top_routed.png)
 
-The routed group of release 1.2 (commit 3948dc9), drawn by `make pictures`: eight tiles in two rows
-around the spine that holds the top's logic (supply straps hidden). Release 1.3 keeps this top layout.
+The routed group of release 1.4 (commit 554ae43), drawn by `make pictures`: eight tiles in two rows
+around the spine that holds the top's logic (supply straps hidden).
 
 ## Status
 
-The group is not signed off: in the release run of release 1.3 both levels of release 1.2 and both levels
-of the ECO give SIGNOFF PASS or stand open only on rows of `signoff/pending`, and every project check
-passes except the spine check, whose final global route leaves two gcell edges over the router's
-capacity in the top's layout, which release 1.3 keeps from release 1.2.
+The group is signed off only if the release run of release 1.4 gives SIGNOFF PASS at both levels and every
+project check passes. In that run both levels give SIGNOFF PASS (tile 27 checks, top 29), and every project
+check passes except the spine check: the top's final global route leaves four gcell edges over the router's
+capacity in the spine, one track each (two in release 1.3). The group is therefore not signed off, and the
+spine row stays in `signoff/pending`.
 
-### Release 1.3
+Release 1.4 meets every target that release 1.3 met and cuts the tile's hold buffers from 7.03% to 1.36% of
+its cell area, under the 3% that it set out to reach, so it is the release (`doc/release_1.4.rst`).
 
-Release 1.3 is release 1.2 with the tile's five error counters holding at 0xFFFF_FFFF
-(`doc/release_1.3.rst`), made as an ECO on release 1.2's routed tile (`doc/eco_1.3.rst`). Release 1.2's
-RTL, bench and scripts stand unchanged, the change is a set of patches in `eco/`, and `make signoff`
-rebuilds release 1.2, signs it off, applies the ECO and signs off the ECO group (`signoff/spp_tile_eco.toml`,
-`signoff/spp_top_eco.toml`). The ECO adds 58 cells on the enables of five clock gates and moves no cell;
-the top keeps release 1.2's netlist, placement and wires. Figures come from the release run of commit aeeba8a
-recorded in `runs/release_1.3.rst`, which rebuilt release 1.2's databases unchanged before the ECO,
-unless a row names another run.
+### Release 1.4
 
-![ECO cells on the routed tile](runs/spp_tile_eco_cells.png)
+Release 1.4 keeps release 1.3's function and stitches each tile's scan chains by clock gate, which leaves
+52 of the tile's 10,371 shift hops between two clock gates (8,722 before). With few hold buffers the tile
+needs less core: it keeps its width and pin order, and is 4.32 um lower (373 rows). The spine takes the
+8.64 um that the two rows of tiles free, inside the same outline, bumps and grid (Plan, Release 1.4). The
+figures come from the release run of commit 554ae43 recorded in `runs/release_1.4.rst`, unless a row names
+another run. Release 1.3's come from its own release run (`runs/release_1.3.rst`, commit aeeba8a).
 
-The ECO's 58 new cells (red) beside the five counters' clock gates that they drive, on release 1.2's routed
-tile, drawn by `make pictures-eco` from the release run's layout.
-
-| Target (specification) | Limit | Release 1.3 tile | Release 1.3 top or group | Release 1.2 (tile; top or group) | Run |
+| Target (specification) | Limit | Release 1.4 tile | Release 1.4 top or group | Release 1.3 (tile; top or group) | Run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks with frozen and goals | OPEN only on the two tool rows of the top's frozen table | PASS, 26 checks; PASS, 29 checks | `make signoff` |
-| setup slack at SS, routed | ≥ 0 | +40.3 ps | +7.2 ps | +40.5 ps; +7.2 ps | sign-off |
-| hold slack, every mode and corner | ≥ 0 | +8.5 ps | +7.3 ps | +8.5 ps; +7.3 ps | sign-off |
-| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +10.5 ps (func, SS), hold +8.5 ps (FF) | +10.5 ps, +8.5 ps | `make check-flat-timing` |
-| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +10.5 ps, grant +41.3 ps | +10.5 ps, +41.3 ps | `make check-flat-timing` |
-| ECO: cells added, removed, moved, resized | plan: ≤ 60, 0, 0, 0 | 58, 0, 0, 0 | 0 added or moved (top DEF equal to release 1.2's) | | sign-off frozen and goals, `make check-eco-top-unchanged` |
-| ECO: nets routed again | plan: ≤ 250 tile, 0 top | 206 | 0 | | sign-off frozen, `make check-eco-top-unchanged` |
-| equivalence with the patched RTL's synthesis | proved | pass | pass | | sign-off equiv |
-| core skew across the group | ≤ 100 ps | | 88.2 ps SS, 59.1 ps FF | 87.9 ps, 59.0 ps | `make check-skew` |
-| scan phase gaps | ≥ 0.8 ns | | 878.2 ps or more | 878.5 ps | `make check-scan-phases` |
-| SLVT share | ≤ 35% of cells | 3.6% | 4.4% | 3.6%; 4.4% | `make check-cell-mix` |
-| hold buffer area | < 8% | 7.03% | 0.81% | 7.03%; 0.81% | `make check-cell-mix` |
-| tile utilization, routed | 52% ± 1 | 51.9% | | 51.85% | `make check-utilization` |
-| idle against full-load power | ≤ 15% | 9.03% | 8.32% | 9.03%; 8.32% | `make check-power` |
-| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.473% / 0.489% | 2.159% VDD, 2.089% VSS | 2.159%, 2.089% | `make check-ir` |
-| static drop in shift, tile and top added | ≤ 3% per rail | 0.128% / 0.130% | 0.571% / 0.555% | 0.571%, 0.555% | `make check-ir` |
-| spine congestion | no overflow | | 2 horizontal gcell edges over capacity (open, release 1.2's top) | 2 | `make check-spine` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the die area goal | SIGNOFF PASS, 29 checks | PASS, 28 checks (ECO tile); OPEN only on two tool rows (ECO top) | `make signoff` |
+| setup slack at SS, routed | ≥ 0 | +37.0 ps | +6.8 ps | +40.3 ps; +7.2 ps | sign-off |
+| hold slack, every mode and corner | ≥ 0 | +7.8 ps | +11.8 ps | +8.5 ps; +7.3 ps | sign-off |
+| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +16.3 ps (func, SS), hold +9.7 ps (capture, FF) | +10.5 ps, +8.5 ps | `make check-flat-timing` |
+| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +17.5 ps, grant +50.8 ps | +10.5 ps, +41.3 ps | `make check-flat-timing` |
+| core skew across the group | ≤ 100 ps | | 88.4 ps SS, 80.8 ps FF | 88.2 ps, 59.1 ps | `make check-skew` |
+| scan phase gaps | ≥ 0.8 ns | | 909.7 ps or more | 878.2 ps or more | `make check-scan-phases` |
+| SLVT share | ≤ 35% of cells | 6.1% | 7.0% | 3.6%; 4.4% | `make check-cell-mix` |
+| hold buffer area | < 8%; plan of release 1.4: tile ≤ 3% | 1.36% (891 buffers) | 0.53% | 7.03%; 0.81% | `make check-cell-mix` |
+| tile utilization, routed | 52% ± 1 | 51.4% | | 51.9% | `make check-utilization` |
+| die area | tile: plan 11,743 um²; group ≤ 158,000 um², 1.55 to 1.65 | 11,743 um² (114.156 × 102.87 um) | 157,862 um², 1.585 to 1 | 12,236 um²; 157,862 um² | sign-off size and goals, `make check-utilization` |
+| channels between tiles | ≤ 12 um | | 4.212 to 4.752 um | 4.212 to 4.752 um | `make check-utilization` |
+| idle against full-load power | ≤ 15% | 10.05% | 9.16% | 9.03%; 8.32% | `make check-power` |
+| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.599% / 0.563% (0.479% / 0.450% at the peak, share 0.5%) | 2.242% VDD, 2.320% VSS | 0.473% / 0.489%; 2.159%, 2.089% | `make check-ir` |
+| static drop in shift, tile and top added | ≤ 3% per rail | 0.174% / 0.170% | 0.573% / 0.564% | 0.128% / 0.130%; 0.571% / 0.555% | `make check-ir` |
+| spine congestion | no overflow | | 4 horizontal gcell edges over capacity, one track each (open) | 2 | `make check-spine` |
 | DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 | pass, three draws each | sign-off drc, `--seed` |
-| scan shift through every chain | pass | 8 chains | 68 chains of the ECO netlists | pass | `make scan-shift-top` |
-| reset state from an unknown start | no unknown control output | pass (patched RTL) | pass (patched RTL) | pass | `make xprop` |
+| scan shift through every chain | pass | 8 chains | 68 chains | pass | `make scan-shift-top` |
+| head latency, throughput | ≤ 8 cycles, 1 flit per port per cycle | | 7 cycles, 1 flit | 7 cycles, 1 flit | sign-off bench |
+| reset state from an unknown start | no unknown control output | pass | pass | pass | `make xprop` |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 19 of 20 | sign-off mutants |
-| stuck-at faults of the ECO's new cells detected in capture | none set | 496 of 500 (99.2%) | | | `make eco-faults` |
 
-Tile power is 5.29 mW at the workload (5.28 mW in release 1.2). The table of runs is in
-`runs/README.rst`, and release 1.2's figures and its own release run stay in `runs/release_1.2.rst`.
+Tile power is 5.32 mW at the workload in the sign-off's power check (5.29 mW in release 1.3). The tile's
+drop at the workload's peak rose from about 0.38% to 0.479%, against its share of 0.5%, with its density.
+The table of runs is in `runs/README.rst`.
 
 Open items stand in `signoff/pending` with their figures and causes. Also open, and not in that file:
 
-- The spine's middle is filled to the router's capacity over its whole height. The trials moved one to
-  six single-track overflows among its gcells without clearing them all (`runs/clock_and_supply_1.2.rst`,
-  picture `runs/spp_top_spine_use.png` from `make top-spine-map`, white at 26 guides on an edge).
-- The sign-off's frozen check stops on the ECO top, whose DEF is release 1.2's byte for byte ("frozen.start
-  is the final layout itself"), so the top's frozen table and its goals stand as `tool:` rows of
-  `signoff/pending`, and `make check-eco-top-unchanged` stands in for them. Tried again with sign-off 1.6d,
-  the check stopped the same way, and release 1.2's routed database can't serve as its start, since the
-  sign-off's OpenROAD can't read it.
-- Fault coverage in scan capture is measured only for the ECO's 58 new cells (`make eco-faults`:
-  496 of 500 stuck-at faults detected; the four others only open a gate where its registers reload their
-  own values). No ATPG patterns exist for the rest of the group.
-- The tile's hold buffers take 7.03% of its cell area (6.50% in release 1.1), against a limit under 8%.
-  Stitching each chain by clock gate cut them to 2.60% in a trial, and left the tile at 49.5% routed,
-  outside its band, so it waits for a smaller tile core.
-- The tiles are balanced to the top at SS. At FF they stand 0.6 to 4.3 ps before the top on the
-  router's extraction, and sign-off's delays along the top's trunk run 8 to 11 ps longer than the
-  router's, so the sign-off's own slack decides at both corners.
-- Three surviving mutants have no test that catches them: in the tile, 27 (`xb_req_ivc[0]` of the
-  request register stuck at 1) and 90 (the ring node's `send_answer` stuck at 1), and in the top's
-  control draw, 96 (a reset constant of `peer_up_q` in tile 0's front). The verification plan argues for
-  each why the group's ports cannot show it. The tile's mutant 98 (the register block's `flit_in_t3`
-  stuck at 1) is proved equivalent on the whole tile by `make prove-mutants`, and on the patched RTL by
-  `make prove-mutants-eco`.
+- The spine's middle is still filled to the router's capacity in the column bands, although its mean use
+  at the centre fell from 23.7 to 22.6 guides per gcell edge (51% to 40% of edges at 26 or more) (`runs/spp_top_spine_use.png`, from
+  `make top-spine-map`, white at 26 guides on an edge). The extra height went mostly to the allocator's
+  parts above and below the bands, which stay lightly used. Bands 38.64 um tall left four edges over
+  capacity at global route in a trial.
+- The tile's drop at the peak is 0.479% against its share of 0.5%, and 0.599% at 1.25 times the peak.
+- Fault coverage in scan capture was measured only for release 1.3's ECO cells (`make eco-faults` in that
+  release's run: 496 of 500). No ATPG patterns exist for the group.
+- The tiles are balanced to the top at SS. At FF they stand 9.6 to 19.3 ps before the top on the router's
+  extraction, and the sign-off's own slack decides at both corners.
+- Three surviving mutants have no test that catches them: in the tile, 27 (`xb_req_ivc[0]` of the request
+  register stuck at 1) and 90 (the ring node's `send_answer` stuck at 1), and in the top's control draw,
+  96 (a reset constant of `peer_up_q` in tile 0's front). The verification plan argues for each why the
+  group's ports cannot show it. The tile's mutant 98 (the register block's `flit_in_t3` stuck at 1) is
+  proved equivalent on the whole tile by `make prove-mutants`.
+
+## Releases
+
+Each release's layouts come from its own commit. `make signoff` in a clean checkout of that commit, with
+`build/` an empty folder, rebuilds its databases, which repeat exactly at the thread counts that the
+Makefile pins.
+
+| Release | Commit | Rebuild | Record |
+|---|---|---|---|
+| 1.4 | 554ae43 | `make signoff`, then `make handoff` | `runs/release_1.4.rst`, `doc/release_1.4.rst` |
+| 1.3 | aeeba8a | `make signoff` rebuilds release 1.2 and applies the ECO; `make handoff-eco` | `runs/release_1.3.rst` in that commit and this one |
+| 1.2 | 3948dc9 | `make signoff`, then `make handoff` | `runs/release_1.2.rst` |
+
+The commits of releases 1.2 and 1.3 still rebuild their recorded databases (the digests are in the run
+record of release 1.3), but `signoff lock` fails on them against today's lock. The lock holds `rtl/` and
+`tb/` at release 1.3's content with its patches folded in, while those commits hold release 1.2's sources
+with the patches beside them in `eco/`. Release 1.3's record of its release run and its hand-off stand as its
+sign-off.
+
+The ECO flow of release 1.3 stays for the next change to a routed tile: `make eco-patch` derives the patch
+from this release's routed netlist against the patched RTL's synthesis, `make eco-tile` places and routes the
+added cells on this release's routed tile with every other cell locked, and `make eco-tile-views`,
+`make pictures-eco` and `make eco-faults` follow. Each target stops with a message while `eco/` holds no
+patch. The flow was last run in release 1.3's release run.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on an empty build folder. It runs the reference
-model's tests, the bench with coverage and mutants through the sign-off command, the reset state check, the tile's flow
-through global placement with its floorplan and scan checks, a scan shift simulation, equivalence of the
-placed tile against the RTL, early sign-off at both levels, the formal proofs of `make prove-mutants`, and
-for the release 1.3 ECO the model's tests, the bench and the formal proof on the patched copy of the
-sources.
+model's tests, the bench with coverage and mutants through the sign-off command, the reset state check, the
+tile's flow through global placement with its floorplan and scan checks, a scan shift simulation,
+equivalence of the placed tile against the RTL, early sign-off at both levels and the formal proofs of
+`make prove-mutants`.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make tile-final tile-views` | the tile from RTL to routed GDS, LEF, Liberty per corner and SPEF |
 | `make top-final top-gds top-views` | the top with its eight tiles to a merged GDS |
-| `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks, then `make signoff-eco`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
-| `make eco-top` | the release 1.3 ECO: patched sources, the derived patch, the ECO tile and the group with it |
-| `make signoff-eco` | the ECO's two sign-off runs and the project checks on the ECO group (`make eco-project-checks`) |
+| `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make project-checks` | the project's own checks of the routed layouts: flat timing, skew, scan phases, cell mix, utilization, spine, reset state, scan shift, idle power and static drop |
+| `make top-spine-map` | the map of the global router's guides over the spine |
 | `make model` | the protocol models (outside CI) |
 | `make prove-mutants` | the formal proofs that surviving mutants cannot change the tile (SymbiYosys) |
-| `make eco-faults` | stuck-at coverage of the ECO's new cells in scan capture, after `make eco-top` |
-| `make pictures-eco` | the picture of the ECO's new cells on the routed tile, `runs/spp_tile_eco_cells.png` |
-| `make handoff` | the hand-off files of the tile and the group, below; `make handoff-eco` writes release 1.3's into `build/eco/handoff/` |
+| `make eco-patch`, `make eco-tile` | the ECO flow for a change to the routed tile, from the patches in `eco/` |
+| `make handoff` | the hand-off files of the tile and the group, below |
 
 You need the installed `signoff` command, which is the project's sign-off, the OpenROAD flow scripts with
 the ASAP7 platform, Yosys with SymbiYosys and Yices, Verilator and KLayout, and the synthesis, layout,
-simulation and equivalence tools listed with their versions in `tools/README.rst`. `make model` needs the `rumur` package. Keep
-`build/` as a link to a cache folder of your own.
+simulation and equivalence tools listed with their versions in `tools/README.rst`. `make model` needs the
+`rumur` package. Keep `build/` as a link to a cache folder of your own.
 
 ## Hand-off
 
