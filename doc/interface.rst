@@ -144,8 +144,8 @@ rises with each pulse on ``lnk_credit`` and falls with each accepted flit.
   (see Head latency), and a depth of 7 lets one VC alone run at one flit a
   cycle.
 - A partner that registers ``lnk_credit`` before use adds one cycle to the loop.
-  One VC alone then reaches 7/8 of a flit a cycle. Two or more VCs together
-  still reach one flit a cycle.
+  One VC alone then reaches 7/8 of a flit a cycle. Two or more VCs whose
+  packets go to different output VCs together still reach one flit a cycle.
 
 Up signals and link resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,7 +185,7 @@ The tile processes each VC's flits in order. Every rule below acts on one VC.
    * - tail whose end-to-end CRC differs
      - tail sent poisoned, counted in ``PACKET_CRC_ERRORS``
    * - head whose route entry is invalid
-     - the head and the rest of its packet up to its tail are dropped, each with its credit returned; counted once in ``ROUTE_DROPS``
+     - the head and the rest of its packet up to its tail are dropped, each with its credit returned, and its tail is not compared with the end-to-end CRC; counted once in ``ROUTE_DROPS``
    * - head inside an open packet, or a ninth flit of one packet
      - that flit is sent as the open packet's tail, with head cleared and tail and poison set; counted in ``FRAMING_ERRORS``
    * - body or tail outside a packet
@@ -203,8 +203,9 @@ every other bit zero. Its link CRC is therefore wrong as well, so the next hop
 also counts it as a link error.
 
 A flit that is sent as the tail of an open packet (a head inside the packet, or
-a ninth flit) is neither patched nor compared with the end-to-end CRC, and it
-counts only in ``FRAMING_ERRORS``. The later flits of the packet that such a
+a ninth flit) is neither patched nor compared with the end-to-end CRC. It
+counts in ``FRAMING_ERRORS``, and in ``LINK_CRC_ERRORS`` as well when it fails
+its link check. The later flits of the packet that such a
 head began are bodies or a tail outside a packet, so each is dropped and
 counted.
 
@@ -224,8 +225,10 @@ packet, no flit of that VC is accepted, and the partner holds at least one
 credit of that VC. An accepted flit of the VC clears it, and so does any cycle
 in which the partner holds no credit of that VC. A partner that is stalled
 because the tile owes it credits (the switch core withholding column credits,
-say) therefore never causes a time-out. When the timer reaches
-``CONTROL.timeout`` the packet is closed. The generated tail enters the VC's
+say) therefore never causes a time-out. When the timer is at or above
+``CONTROL.timeout`` the packet is closed, so a value written under a running
+count closes it at once. The timer stops at 0xFFFF.
+The generated tail enters the VC's
 order within two cycles after that, and a flit accepted in those cycles follows
 it. A value of 0 turns the time-out off.
 
@@ -313,10 +316,12 @@ one cycle. The exchange runs as follows.
      -
      - the flit is on the column pins
 
-The tile computes the request of cycle *k* + 1 before it knows the outcome of
-*R*, as if *R* were granted: *R*'s entry counts as gone, a head in *R* counts
-as holding its output VC for its input VC, and a tail in *R* counts as freeing
-it. When *R* is refused, the top ignores the request of cycle *k* + 1 (the tile
+The tile chooses the request of cycle *k* in cycle *k* − 1, from that cycle's
+``xb_ready``. It computes the request of cycle *k* + 1 before it knows the
+outcome of *R*, as if *R* were granted: *R*'s entry counts as gone, a head in
+*R* counts as holding its output VC for its input VC, and a tail in *R* counts
+as freeing it. When *R* is refused, the top ignores the request of cycle
+*k* + 1 (the tile
 knows this too), and the tile computes the request of cycle *k* + 2 from its
 real state. A refused tile can therefore request at most every other cycle,
 while a tile that is granted can request in every cycle.
@@ -532,6 +537,8 @@ number from ``tile_id[2:0]``, which the top ties.
      - data
      - write data, or read data in the answer of a read; a write's answer returns the data written
 
+An answer carries the write bit, node, reserved bits and address of its request.
+
 The master keeps at most one request on the ring. A node passes every word that
 is not a request for its own number to the next node unchanged. A node that
 takes a request puts an empty slot (valid low) in its place, performs the
@@ -561,12 +568,14 @@ The answer leaves after the acknowledge falls.
      - ``CONTROL``
      - read, write
      - 0x400
-     - bits 15:0 idle time-out in cycles, 0 for none
+     - bits 15:0 idle time-out in cycles, 0 for none; bits 31:16 read 0
    * - 0x41
      - ``LINK_CRC_ERRORS``
      - read, write
      - 0
-     - accepted flits that failed the link check
+     - accepted flits that failed the link check, dropped ones included (a body
+       outside a packet, a flit of a packet dropped for its route, a head in a
+       packet that is being dropped)
    * - 0x42
      - ``PACKET_CRC_ERRORS``
      - read, write
@@ -596,7 +605,7 @@ The answer leaves after the acknowledge falls.
      - ``STATUS``
      - read
      - 0
-     - bits 3:0 a packet open on each VC, bit 4 ``lnk_peer_up``, bits 7:5 ``tile_id``
+     - bits 3:0 a packet open on each VC, bit 4 ``lnk_peer_up`` one cycle after the pin, bits 7:5 ``tile_id``
 
 Counters are 32 bits. From release 1.3, the five error counters
 (``LINK_CRC_ERRORS``, ``PACKET_CRC_ERRORS``, ``FRAMING_ERRORS``,
@@ -628,7 +637,9 @@ address answers status 2.
      - 0
      - 32 bits for the master's own use
 
-The top's registers are in the ring domain and are reset by ring reset.
+The top's registers are in the ring domain and are reset by ring reset. A
+write to ``GROUP_STATUS`` is ignored and answered as done. Any other address
+answers status 2.
 
 Resets
 ------
@@ -653,14 +664,16 @@ not reset with the group.
    * - ring
      - ring nodes, words on the ring, the top's registers
      - all core-domain state
-     - ``ring_up`` low; the access in progress is lost and has no answer
+     - ``ring_up`` low; the access in progress is lost and has no answer, and a write in it may or may not have taken effect
 
 An access that meets a core reset answers status 1. A write in it may or may
 not have taken effect before the reset cleared the register. The register
 agent performs no access while the ring domain is in reset, and it starts none
 on a request that was already high when its own reset ended.
 
-No port accepts a transfer while its up signal is low. The first transfer is
+No port accepts a transfer while its up signal is low.
+``col<c>_valid``, ``lnk_credit`` and ``ring_out_valid`` are low while their up
+signal is low. The first transfer is
 accepted in the first cycle in which its up signal is high: a flit whose credit
 was returned after ``lnk_up`` rose, and a ring word in the first ring cycle in
 which ``ring_up`` is high.

@@ -936,8 +936,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is synchronized
-at the top by two flops in its own domain, registered once more, and sent to
-all tiles. Each tile registers it again and distributes it as ``core_rst`` or
+at the top by two flops in its own domain, registered once more, and registered
+again in one copy for each tile, which the tile uses as ``core_rst`` or
 ``ring_rst``, so all tiles leave reset in the same cycle. ASAP7's scan flops
 have no asynchronous reset. All resets in the design are therefore synchronous
 and need their clock running. Each domain's reset state is passed to the other
@@ -1383,7 +1383,8 @@ entry in 7 cycles.
 Seven flits of one VC are in flight in each 7-cycle loop, and a depth of 7 lets
 one VC alone run at one flit a cycle. A partner that registers ``lnk_credit``
 adds a cycle, and one VC alone then reaches 7/8 of a flit a cycle. Two or more
-VCs together reach line rate either way.
+VCs whose packets go to different output VCs together reach one flit a cycle
+either way.
 
 On a column channel, a grant in cycle *g* puts the flit on the column pins in
 cycle *g* + 3. If the switch core pulses the credit *d* cycles after that, the
