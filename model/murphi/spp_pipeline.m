@@ -4,12 +4,12 @@
 -- VC in any cycle, which covers every link credit timing), the T0 to T3
 -- stages, the crossbar and column registers after the grant (the column
 -- carries flits in grant order), the other seven channels, resets, the CRCs
--- and the data. Every packet has two flits, its tail is buffered by the time
--- its head is granted, and an input VC holds one packet at a time, so a tile
--- streams back to back on one output VC by alternating its two VCs. One-flit
--- packets or late tails each took the state count past a five-minute run,
--- and the message model covers both. A tile sees its grant one cycle after
--- its request and pops the entry then, which the model does at the grant,
+-- and the data. A packet has one or two flits, its tail is buffered by the
+-- time its head is granted, and an input VC holds one packet at a time, so a
+-- tile streams two-flit packets back to back on one output VC by alternating
+-- its two VCs. Late tails took the state count past a five-minute run, and
+-- the message model covers them. A tile sees its grant one cycle after its
+-- request and pops the entry then, which the model does at the grant,
 -- because the tile's next request already counts the entry as gone.
 
 const
@@ -26,13 +26,32 @@ const
   WAITING_SETS: true;
   REFUSED_FIRST: true;
   REFUSED_HOLD: true;
+  -- Set false for the rules without served sets: a free output VC is open
+  -- to the waiting tiles alone while any tile waits, and every refused head
+  -- joins.
+  SERVED_SETS: true;
   -- Set 1 for a single bit of refusal priority.
   REFUSAL_LIMIT: 3;
-  -- Set false to leave out one of the two fairness checks of tile 0.
+  -- Set false to leave out one of the fairness checks of tile 0.
   WAIT_CHECK: true;
   REPEAT_CHECK: true;
-  -- Set true to let tile 0 hold one packet at a time.
+  PACKET_CHECK: true;
+  -- Packets of one other tile while tile 0 waits, when tile 0 was outside
+  -- or inside the served set at the start of the wait.
+  WAITING_PACKET_BOUND: 1;
+  SERVED_PACKET_BOUND: 2;
+  -- Set true to start the wait when the head reaches its input VC, which
+  -- also counts a tile that is never shown the output VC and so never asks.
+  WAIT_FROM_ARRIVAL: false;
+  -- Set true to let tile 0 or tile 1 hold one packet at a time.
   TILE_0_ONE_PACKET: false;
+  TILE_1_ONE_PACKET: false;
+  -- Tiles from ONE_FLIT_FIRST to ONE_FLIT_LAST also send one-flit packets.
+  ONE_FLIT_FIRST: 0;
+  ONE_FLIT_LAST: 2;
+  -- Set false for a switch core that returns every column credit in time,
+  -- so an output VC never runs out of credits.
+  CREDIT_LOOP: true;
 
 type
   Tile: 0..TILE_COUNT - 1;
@@ -44,10 +63,12 @@ type
   RepeatCount: 0..REPEAT_BOUND;
   RefusalCount: 0..REFUSAL_LIMIT;
   StallCount: 0..STALL_BOUND;
+  PacketCount: 0..SERVED_PACKET_BOUND;
 
   InputState: record
     waiting: boolean;
     head: boolean;
+    single: boolean;
     route: OutputVc;
   end;
 
@@ -55,6 +76,7 @@ type
     valid: boolean;
     vc: InputVc;
     head: boolean;
+    single: boolean;
     route: OutputVc;
   end;
 
@@ -77,6 +99,12 @@ type
     tile: Tile;
   end;
 
+  PacketWait: record
+    active: boolean;
+    vc: InputVc;
+    served: boolean;
+  end;
+
 var
   tile: array [Tile] of TileState;
   lock: array [OutputVc] of Owner;
@@ -87,19 +115,23 @@ var
   channel_pointer: Tile;
   head_pointer: array [OutputVc] of Tile;
   waiting_set: array [OutputVc] of array [Tile] of boolean;
+  served_set: array [OutputVc] of array [Tile] of boolean;
   refusals: array [Tile] of RefusalCount;
   -- The refused head winner of the last cycle, and the tile that xb_ready
   -- reserves each free output VC for.
   hold: array [OutputVc] of Holder;
   reserve: array [OutputVc] of Holder;
   -- Checkers: the packet open at the switch core on each output VC, the
-  -- grants to other tiles while tile 0 waits, and the cycles without a grant.
+  -- grants and head grants to other tiles while tile 0 waits, and the cycles
+  -- without a grant.
   -- Tiles differ only by their place in the round robins, and every start
   -- position is a start state, so tile 0 stands for all three.
   column: array [OutputVc] of Owner;
   passed: array [InputVc] of WaitCount;
   watched: Request;
   repeats: array [Tile] of RepeatCount;
+  packet_wait: PacketWait;
+  packets: array [Tile] of PacketCount;
   stall: StallCount;
 
 -- Helpers
@@ -145,7 +177,18 @@ begin
   r.valid := false;
   undefine r.vc;
   undefine r.head;
+  undefine r.single;
   undefine r.route;
+end;
+
+procedure EndPacketWait();
+begin
+  packet_wait.active := false;
+  undefine packet_wait.vc;
+  undefine packet_wait.served;
+  for k: Tile do
+    packets[k] := 0;
+  end;
 end;
 
 function SameRequest(a: Request; b: Request): boolean;
@@ -153,7 +196,8 @@ begin
   if !a.valid | !b.valid then
     return false;
   end;
-  return a.vc = b.vc & a.head = b.head & a.route = b.route;
+  return a.vc = b.vc & a.head = b.head & a.route = b.route
+         & (!a.head | a.single = b.single);
 end;
 
 function SetEmpty(x: OutputVc): boolean;
@@ -161,12 +205,18 @@ begin
   return forall k: Tile do !waiting_set[x][k] end;
 end;
 
+function OthersWait(x: OutputVc; t: Tile): boolean;
+begin
+  return exists k: Tile do k != t & waiting_set[x][k] end;
+end;
+
 function OpenTo(x: OutputVc; t: Tile): boolean;
 begin
   if reserve[x].held then
     return reserve[x].tile = t;
   end;
-  return !WAITING_SETS | EARLIER_RULES | SetEmpty(x) | waiting_set[x][t];
+  return !WAITING_SETS | EARLIER_RULES | SetEmpty(x) | waiting_set[x][t]
+         | (SERVED_SETS & !served_set[x][t]);
 end;
 
 function ReadyBit(x: OutputVc; t: Tile): boolean;
@@ -200,14 +250,17 @@ end;
 
 -- Link side delivers a head
 
-ruleset t: Tile; v: InputVc; w: OutputVc do
+ruleset t: Tile; v: InputVc; w: OutputVc; single: boolean do
   rule "head reaches its input VC"
     !tile[t].vc[v].waiting
+    & (!single | (t >= ONE_FLIT_FIRST & t <= ONE_FLIT_LAST))
     & !(TILE_0_ONE_PACKET & t = 0 & exists u: InputVc do tile[0].vc[u].waiting end)
+    & !(TILE_1_ONE_PACKET & t = 1 & exists u: InputVc do tile[1].vc[u].waiting end)
   ==>
   begin
     tile[t].vc[v].waiting := true;
     tile[t].vc[v].head := true;
+    tile[t].vc[v].single := single;
     tile[t].vc[v].route := w;
   end;
 end;
@@ -227,15 +280,19 @@ var counted: array [Tile] of boolean;
     t: Tile;
     old_lock: array [OutputVc] of Owner;
     old_credits: array [OutputVc] of CoreFill;
+    old_waiting: array [OutputVc] of array [Tile] of boolean;
+    watched_route: OutputVc;
     keep_watch: boolean;
     used: boolean;
     granted_route: OutputVc;
 begin
   old_lock := lock;
   old_credits := credits;
+  old_waiting := waiting_set;
   undefine head_tile;
   undefine winner;
   undefine granted_route;
+  undefine watched_route;
 
   -- Take the requests that count this cycle
   for k: Tile do
@@ -345,6 +402,56 @@ begin
     repeats[winner] := repeats[winner] + 1;
   end;
 
+  -- Count head grants to each other tile while tile 0 waits for an output VC
+  -- The wait starts at tile 0's first counted head request and ends at its
+  -- head grant or at a request for its other VC. A packet that holds the
+  -- lock at the start counts for its tile.
+  if PACKET_CHECK then
+    alias r: tile[0].request do
+      if counted[0] & packet_wait.active & r.vc != packet_wait.vc then
+        EndPacketWait();
+      end;
+      if !packet_wait.active then
+        if WAIT_FROM_ARRIVAL then
+          for v: InputVc do
+            if !packet_wait.active & tile[0].vc[v].waiting & tile[0].vc[v].head
+               & !(counted[0] & r.vc != v) then
+              packet_wait.active := true;
+              packet_wait.vc := v;
+            end;
+          end;
+        elsif counted[0] & r.head then
+          packet_wait.active := true;
+          packet_wait.vc := r.vc;
+        end;
+        if packet_wait.active then
+          watched_route := tile[0].vc[packet_wait.vc].route;
+          packet_wait.served := served_set[watched_route][0];
+          if lock[watched_route].held & lock[watched_route].tile != 0 then
+            packets[lock[watched_route].tile] := 1;
+          end;
+        end;
+      end;
+    end;
+    if packet_wait.active then
+      watched_route := tile[0].vc[packet_wait.vc].route;
+      if winner_found & winner != 0 & tile[winner].request.head
+         & tile[winner].request.route = watched_route then
+        if packet_wait.served then
+          assert packets[winner] < SERVED_PACKET_BOUND
+            "another tile passed tile 0 too often from the served set";
+        else
+          assert packets[winner] < WAITING_PACKET_BOUND
+            "another tile passed tile 0 too often from the waiting set";
+        end;
+        packets[winner] := packets[winner] + 1;
+      end;
+      if winner_found & winner = 0 & tile[0].request.vc = packet_wait.vc then
+        EndPacketWait();
+      end;
+    end;
+  end;
+
   -- Count cycles without a grant while a packet waits
   if winner_found | forall k: Tile do forall v: InputVc do !tile[k].vc[v].waiting end end then
     stall := 0;
@@ -359,21 +466,31 @@ begin
     alias s: tile[winner].vc[r.vc] do
       assert s.waiting & s.head = r.head & s.route = r.route
         "granted request does not match the front of its input VC";
-      credits[r.route] := credits[r.route] - 1;
+      if CREDIT_LOOP then
+        credits[r.route] := credits[r.route] - 1;
+      end;
       granted_route := r.route;
       channel_pointer := NextTile(winner);
 
       if r.head then
         assert !column[r.route].held "two packets interleaved on one output VC";
+        assert s.single = r.single "granted head has the wrong length";
         if !EARLIER_RULES then
           head_pointer[r.route] := NextTile(winner);
         end;
         waiting_set[r.route][winner] := false;
-        lock[r.route].held := true;
-        lock[r.route].tile := winner;
-        lock[r.route].vc := r.vc;
-        column[r.route] := lock[r.route];
-        s.head := false;
+        if r.single then
+          s.waiting := false;
+          undefine s.head;
+          undefine s.route;
+        else
+          lock[r.route].held := true;
+          lock[r.route].tile := winner;
+          lock[r.route].vc := r.vc;
+          column[r.route] := lock[r.route];
+          s.head := false;
+        end;
+        undefine s.single;
       else
         assert IsOwner(column[r.route], winner, r.vc)
           "flit from an input VC that has no packet open on this output VC";
@@ -412,16 +529,36 @@ begin
   end;
 
   -- Record refused requests
+  -- A served tile stays out of a waiting set that has members, so it cannot
+  -- pass a waiting tile twice.
   for k: Tile do
     if counted[k] then
-      if !granted[k] & tile[k].request.head & WAITING_SETS & !EARLIER_RULES then
-        waiting_set[tile[k].request.route][k] := true;
+      alias r: tile[k].request do
+        if !granted[k] & r.head & WAITING_SETS & !EARLIER_RULES
+           & !(SERVED_SETS & served_set[r.route][k]
+               & exists j: Tile do old_waiting[r.route][j] end) then
+          waiting_set[r.route][k] := true;
+        end;
       end;
       if !REFUSED_FIRST | EARLIER_RULES | !eligible[k] | granted[k] then
         refusals[k] := 0;
       elsif refusals[k] < REFUSAL_LIMIT then
         refusals[k] := refusals[k] + 1;
       end;
+    end;
+  end;
+
+  -- Add the head winner to the served set
+  -- A grant that takes the last tile out of the waiting set starts a new
+  -- round with the granted tile alone.
+  if SERVED_SETS & winner_found & tile[winner].request.head then
+    alias x: tile[winner].request.route do
+      if (exists j: Tile do old_waiting[x][j] end) & SetEmpty(x) then
+        for k: Tile do
+          served_set[x][k] := false;
+        end;
+      end;
+      served_set[x][winner] := true;
     end;
   end;
 
@@ -451,6 +588,9 @@ begin
         if tile[k].request.valid then
           tile[k].request.head := tile[k].vc[p].head;
           tile[k].request.route := tile[k].vc[p].route;
+          if tile[k].vc[p].head then
+            tile[k].request.single := tile[k].vc[p].single;
+          end;
         end;
       end;
     end;
@@ -466,7 +606,7 @@ begin
     credit_pin[x] := flight[x][2];
     flight[x][2] := flight[x][1];
     flight[x][1] := flight[x][0];
-    flight[x][0] := winner_found & granted_route = x;
+    flight[x][0] := CREDIT_LOOP & winner_found & granted_route = x;
   end;
 
   -- Register xb_ready
@@ -491,11 +631,13 @@ ruleset c: Tile; h: Tile; p0: InputVc; p1: InputVc; p2: InputVc do
       for v: InputVc do
         tile[k].vc[v].waiting := false;
         undefine tile[k].vc[v].head;
+        undefine tile[k].vc[v].single;
         undefine tile[k].vc[v].route;
       end;
       for x: OutputVc do
         tile[k].xb_ready[x] := true;
         waiting_set[x][k] := false;
+        served_set[x][k] := false;
       end;
       ClearRequest(tile[k].request);
       tile[k].ignored := false;
@@ -523,6 +665,7 @@ ruleset c: Tile; h: Tile; p0: InputVc; p1: InputVc; p2: InputVc do
       passed[v] := 0;
     end;
     ClearRequest(watched);
+    EndPacketWait();
     stall := 0;
   end;
 end;
@@ -556,5 +699,28 @@ cover "tile 0 passed the full bound on its output VC"
 cover "another tile granted the full bound while tile 0 stays eligible"
   !REPEAT_CHECK | exists k: Tile do repeats[k] = REPEAT_BOUND end;
 
+cover "another tile passed tile 0 the full bound from the waiting set"
+  !PACKET_CHECK
+  | (packet_wait.active & !packet_wait.served
+     & exists k: Tile do packets[k] = WAITING_PACKET_BOUND end);
+
+cover "another tile passed tile 0 the full bound from the served set"
+  !PACKET_CHECK
+  | (packet_wait.active & packet_wait.served
+     & exists k: Tile do packets[k] = SERVED_PACKET_BOUND end);
+
 cover "no grant for the full bound while a packet waits"
   stall = STALL_BOUND;
+
+-- Cases reached
+
+cover "tile 0 asks while other tiles wait for its output VC"
+  !PACKET_CHECK
+  | (tile[0].request.valid & !tile[0].ignored & tile[0].request.head
+     & !waiting_set[tile[0].request.route][0]
+     & OthersWait(tile[0].request.route, 0));
+
+cover "tile 0 asks again for an output VC after asking for its other VC"
+  !PACKET_CHECK | TILE_0_ONE_PACKET
+  | (tile[0].request.valid & !tile[0].ignored & tile[0].request.head
+     & waiting_set[tile[0].request.route][0] & !packet_wait.active);
