@@ -15,7 +15,11 @@ script and before its release run. The fix of each row is now part of
 Plan and Interface, and the last column tells you which bench run, model or
 script covers it. The R14 rows come from the plan of release 1.4, which
 was reviewed while the first layout runs of its new outline were under way,
-and their fixes are now in the plan and the constraints.
+and their fixes are now in the plan and the constraints. The R15 rows come
+from the allocator's rounds of waiting and served tiles and the link credit
+and idle timer rules of release 1.5, which were reviewed from the plan and
+Interface while the first layout run of the new RTL was under way, and before
+the release run.
 
 A fault is high when it loses or corrupts packets, deadlocks or starves a port,
 or misses a sign-off target. It is medium when it stalls or slows traffic, or
@@ -583,6 +587,68 @@ when the fix was adopted only in part.
      - The plan holds.
      - ``make check-cell-mix``; ``make check-utilization``; the release run of
        release 1.4
+   * - R15-1
+     - Served tile shut out of a new round. Tile 0 ends a round on one output
+       VC and stays served. Tile 2 is granted a three-flit packet there with
+       no tile waiting, then its one-flit head wins but loses the channel and
+       starts a round. Tile 0's head, at the front since cycle 11, is refused
+       under the hold in cycle 15 and does not join, because it is still
+       served. Tile 2 is granted in cycles 16 and 17 and tile 0 only in cycle
+       20: three packets of tile 2 during tile 0's wait, where the table gave
+       two.
+     - medium
+     - The Fairness table counts from the head's arrival at the front (two
+       packets, three for a served tile) and, separately, from the first
+       request (one, two for a served tile), and the text gives the cause.
+       The pipeline model finds each bound exact. Three variants of the
+       served set's lifetime were worked through the same cases and none
+       removed the third packet.
+     - bench, contention and allocation runs (wait count, limit three);
+       pipeline model
+   * - R15-2
+     - Short packets. Two tiles that both stream one-flit packets to one output
+       VC repeat a pattern of four cycles: one grant to the first tile, two to
+       the second (at the end of the round and again before the first can
+       ask) and one idle cycle. The output VC carries 0.75 flits a cycle,
+       split 1 to 2.
+     - medium
+     - Not fixed. A variant that kept the tile that ended a round out of the
+       next cycle gave equal shares at 0.67 flits a cycle. Interface,
+       Fairness states the split and the rate.
+     - bench, allocation run (shares and rate)
+   * - R15-3
+     - Credits after a one-cycle low. The pulse in the cycle after the fall is
+       held by the partner, and "one credit for every free entry" would add
+       seven more: eight credits for seven entries.
+     - medium
+     - Interface returns one credit for every free entry not already counted
+       as held. The late pulse is counted in the tile's committed credits in
+       the cycle in which it is added.
+     - bench, link_down run
+   * - R15-4
+     - Same-cycle order. Rule 4's "the set has members" and rule 5's "takes
+       the last tile out" leave the served set open when the last waiting
+       tile is granted while another tile is refused and joins in the same
+       cycle.
+     - low
+     - Rule 4 reads the set at the start of the cycle, and rule 5 acts when
+       the set had members then and is empty after the cycle's grant and
+       joins.
+     - RTL assertions on ``xb_ready`` and the served sets, every bench run
+   * - R15-5
+     - VC pointer after a refusal. If a grant moved the pointer past a VC that
+       was chosen speculatively, another input VC of the same tile could take
+       the hold of rule 6 from the refused head.
+     - low
+     - Crossbar interface states that the request two cycles after a refusal
+       is picked from the refused request's VC on.
+     - bench, allocation run
+   * - R15-6
+     - Reset state. Only the two sets were said to clear at core reset.
+     - low
+     - Interface, Allocator gives the reset state of the locks, holds,
+       refusal counts, sets, round robins and credit counts.
+     - bench, core_reset run; ``make xprop``
 
 Cases within budget
 -------------------

@@ -165,9 +165,12 @@ poisoned tail placed after the flits already received. While it is low, the
 tile ignores ``lnk_valid`` and sends no credits, except that ``lnk_credit`` is
 registered and can still pulse in the cycle of the fall and the cycle after.
 The partner ignores ``lnk_credit`` while it holds ``lnk_peer_up`` low, and
-those pulses are not counted as held. When it rises, the tile returns
-one credit for every free entry of each VC, and one more as each older flit
-leaves. The partner must hold ``lnk_peer_up`` low for at least one cycle when
+the tile does not count a pulse in the cycle of the fall as held. A pulse in
+the cycle after the fall is counted as held when ``lnk_peer_up`` is high again
+in that cycle (a low of one cycle), because the partner then takes it, and is
+not counted otherwise. When it rises, the tile returns
+one credit for every free entry of each VC that is not already counted as
+held, and one more as each older flit leaves. The partner must hold ``lnk_peer_up`` low for at least one cycle when
 it resets, and it starts with no credits.
 
 Packet rules
@@ -221,11 +224,13 @@ Idle time-out
 ~~~~~~~~~~~~~
 
 Each VC has a 16-bit timer. It counts the cycles in which the VC has an open
-packet, no flit of that VC is accepted, and the partner holds at least one
-credit of that VC. An accepted flit of the VC clears it, and so does any cycle
-in which the partner holds no credit of that VC. A partner that is stalled
-because the tile owes it credits (the switch core withholding column credits,
-say) therefore never causes a time-out. When the timer is at or above
+packet, no flit of that VC is accepted, and the partner holds a credit of that
+VC whose pulse on ``lnk_credit`` came three or more cycles earlier. An accepted
+flit of the VC clears it, and so does any cycle in which the partner holds no
+such credit. A partner that registers ``lnk_credit`` presents a flit two cycles
+after its pulse, so a partner that is stalled because the tile owes it credits
+(the switch core withholding column credits, say) never causes a time-out,
+whether it registers ``lnk_credit`` or not. When the timer is at or above
 ``CONTROL.timeout`` the packet is closed, so a value written under a running
 count closes it at once. The timer stops at 0xFFFF.
 The generated tail enters the VC's
@@ -334,25 +339,27 @@ The tile picks one VC a cycle by round robin among its ready VCs. A VC is ready
 when it has a flit or a generated tail waiting, the ``xb_ready`` bit of that
 flit's output channel and VC is set, and, for a head, no other VC of the same
 tile holds that output VC. The pointer stays on the chosen VC until it is
-granted or stops being ready, then moves past it.
+granted or stops being ready, then moves past it. When a request is refused,
+the tile picks the request two cycles later from the refused request's VC on,
+so that VC comes first again while it is ready.
 
 Allocator
 ~~~~~~~~~
 
 For each output channel *c* and VC *v* the top keeps a lock (free, or held by one
-input tile and input VC), a credit count and a set of waiting tiles. A request
-of a tile counts in a cycle unless the top ignores it (see above). In each cycle
-and for each channel:
+input tile and input VC), a credit count, a set of waiting tiles and a set of
+served tiles. A request of a tile counts in a cycle unless the top ignores it
+(see above). In each cycle and for each channel:
 
 1. A body or tail request is eligible when its (tile, input VC) holds the lock
    of its output VC and that VC has a credit.
 2. A head request is a candidate when its output VC is free, has a credit and
    is open to its tile. An output VC that is held for a refused head winner
-   (rule 5) is open to that tile alone. Otherwise it is open to every tile
-   when no tile is waiting for it, and to the waiting tiles when some are.
-   Candidates for one output VC compete by a round robin of their own. Its
-   pointer moves past the winner only when a head is granted on that output VC.
-   The winner is eligible.
+   (rule 6) is open to that tile alone. Otherwise it is open to every tile
+   when no tile is waiting for it, and, when some are, to the waiting tiles
+   and to the tiles that are not served. Candidates for one output VC compete
+   by a round robin of their own. Its pointer moves past the winner only when
+   a head is granted on that output VC. The winner is eligible.
 3. Among the eligible requests, the channel grants the one whose tile has the
    highest refusal count, and among equal counts the first by round robin over
    the eight tiles. The round robin pointer moves past the winner at each grant.
@@ -360,27 +367,40 @@ and for each channel:
    on that channel, up to three. Any other counted request on the channel
    clears the count.
 4. A tile whose head request for an output VC is refused joins that VC's
-   waiting set. It leaves the set when a head of that tile is granted on that
-   output VC.
-5. When the head winner of an output VC is refused, the output VC is held for
+   waiting set, unless the set had members at the start of the cycle and the
+   tile is served. It leaves the set when a head of that tile is granted on
+   that output VC.
+5. A tile whose head is granted on an output VC becomes served there. When
+   the set had members at the start of the cycle and is empty after the
+   cycle's grant and joins, the granted tile is the only served tile
+   afterwards.
+6. When the head winner of an output VC is refused, the output VC is held for
    its tile in the next two cycles. The tile's request in the first of them is
    ignored, and in the second it repeats the refused head, which is then the
    only candidate. A grant on the output VC ends the hold.
 
 A granted head takes the lock unless it is also a tail. A granted tail frees it.
 Each grant uses one credit. ``xb_ready`` is registered from the locks, holds,
-waiting sets and credits as they stand after the cycle's grants and credit
-returns, so it shows a free output VC only to the tiles it is open to. The
-waiting set keeps a tile that streams packets to one output VC from taking it
-again and again with its speculative heads while another tile's head waits:
-once a head has been refused, the output VC passes only to waiting tiles until
-every one of them has been granted a head there.
+waiting and served sets and credits as they stand after the cycle's grants and
+credit returns, so it shows a locked output VC to its owner alone and a free
+one only to the tiles it is open to. Core reset frees every lock and clears the
+holds, the refusal counts, both sets and every round robin, which then starts
+at tile 0. The credit counts start at zero (see Column channels).
+
+The two sets divide the traffic on a contended output VC into rounds. A round
+begins when a head is refused while no tile waits, and ends with the grant to
+its last waiting tile. Within a round each tile is granted at most one head on
+the output VC: a tile that has been granted is served, is not shown the free
+output VC while others wait, and does not join the set if its next head is
+refused. A tile that is neither waiting nor served sees the free output VC,
+and joins the set at its first refusal, so a tile that starts to ask, or comes
+back from its other VC, while the set is occupied is served in the same round.
 
 Fairness
 ~~~~~~~~
 
 A refused tile is ignored for one cycle and then repeats its request, so its
-requests fall in every other cycle. The hold of rule 5 covers the cycle in
+requests fall in every other cycle. The hold of rule 6 covers the cycle in
 which a refused head winner cannot ask. Without it, another waiting tile could
 take the output VC in that cycle, move the round robin past the refused tile,
 and do so again at its next attempt. The refusal count of rule 3 does the same
@@ -400,19 +420,43 @@ equal requests and is granted at the latest in cycle *n* + 6.
    * - The waiting tile
      - From and to
      - Other tiles granted at most
-   * - has a head at the front of its chosen VC
-     - from its first request for the output VC until the head is granted or
-       the tile asks for its other VC
+   * - asks with a head for an output VC on which it is not served
+     - from that first request until its head is granted there or the tile
+       asks for its other VC
      - one packet each on that output VC, the packet in progress at the start
        included
+   * - asks with a head for an output VC on which it is served
+     - as above
+     - two packets each on that output VC, the packet in progress at the
+       start included
+   * - has a head at the front of its chosen VC
+     - from the first cycle in which the head can be requested, whether or not
+       ``xb_ready`` shows the output VC to the tile, until it is granted or the
+       tile asks for its other VC
+     - two packets each on that output VC if the tile is not served there,
+       three if it is, the packet in progress at the start included
    * - has an eligible request
      - from the cycle of the first refusal of that request until its grant
      - four grants each on the channel (one in the cycles of its own requests,
        three in the cycles in which it is ignored), none on its output VC
 
-With two output VCs per channel the second bound becomes two grants, one of
+With two output VCs per channel the last bound becomes two grants, one of
 them in the cycle that refused the waiting tile, and the tile is granted at its
 first repeat.
+
+A tile that is not served joins the waiting set at its first refusal, and
+every tile granted after that is served and stays out until the set is empty.
+A served tile is not open to the free output VC while the set has members, so
+it waits for the set to empty. The last member's next head can then be granted
+in the cycle after its tail, before ``xb_ready`` shows the free output VC to
+the served tile, which gives the second packet. The same lag of ``xb_ready``
+adds one packet to each bound counted from the head's arrival at the front.
+
+Rounds do not divide an output VC evenly when the packets are short. Two tiles
+that both stream one-flit packets to one output VC are granted in a repeating
+pattern of four cycles. One tile is granted once, the other twice (at the end
+of the round and again before the first tile can ask), and one cycle carries
+nothing, so the output VC carries 0.75 flits a cycle, split 1 to 2.
 
 Column channels
 ---------------

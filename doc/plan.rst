@@ -143,9 +143,9 @@ gives the split.
 
 The estimate counted about 700 allocator flops (locks, credit counts and
 pointers of the 32 output VCs, and the registered ``xb_ready``). The
-allocator holds 1,552: ``xb_ready`` (256), the locks (352), the waiting sets
-(256), the round robin masks (280), the refusal counts (128), the credit counts
-(128), and the select, hold and grant registers (152). Each column holds 286
+allocator holds 1,808: ``xb_ready`` (256), the locks (352), the waiting and
+served sets (256 each), the round robin masks (280), the refusal counts (128),
+the credit counts (128), and the select, hold and grant registers (152). Each column holds 286
 flops: the 272-bit flit and sideband register, the delayed select (9) and the
 credit and valid registers (5).
 
@@ -318,14 +318,22 @@ channel refuses keeps its free output VC for two cycles, until it can ask again.
 The rules and their order are given in Interface, Allocator, and the bounds
 that follow from them in Interface, Fairness.
 
-Each output VC also keeps a set of waiting tiles. A tile whose head is refused
-joins it, and while it is not empty only waiting tiles may take the free output
-VC. Without it, a tile that streams packets to one output VC would take the VC
-again with its speculative head in the cycle after its own tail, before any
-other tile could see the VC free.
+Each output VC also keeps a set of waiting tiles and a set of served tiles. A
+tile whose head is refused joins the waiting set, and a tile whose head is
+granted becomes served. While the waiting set is not empty, the free output VC
+is open to the waiting tiles and to the tiles not served, and a served tile
+whose head is refused does not join. The grant that empties the waiting set
+leaves the granted tile as the only served one. Without the waiting set, a tile
+that streams packets to one output VC would take the VC again with its
+speculative head in the cycle after its own tail, before any other tile could
+see the VC free. Without the served set, a tile granted since another began to
+wait would rejoin the waiting set at its next refusal, and the round robin
+could meet the waiting tile behind it every time. A tile outside both sets
+sees the free output VC, so a tile that starts to ask while others wait joins
+them.
 
-``xb_ready`` is registered from the locks, waiting sets and credits as they
-stand after the cycle's grants and credit returns. The allocator and credit
+``xb_ready`` is registered from the locks, waiting and served sets and credits
+as they stand after the cycle's grants and credit returns. The allocator and credit
 rules are model-checked in Protocol models.
 
 Crossbar and column registers

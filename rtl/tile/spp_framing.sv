@@ -3,6 +3,7 @@
 module spp_framing (
   input  logic        clk,
   input  logic        rst,
+  input  logic        checks_on,
   input  logic        scan_en,
   input  logic        t1_valid,
   input  logic [3:0]  t1_select,
@@ -19,7 +20,7 @@ module spp_framing (
   input  logic [3:0]  pending,
   input  logic        accept,
   input  logic [1:0]  accept_vc,
-  input  logic [3:0]  credit_usable,
+  input  logic [3:0]  credit_aged,
   input  logic [15:0] timeout_cycles,
   output logic        write,
   output logic        patch,
@@ -146,7 +147,7 @@ module spp_framing (
     logic expired;
 
     assign busy = open_q[vc] || dropping_q[vc];
-    assign counting[vc] = (busy || pending[vc]) && !(accept && accept_vc == 2'(vc)) && credit_usable[vc];
+    assign counting[vc] = (busy || pending[vc]) && !(accept && accept_vc == 2'(vc)) && credit_aged[vc];
     assign expired = timeout_cycles != 16'd0 && timer_q[vc] >= timeout_cycles;
     assign timed_out[vc] = expired && busy;
     assign close[vc] = timed_out[vc] || t2_peer_fell;
@@ -157,7 +158,7 @@ module spp_framing (
 
   // Check the peer fall
   always_ff @(posedge clk) begin
-    if (!rst && t2_peer_fell) begin
+    if (checks_on && !rst && t2_peer_fell) begin
       assert (!t1_valid);
     end
   end

@@ -73,6 +73,7 @@ module spp_tile #(
   logic [5:0]          rt_rdata;
   logic [3:0]          open_vc;
   logic [3:0]          credit_usable;
+  logic [3:0]          credit_aged;
 
   logic [3:0][CW-1:0]                 count;
   logic [3:0]                         freed;
@@ -108,6 +109,8 @@ module spp_tile #(
   logic [31:0]         access_data;
   logic [31:0]         read_data;
   logic                read_unknown;
+  logic                checks_armed;
+  logic                checks_on;
 
   assign scan_out = '0;
 
@@ -126,6 +129,19 @@ module spp_tile #(
     .clk_out (ring_domain_clk)
   );
 
+  // Hold the design's checks from test mode until the next core reset
+  // Test mode loads every register from the scan chains, so the checks hold again only once a reset has acted.
+  // Only the checks read this register, so synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (scan_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_on = checks_armed & ~scan_mode;
+
   // Raise lnk_up in the first cycle after core reset
   always_ff @(posedge clk) begin
     lnk_up <= ~core_rst;
@@ -135,6 +151,7 @@ module spp_tile #(
   spp_tile_front u_front (
     .clk                 (clk),
     .rst                 (core_rst),
+    .checks_on           (checks_on),
     .scan_en             (scan_en),
     .lnk_valid           (lnk_valid),
     .lnk_flit            (lnk_flit),
@@ -142,6 +159,7 @@ module spp_tile #(
     .lnk_peer_up         (lnk_peer_up),
     .lnk_up              (lnk_up),
     .credit_usable       (credit_usable),
+    .credit_aged         (credit_aged),
     .accept              (accept),
     .accept_vc           (accept_vc),
     .peer_up_q           (peer_up_q),
@@ -174,6 +192,7 @@ module spp_tile #(
     spp_tile_skid #(.DEPTH(SKID_DEPTH)) u_skid (
       .clk         (clk),
       .rst         (core_rst),
+      .checks_on   (checks_on),
       .scan_en     (scan_en),
       .write       (wr_valid && wr_vc == 2'(v)),
       .write_flit  (wr_flit),
@@ -210,7 +229,8 @@ module spp_tile #(
       .grant         (freed[v]),
       .count         (count[v]),
       .credit        (lnk_credit[v]),
-      .credit_usable (credit_usable[v])
+      .credit_usable (credit_usable[v]),
+      .credit_aged   (credit_aged[v])
     );
   end
 
@@ -218,6 +238,7 @@ module spp_tile #(
   spp_tile_request #(.DEPTH(SKID_DEPTH)) u_request (
     .clk          (clk),
     .rst          (core_rst),
+    .checks_on    (checks_on),
     .xb_ready     (xb_ready),
     .xb_gnt       (xb_gnt),
     .xb_req_valid (xb_req_valid),
@@ -301,6 +322,7 @@ module spp_tile #(
   spp_tile_regs u_regs (
     .clk                 (clk),
     .rst                 (core_rst),
+    .checks_on           (checks_on),
     .scan_en             (scan_en),
     .access              (access),
     .access_write        (access_write),

@@ -3,6 +3,7 @@
 module spp_tile_front (
   input  logic         clk,
   input  logic         rst,
+  input  logic         checks_on,
   input  logic         scan_en,
   input  logic         lnk_valid,
   input  logic [255:0] lnk_flit,
@@ -10,6 +11,7 @@ module spp_tile_front (
   input  logic         lnk_peer_up,
   input  logic         lnk_up,
   input  logic [3:0]   credit_usable,
+  input  logic [3:0]   credit_aged,
   output logic         accept,
   output logic [1:0]   accept_vc,
   output logic         peer_up_q,
@@ -222,6 +224,7 @@ module spp_tile_front (
   spp_framing u_framing (
     .clk                 (clk),
     .rst                 (rst),
+    .checks_on           (checks_on),
     .scan_en             (scan_en),
     .t1_valid            (t1_valid),
     .t1_select           (t1_select),
@@ -238,7 +241,7 @@ module spp_tile_front (
     .pending             (pending),
     .accept              (accept),
     .accept_vc           (accept_vc),
-    .credit_usable       (credit_usable),
+    .credit_aged         (credit_aged),
     .timeout_cycles      (timeout_cycles),
     .write               (wr_valid),
     .patch               (patch),

@@ -3,6 +3,7 @@
 module spp_tile_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        checks_on,
   input  logic        scan_en,
 
   input  logic        access,
@@ -91,7 +92,7 @@ module spp_tile_regs (
 
   // Check that every packet CRC error comes in a flit's T3 cycle
   always_ff @(posedge clk) begin
-    if (!rst && count_packet_crc) begin
+    if (checks_on && !rst && count_packet_crc) begin
       assert (flit_in_t3);
     end
   end

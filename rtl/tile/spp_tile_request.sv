@@ -5,6 +5,7 @@ module spp_tile_request #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       checks_on,
 
   input  logic [31:0]                xb_ready,
   input  logic                       xb_gnt,
@@ -233,7 +234,7 @@ module spp_tile_request #(
 
   // Check each grant
   always_ff @(posedge clk) begin
-    if (!rst && xb_gnt) begin
+    if (checks_on && !rst && xb_gnt) begin
       assert (last_live);
     end
   end

@@ -5,6 +5,7 @@ module spp_tile_skid #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       checks_on,
   input  logic                       scan_en,
 
   input  logic                       write,
@@ -104,7 +105,7 @@ module spp_tile_skid #(
   // Check each write
   // The entry keeps write_ovc, which the link pipeline also places in write_side[1:0]. Credits keep an entry free.
   always_ff @(posedge clk) begin
-    if (!rst && write) begin
+    if (checks_on && !rst && write) begin
       assert (write_side[1:0] == write_ovc);
       assert (count != CW'(DEPTH));
     end
@@ -225,7 +226,7 @@ module spp_tile_skid #(
   // Check each grant
   // A grant comes a cycle after its request, so its item is always buffered by then.
   always_ff @(posedge clk) begin
-    if (!rst && pop) begin
+    if (checks_on && !rst && pop) begin
       assert (cursor[COMMIT].tail || has_entry[COMMIT]);
     end
   end

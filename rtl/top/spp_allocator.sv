@@ -3,7 +3,7 @@
 module spp_allocator (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 reset_released,
+  input  logic                 checks_on,
   input  logic [7:0]           req_valid,
   input  logic [7:0][2:0]      req_chan,
   input  logic [7:0][1:0]      req_vc,
@@ -42,7 +42,7 @@ module spp_allocator (
     spp_channel_arbiter u_arbiter (
       .clk           (clk),
       .rst           (rst),
-      .reset_released (reset_released),
+      .checks_on     (checks_on),
       .request       (request[chan]),
       .output_vc     (req_vc),
       .input_vc      (req_ivc),
@@ -82,10 +82,10 @@ module spp_allocator (
 
   // Check one grant per tile, and none to an ignored request
   for (genvar tile = 0; tile < 8; tile++) begin : g_check
-    a_one_channel_per_tile: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+    a_one_channel_per_tile: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       $onehot0({channel_grant[7][tile], channel_grant[6][tile], channel_grant[5][tile], channel_grant[4][tile],
                 channel_grant[3][tile], channel_grant[2][tile], channel_grant[1][tile], channel_grant[0][tile]}));
-    a_no_grant_when_ignored: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+    a_no_grant_when_ignored: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       grant[tile] |-> (req_valid[tile] && !ignore[tile]));
   end
 

@@ -3,7 +3,7 @@
 module spp_channel_arbiter (
   input  logic            clk,
   input  logic            rst,
-  input  logic            reset_released,
+  input  logic            checks_on,
   input  logic [7:0]      request,
   input  logic [7:0][1:0] output_vc,
   input  logic [7:0][1:0] input_vc,
@@ -20,6 +20,7 @@ module spp_channel_arbiter (
   logic [3:0][7:0]      lock_owner;
   logic [3:0][1:0]      lock_input_vc;
   logic [3:0][7:0]      waiting;
+  logic [3:0][7:0]      served;
 
   logic [3:0]           has_credit;
   logic [3:0]           credit_after_grant;
@@ -41,6 +42,7 @@ module spp_channel_arbiter (
   logic [3:0][1:0]      winner_input_vc;
   logic [3:0]           winner_tail;
   logic [3:0]           owner_tail;
+  logic [3:0][7:0]      joins;
   logic [3:0][7:0]      member;
   logic [3:0][7:0]      other_member;
   logic [3:0][7:0]      member_alone;
@@ -64,7 +66,7 @@ module spp_channel_arbiter (
   spp_column_credit u_credit (
     .clk                  (clk),
     .rst                  (rst),
-    .reset_released       (reset_released),
+    .checks_on            (checks_on),
     .credit_return        (credit_return),
     .used                 (used),
     .has_credit           (has_credit),
@@ -153,23 +155,26 @@ module spp_channel_arbiter (
   assign any_eligible = |eligible;
 
   // Prepare both outcomes of each output VC before the grant is known
-  // Every head requester stays or becomes a member of the waiting set unless
-  // it is granted. Only the head winner can be granted a head, and only the
-  // owner a body or tail. Whether the winner is the only member is found per
-  // tile ahead of the winner, to keep it off the late path. A refused head
-  // winner keeps the free output VC reserved through its ignored cycle and
-  // its repeated request, because another head could otherwise take the VC
+  // A head requester joins the waiting set unless it is granted, or the set has
+  // members and the tile was served since the set last emptied. Only the head
+  // winner can be granted a head, and only the owner a body or tail. Whether
+  // the winner is the only member is found per tile ahead of the winner, to
+  // keep it off the late path. A free output VC is open to the members and to
+  // the tiles not served, or to every tile while the set is empty. A refused
+  // head winner keeps the free output VC reserved through its ignored cycle
+  // and its repeated request, because another head could otherwise take the VC
   // while the winner cannot ask. There is a winner exactly when there is a
   // candidate, so the reservation is selected by the earlier candidate bits.
   always_comb begin
     for (int vc = 0; vc < 4; vc++) begin
-      member[vc] = waiting[vc] | head_request[vc];
+      joins[vc] = head_request[vc] & ({8{~|waiting[vc]}} | ~served[vc]);
+      member[vc] = waiting[vc] | joins[vc];
       for (int tile = 0; tile < 8; tile++) begin
         member_alone[vc][tile] = ~|(member[vc] & ~(8'd1 << tile));
       end
-      other_member[vc] = member[vc] & ~vc_winner[vc];
+      other_member[vc] = (member[vc] | ~served[vc]) & ~vc_winner[vc];
       winner_alone[vc] = |(vc_winner[vc] & member_alone[vc]);
-      open_to[vc] = member[vc] | {8{~|member[vc]}};
+      open_to[vc] = member[vc] | ~served[vc] | {8{~|member[vc]}};
       open_after_single[vc] = other_member[vc] | {8{winner_alone[vc]}};
       hold[vc] = {8{hold_valid[vc]}} & ready[vc];
       reserve[vc] = vc_winner[vc] | hold[vc];
@@ -230,6 +235,20 @@ module spp_channel_arbiter (
     end
   end
 
+  // Update the served sets
+  // A grant that empties the waiting set starts a new round with the granted tile alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      served <= '0;
+    end else begin
+      for (int vc = 0; vc < 4; vc++) begin
+        if (head_granted[vc]) begin
+          served[vc] <= (|waiting[vc] & winner_alone[vc]) ? vc_winner[vc] : served[vc] | vc_winner[vc];
+        end
+      end
+    end
+  end
+
   // Remember for one cycle that the head winner was refused
   // The registered ready bits then show the winner alone, so they name it.
   always_ff @(posedge clk) begin
@@ -267,33 +286,37 @@ module spp_channel_arbiter (
   end
 
   // Check grant rules
-  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
     $onehot0(grant));
 
   for (genvar vc = 0; vc < 4; vc++) begin : g_check_vc
-    a_grant_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+    a_grant_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       used[vc] |-> has_credit[vc]);
-    a_one_head_winner: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+    a_one_head_winner: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       $onehot0(vc_winner[vc]));
-    a_one_body: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+    a_one_body: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       $onehot0(body_request[vc]));
     for (genvar tile = 0; tile < 8; tile++) begin : g_check_tile
-      a_ready_matches_state: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+      a_ready_matches_state: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         ready[vc][tile] == (has_credit[vc] &&
           (lock_held[vc] ? lock_owner[vc][tile] :
            (hold_valid[vc] || $past(hold_valid[vc])) ?
              (hold_valid[vc] ? $past(vc_winner[vc][tile]) : $past(vc_winner[vc][tile], 2)) :
-           (waiting[vc] == '0 || waiting[vc][tile]))));
-      a_head_needs_free_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+           (waiting[vc] == '0 || waiting[vc][tile] || !served[vc][tile]))));
+      a_head_needs_free_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && head_request[vc][tile]) |-> !lock_held[vc]);
-      a_head_respects_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
-        (grant[tile] && head_request[vc][tile]) |-> (waiting[vc] == '0 || waiting[vc][tile]));
-      a_body_only_to_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+      a_head_respects_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+        (grant[tile] && head_request[vc][tile]) |-> (waiting[vc] == '0 || waiting[vc][tile] || !served[vc][tile]));
+      a_served_needs_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+        (!served[vc][tile] && !(grant[tile] && head_request[vc][tile])) |=> !served[vc][tile]);
+      a_served_refused_stays_out: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+        (waiting[vc] != '0 && served[vc][tile] && !waiting[vc][tile]) |=> !waiting[vc][tile]);
+      a_body_only_to_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && on_vc[vc][tile] && !head[tile]) |->
           (lock_held[vc] && lock_owner[vc][tile] && lock_input_vc[vc] == input_vc[tile]));
-      a_waiting_needs_request: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+      a_waiting_needs_request: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (!waiting[vc][tile] && !head_request[vc][tile]) |=> !waiting[vc][tile]);
-      a_head_grant_leaves: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+      a_head_grant_leaves: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && head_request[vc][tile]) |=> !waiting[vc][tile]);
     end
   end

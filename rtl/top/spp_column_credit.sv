@@ -3,7 +3,7 @@
 module spp_column_credit (
   input  logic       clk,
   input  logic       rst,
-  input  logic       reset_released,
+  input  logic       checks_on,
   input  logic [3:0] credit_return,
   input  logic [3:0] used,
   output logic [3:0] has_credit,
@@ -37,9 +37,9 @@ module spp_column_credit (
 
   // Check credit bounds
   for (genvar vc = 0; vc < 4; vc++) begin : g_check
-    a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+    a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       used[vc] |-> count[vc] != 4'd0);
-    a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_released !== 1'b1)
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       !(count[vc] == 4'd15 && credit_return[vc] && !used[vc]));
   end
 

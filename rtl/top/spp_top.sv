@@ -124,6 +124,8 @@ module spp_top (
   logic              top_ring_clk;
 
   logic [17:0]       core_rst;
+  logic              checks_armed;
+  logic              checks_on;
   logic [8:0]        ring_rst;
 
   logic [7:0]        req_valid;
@@ -178,6 +180,19 @@ module spp_top (
   );
 
   assign ring_up = ~ring_rst[8];
+
+  // Hold the allocator's checks from test mode until the next core reset
+  // Test mode loads every register from the scan chains, so the checks hold again only once a reset has acted.
+  // Only the checks read this register, so synthesis removes it.
+  always_ff @(posedge top_core_clk) begin
+    if (scan_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_rst[16]) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_on = checks_armed & ~scan_mode & core_rst_n;
 
   // Connect the port tiles, with the ring through 0, 1, 2, 3, 7, 6, 5 and 4
   spp_tile u_tile0 (
@@ -452,7 +467,7 @@ module spp_top (
   spp_allocator u_alloc (
     .clk           (top_core_clk),
     .rst           (core_rst[16]),
-    .reset_released (core_rst_n),
+    .checks_on     (checks_on),
     .req_valid     (req_valid),
     .req_chan      (req_chan),
     .req_vc        (req_vc),
