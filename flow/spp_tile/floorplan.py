@@ -22,6 +22,10 @@ PLACED_GROWTH = 1.024
 # outer and inner edges and the group's width stay; the core's height is sized for UTILIZATION, and the
 # tile is lower than the 389 rows of those releases.
 CORE_SITES = 2074
+# The tile keeps the 373 rows of release 1.4, so that the group's outline, bumps and grid stay. The routed
+# utilization that GROWTH gives for them must stay within a point of UTILIZATION.
+CORE_ROWS = 373
+UTILIZATION_BAND = 0.01
 MARGIN_SITES = 20        # core to die on the east and west edges
 MARGIN_ROWS = 4          # core to die on the north and south edges
 TAP_DISTANCE = 20.0      # um between taps in the tap script's checkerboard
@@ -136,12 +140,15 @@ def main():
     core_width = sites * site[0]
     taps_per_row = 2 + math.floor(core_width / TAP_DISTANCE)
     tap_row_area = taps_per_row * tap[0] * tap[1]
-    rows = math.ceil(logic_area * GROWTH / (UTILIZATION * core_width * site[1] - tap_row_area))
+    rows = CORE_ROWS
     core_height = rows * site[1]
     tap_area = rows * tap_row_area
     utilization = (logic_area * PLACED_GROWTH + tap_area) / (core_width * core_height)
     final_utilization = (logic_area * GROWTH + tap_area) / (core_width * core_height)
-    print(f"floorplan: core of {sites} sites by {rows} rows for {100 * UTILIZATION:.0f}% routed at a growth of {GROWTH}")
+    print(f"floorplan: core of {sites} sites by {rows} rows, {100 * final_utilization:.1f}% routed at a growth of {GROWTH}")
+    if abs(final_utilization - UTILIZATION) > UTILIZATION_BAND:
+        sys.exit(f"floorplan: {100 * final_utilization:.1f}% routed in {rows} rows is more than "
+                 f"{100 * UTILIZATION_BAND:.0f} point from {100 * UTILIZATION:.0f}%")
 
     # Add the die margin
     margin_x = MARGIN_SITES * site[0]
