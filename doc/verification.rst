@@ -16,7 +16,8 @@ Testbench
 You run the bench once for each plusargs entry below. It drives ``core_clk``
 at 0.943 ns and ``ring_clk`` at 5.0 ns, with a phase between them that drifts
 during each run. It holds ``scan_mode``, ``scan_en`` and ``scan_in`` at 0,
-except in the test mode run, which pulses the scan clocks at 4.0 ns.
+except in the test mode run, which pulses the scan clocks at 4.0 ns and shifts
+random data.
 It does not reach inside the design, override its parameters, use DPI or write
 files, and it runs in Verilator as well as in the simulator. Each run has a
 watchdog, reports its progress as it goes, and ends with ``BENCH PASS`` or
@@ -53,20 +54,29 @@ Five checks are on in every run.
 - Each register is compared with the scoreboard when it is read, and all
   registers at the end of the run.
 
-Two fairness checks from Interface, Allocator are switched on in the phases
+Two fairness checks from Interface, Fairness are switched on in the phases
 that set up their case, because a tile whose other VCs are busy may rightly
 leave a head unrequested. Both judge a head from the first cycle in which it
 could have been requested, which is four cycles after it was accepted or the
 cycle after the VC's previous grant.
 
 - While a tile has a head waiting for an output VC, any one other tile may be
-  granted a head there at most ``WAIT_PASS_LIMIT`` times (1). The waiting set
-  passes the output VC only to waiting tiles until each of them has had a head
-  granted there.
+  granted a head there at most ``WAIT_PASS_LIMIT`` times (3). Interface,
+  Fairness allows three packets each in that time, the packet in progress at
+  the start included. The check counts heads, so it does not see a packet that
+  was already in progress and is one looser than the table for such a tile.
+- In the allocation run's phases on one shared output VC, the first check
+  allows ``SERVED_PASS_LIMIT`` heads (2) instead, which is tighter than
+  Interface, Fairness. A tile that was granted there since the waiting set
+  last emptied can see one packet of another tile before the set empties and
+  one after it.
 - While a tile has a head waiting for a free output VC, any one other tile may
-  be granted at most ``REPEAT_LIMIT`` flits on the channel (2). Interface
-  allows four grants in general and two where a channel carries two output
-  VCs. The bench applies two, and every run passes with it.
+  be granted at most ``REPEAT_LIMIT`` flits (2) on the other output VCs of the
+  channel. A free output VC is closed to a served tile while other tiles wait
+  for it, so grants on the head's own output VC are left to the first check.
+  Interface allows four grants on the channel in general and two where a
+  channel carries two output VCs, none of them on the waiting tile's own
+  output VC.
 
 The bench learns ``SKID_DEPTH`` from the credits that each VC returns after
 ``lnk_up`` rises, and fails unless it is 7 and the same on every VC.
@@ -95,9 +105,14 @@ Runs
        written and unwritten.
    * - ``+test=single_vc``
      - permutation traffic with each port on one VC, then the same with
-       partners that register ``lnk_credit``
+       partners that register ``lnk_credit``. Last, at a ``CONTROL.timeout``
+       of 1, registered partners send 8-flit packets while the switch core
+       models withhold column credits for 150 cycles and then return them with
+       random gaps for 300, three times.
      - one flit per port per cycle with the 7-cycle credit loop. With a
-       registered credit, 7/8 of a flit at a depth of 7.
+       registered credit, 7/8 of a flit at a depth of 7. No
+       ``TIMEOUT_CLOSES`` and no poisoned tail on the columns while the
+       partners wait only for credits that the tiles owe.
    * - ``+test=contention``
      - the model starvation phase (see Protocol models), three and five tiles
        on one channel, two VCs of each port to one output VC, every channel
@@ -153,10 +168,15 @@ Runs
        ring word in the first ring cycle with ``ring_up`` high
    * - ``+test=link_down``
      - ``lnk<p>_peer_up`` falls at idle and in mid-packet on each port, and
-       rises with old flits still buffered
+       rises with old flits still buffered. Last, every partner holds it low
+       for one cycle alone, the cycle before the credit pulse of its one-flit
+       packet, and then sends on every credit it holds while the columns are
+       blocked.
      - generated poisoned tails, owed credits cancelled, other tiles' packets
        to the same output VC delivered, and credits returned one for each free
-       entry and then as older flits leave
+       entry and then as older flits leave. After the one-cycle reset the
+       partner holds at most ``SKID_DEPTH`` credits, and no flit of the stream
+       is dropped or counted in ``FRAMING_ERRORS``.
    * - ``+test=allocation``
      - every tile on all four VCs to one channel, each channel in turn. On
        every channel, tile *w* is granted alone, and then *w* and *w* + 1
@@ -164,17 +184,32 @@ Runs
        every tile stops in mid-packet holding output VC 3, first on a channel
        of its own and then against a tile that shares the channel, with a head
        of another VC queued behind it. VC pairs send to one output VC on
-       shared channels.
+       shared channels. Last, tiles send packets back to back to column 0
+       VC 0, with each column credit returned in the cycle after its flit:
+       one-flit against three-flit packets, seven tiles with packets of 7, 1
+       and 3 flits, a tile that starts while two and then four others stream,
+       a tile whose VC round robin turns between that output VC and another
+       channel, and two tiles that stream one-flit packets for 2,000 cycles.
      - every VC delivers, *w* + 1 leaves before *w*, the other VCs of a tile
-       deliver while one VC is stopped, and the repeat limit
+       deliver while one VC is stopped, and the repeat limit. In the last
+       phases every tile delivers, and no tile whose head waits sees more than
+       ``SERVED_PASS_LIMIT`` packets of another tile on the output VC. Each of
+       the two one-flit tiles gets at least 30% of the packets (Interface
+       gives 1 to 2), and the output VC carries at least 0.7 flits a cycle
+       (0.75 in Interface).
    * - ``+test=test_mode``
      - ``scan_mode`` high with ``scan_en`` low and the functional clocks held
        high, a core reset through all four scan phases released one phase at
        a time, and a word walked through the ring one node a pulse, then
-       functional traffic after a new reset
+       functional traffic after a new reset. Last, the functional clocks stop
+       low in mid-traffic, and 40 shift cycles with random ``scan_in`` on all
+       four phases, three capture pulses of one phase each and 40 more shift
+       cycles are followed by a core reset and traffic.
      - ``lnk<p>_up`` rises for tiles *k* and *k* + 4 on phase *k* alone,
        ``col<c>_up`` on phase 0, and the word leaves ``ring_out`` on the last
-       of nine pulses and not before
+       of nine pulses and not before. No assertion of the design fires in
+       shift or capture, or before the reset that follows, and the traffic
+       after it is delivered.
 
 In the test mode run the functional clocks are stopped low while
 ``scan_mode`` changes, because the clock multiplexers are not glitch-free.

@@ -13,16 +13,27 @@ package spp_bench_pkg;
   localparam int GRANT_TO_COLUMN = 3;
 
   // Heads of any one other tile that may be granted an output VC while a head
-  // waits for it. Interface, Allocator: once a head has been refused, the
-  // output VC passes only to waiting tiles until each of them has had a head
-  // granted there.
-  localparam int WAIT_PASS_LIMIT = 1;
+  // waits for it, from the first cycle in which the head could have been
+  // requested. Interface, Fairness allows three packets each in that time, the
+  // packet in progress at the start included.
+  localparam int WAIT_PASS_LIMIT = 3;
 
-  // Grants of any one other tile on a channel while a tile's head waits there
-  // for a free output VC. Interface, Allocator states one; the bench allows
-  // the two of the request, grant and credit pipeline model, which counts the
-  // grant that refused the waiting tile.
+  // Packets of any one other tile on an output VC while a head waits for it,
+  // where the waiting tile may have been granted there since the waiting set
+  // last emptied: one before the set empties and one after.
+  localparam int SERVED_PASS_LIMIT = 2;
+
+  // Grants of any one other tile on the other output VCs of a channel while a
+  // tile's head waits there for a free output VC. Interface, Fairness allows
+  // two where a channel carries two output VCs, one of them in the cycle that
+  // refused the waiting tile. Grants on the head's own output VC are held to
+  // WAIT_PASS_LIMIT instead.
   localparam int REPEAT_LIMIT = 2;
+
+  // Cycles after its pulse on lnk_credit from which a credit counts toward
+  // the idle time-out. A partner that registers lnk_credit sends two cycles
+  // after the pulse.
+  localparam int TIMER_CREDIT_AGE = 3;
 
   localparam int SIDE_HEAD = 2;
   localparam int SIDE_TAIL = 3;

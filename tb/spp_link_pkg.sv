@@ -19,7 +19,9 @@ package spp_link_pkg;
     Rng rng;
 
     int credits [VCS];
-    int held [VCS];
+    int incoming [VCS];
+    int recent [VCS][TIMER_CREDIT_AGE];
+    int aged [VCS];
     link_flit_t pending [VCS][$];
     int reset_left;
     bit lnk_up_seen;
@@ -38,6 +40,7 @@ package spp_link_pkg;
     int invalid_group;
     int invalid_percent;
     bit hold [VCS];
+    bit register_credit;
 
     // Pins for the coming cycle
     bit valid;
@@ -64,9 +67,12 @@ package spp_link_pkg;
       rng = new(seed, 100 + port_index);
       for (int vc = 0; vc < VCS; vc++) begin
         credits[vc] = 0;
-        held[vc] = 0;
         hold[vc] = 0;
+        incoming[vc] = 0;
+        aged[vc] = 0;
+        for (int age = 0; age < TIMER_CREDIT_AGE; age++) recent[vc][age] = 0;
       end
+      register_credit = 0;
       reset_left = 0;
       lnk_up_seen = 0;
       generate_on = 0;
@@ -174,6 +180,11 @@ package spp_link_pkg;
       clear();
     endfunction
 
+    // Credits received, whether usable yet or still in the partner's register
+    function int holding(int vc);
+      return credits[vc] + incoming[vc];
+    endfunction
+
     function bit quiet();
       for (int vc = 0; vc < VCS; vc++)
         if (pending[vc].size() > 0) return 0;
@@ -191,6 +202,13 @@ package spp_link_pkg;
         first_accept = cycle;
         first_accept_vc = current_vc;
       end
+      // Take the pulses registered at the last edge into use
+      for (int vc = 0; vc < VCS; vc++) begin
+        credits[vc] += incoming[vc];
+        incoming[vc] = 0;
+        for (int age = TIMER_CREDIT_AGE - 1; age > 0; age--) recent[vc][age] = recent[vc][age - 1];
+        recent[vc][0] = 0;
+      end
       for (int vc = 0; vc < VCS; vc++) begin
         if (!credit[vc]) continue;
         pulses++;
@@ -202,14 +220,20 @@ package spp_link_pkg;
           fail($sformatf("port %0d: credit pulse on VC %0d while lnk_up=%0b lnk_peer_up=%0b",
                          port, vc, lnk_up, peer_up));
         end else begin
-          credits[vc]++;
+          if (register_credit) incoming[vc]++;
+          else credits[vc]++;
+          recent[vc][0]++;
           if (first_credit[vc] < 0) first_credit[vc] = cycle;
-          if (credits[vc] > SKID_DEPTH)
-            fail($sformatf("port %0d: partner holds %0d credits on VC %0d", port, credits[vc], vc));
+          if (holding(vc) > SKID_DEPTH)
+            fail($sformatf("port %0d: partner holds %0d credits on VC %0d", port, holding(vc), vc));
         end
       end
       if (!lnk_up || !peer_up) begin
-        for (int vc = 0; vc < VCS; vc++) credits[vc] = 0;
+        for (int vc = 0; vc < VCS; vc++) begin
+          credits[vc] = 0;
+          incoming[vc] = 0;
+          for (int age = 0; age < TIMER_CREDIT_AGE; age++) recent[vc][age] = 0;
+        end
       end
       if (!lnk_up && lnk_up_seen) begin
         for (int vc = 0; vc < VCS; vc++) abandon(vc);
@@ -237,7 +261,11 @@ package spp_link_pkg;
       int choices [$];
       int vc;
       valid = 0;
-      for (int index = 0; index < VCS; index++) held[index] = credits[index];
+      for (int index = 0; index < VCS; index++) begin
+        aged[index] = holding(index);
+        for (int age = 0; age < TIMER_CREDIT_AGE - 1; age++) aged[index] -= recent[index][age];
+        if (aged[index] < 0) aged[index] = 0;
+      end
       if (reset_left > 0) begin
         peer_up = 0;
         reset_left--;

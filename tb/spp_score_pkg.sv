@@ -59,7 +59,9 @@ package spp_score_pkg;
     int heads_passed [PORTS][CHANNELS][VCS][PORTS];
     int heads_passed_total [PORTS][CHANNELS][VCS];
     bit pass_reported [PORTS][CHANNELS][VCS];
+    int pass_limit;
     int most_passed;
+    int most_passed_one;
     int pass_failures;
     bit repeat_check_on;
     bit [PORTS-1:0] repeat_ports;
@@ -75,6 +77,7 @@ package spp_score_pkg;
     longint delivered_at [PORTS];
     longint tails_port [PORTS][VCS];
     longint generated_tails;
+    longint poisoned_tails;
     longint dropped;
     bit latency_on;
     int latency_max;
@@ -96,12 +99,15 @@ package spp_score_pkg;
       longest_wait = 0;
       head_check_on = 0;
       head_check_ports = '1;
+      pass_limit = WAIT_PASS_LIMIT;
       most_passed = 0;
+      most_passed_one = 0;
       pass_failures = 0;
       repeat_check_on = 0;
       repeat_ports = '0;
       wait_bodies_only = 0;
       generated_tails = 0;
+      poisoned_tails = 0;
       dropped = 0;
       latency_on = 0;
       latency_max = 0;
@@ -421,10 +427,12 @@ package spp_score_pkg;
       end
     endfunction
 
-    function void start_head_check(bit [PORTS-1:0] ports);
+    function void start_head_check(bit [PORTS-1:0] ports, int limit = WAIT_PASS_LIMIT);
       head_check_on = 1;
       head_check_ports = ports;
+      pass_limit = limit;
       most_passed = 0;
+      most_passed_one = 0;
       pass_failures = 0;
       for (int port = 0; port < PORTS; port++)
         for (int channel = 0; channel < CHANNELS; channel++)
@@ -446,13 +454,16 @@ package spp_score_pkg;
     endfunction
 
     // Count the grants of other tiles on a channel while a watched tile has a
-    // head there that could have been requested for a free output VC
-    function void count_repeats(int winner, int channel, longint now);
+    // head there that could have been requested for a free output VC. A grant
+    // on the output VC of any such head is left to count_passed_heads, because
+    // a free output VC is closed to a served tile while others wait for it.
+    function void count_repeats(int winner, int channel, int output_vc, longint now);
       longint grant = now - GRANT_TO_COLUMN;
       if (!repeat_check_on) return;
       clear_repeats(winner, channel);
       for (int port = 0; port < PORTS; port++) begin
         bit waiting = 0;
+        bit same_vc = 0;
         if (port == winner || !repeat_ports[port]) continue;
         for (int vc = 0; vc < VCS; vc++) begin
           expect_t item;
@@ -463,15 +474,17 @@ package spp_score_pkg;
               || owner_port[channel][int'(item.side[1:0])] >= 0) continue;
           eligible = item.accepted_at + 4;
           if (last_grant[port][vc] + 1 > eligible) eligible = last_grant[port][vc] + 1;
-          if (eligible <= grant) waiting = 1;
+          if (eligible > grant) continue;
+          waiting = 1;
+          if (int'(item.side[1:0]) == output_vc) same_vc = 1;
         end
-        if (!waiting) continue;
+        if (!waiting || same_vc) continue;
         repeats[port][channel][winner]++;
         if (repeats[port][channel][winner] > most_repeats) most_repeats = repeats[port][channel][winner];
         if (repeats[port][channel][winner] > REPEAT_LIMIT && !repeat_reported[port][channel]) begin
           repeat_reported[port][channel] = 1;
           repeat_failures++;
-          fail($sformatf("port %0d waits with a head on column %0d while port %0d is granted %0d times, last in cycle %0d",
+          fail($sformatf("port %0d waits with a head on column %0d while port %0d is granted %0d times on other output VCs, last in cycle %0d",
                          port, channel, winner, repeats[port][channel][winner], grant));
         end
       end
@@ -511,7 +524,9 @@ package spp_score_pkg;
         heads_passed_total[port][channel][output_vc]++;
         if (heads_passed_total[port][channel][output_vc] > most_passed)
           most_passed = heads_passed_total[port][channel][output_vc];
-        if (heads_passed[port][channel][output_vc][winner] > WAIT_PASS_LIMIT
+        if (heads_passed[port][channel][output_vc][winner] > most_passed_one)
+          most_passed_one = heads_passed[port][channel][output_vc][winner];
+        if (heads_passed[port][channel][output_vc][winner] > pass_limit
             && !pass_reported[port][channel][output_vc]) begin
           pass_reported[port][channel][output_vc] = 1;
           pass_failures++;
@@ -530,13 +545,14 @@ package spp_score_pkg;
       expect_t item;
       int index = -1;
       delivered_channel[channel]++;
+      if (side[SIDE_TAIL] && side[SIDE_POISON]) poisoned_tails++;
       if (port >= 0) begin
         if (queue[port][vc].size() == 0) begin
           fail($sformatf("column %0d VC %0d: flit after the last expected one of port %0d VC %0d",
                          channel, output_vc, port, vc));
           return;
         end
-        count_repeats(port, channel, now);
+        count_repeats(port, channel, output_vc, now);
         item = queue[port][vc].pop_front();
         if (item.channel != channel || item.flit != flit || item.side != side)
           fail($sformatf("column %0d: port %0d VC %0d packet %0d: %s", channel, port, vc,
@@ -570,7 +586,7 @@ package spp_score_pkg;
         return;
       end
       count_passed_heads(port, channel, output_vc, now);
-      count_repeats(port, channel, now);
+      count_repeats(port, channel, output_vc, now);
       for (int skip = 0; skip < index; skip++) void'(queue[port][vc].pop_front());
       item = queue[port][vc].pop_front();
       if (item.optional)

@@ -182,10 +182,10 @@ module spp_tb;
         if (link.no_credit_drop) board.bump(port, COUNT_FRAMING, 1);
         // Allow two granted flits short of the column pins, whose credits may be back already
         for (int vc = 0; vc < VCS; vc++) begin
-          board.timer_tick(port, vc, link.accepted && link.current_vc == vc, link.held[vc], cycle);
-          if (link.credits[vc] + board.occupancy[port][vc] > SKID_DEPTH + 2)
+          board.timer_tick(port, vc, link.accepted && link.current_vc == vc, link.aged[vc], cycle);
+          if (link.holding(vc) + board.occupancy[port][vc] > SKID_DEPTH + 2)
             fail($sformatf("port %0d VC %0d: partner holds %0d credits with %0d flits in the tile",
-                           port, vc, link.credits[vc], board.occupancy[port][vc]));
+                           port, vc, link.holding(vc), board.occupancy[port][vc]));
         end
       end
 
@@ -466,6 +466,7 @@ module spp_tb;
       link.packet_error_percent = 0;
       link.poison_percent = 0;
       link.invalid_percent = 0;
+      link.register_credit = 0;
       for (int vc = 0; vc < VCS; vc++) link.hold[vc] = 0;
     end
   endfunction
@@ -783,6 +784,77 @@ module spp_tb;
     progress($sformatf("phase single VC done, slowest port %.4f flits a cycle", real'(slowest) / WINDOW));
     stop_traffic();
     drain("single_vc");
+
+    // Same with partners that register lnk_credit, which adds a cycle to the credit loop
+    slowest = WINDOW;
+    foreach (chosen[port]) begin
+      partner[port].register_credit = 1;
+      start_traffic(port, map[port], VCS, 4'(1 << chosen[port]));
+    end
+    wait_cycles(300);
+    foreach (earlier[port]) earlier[port] = board.delivered_port[port];
+    wait_cycles(WINDOW);
+    foreach (earlier[port]) begin
+      int count = int'(board.delivered_port[port] - earlier[port]);
+      if (count < slowest) slowest = count;
+      if (count < WINDOW * SKID_DEPTH / (SKID_DEPTH + 1) - 1)
+        fail($sformatf("port %0d on VC %0d alone with a registered credit delivered %0d flits in %0d cycles",
+                       port, chosen[port], count, WINDOW));
+    end
+    progress($sformatf("phase single VC with registered credits done, slowest port %.4f flits a cycle",
+                       real'(slowest) / WINDOW));
+    stop_traffic();
+    drain("single VC with registered credits");
+    reset_traffic_settings();
+
+    timeout_under_backpressure(map, chosen);
+  endtask
+
+  // At a time-out of one cycle, every partner registers lnk_credit and sends
+  // 8-flit packets on one VC, while the switch cores withhold their credits
+  // and then return them with random gaps. The partners wait only for credits
+  // that the tiles owe, so no packet may be closed.
+  task automatic timeout_under_backpressure(port_map_t map, int chosen [PORTS]);
+    localparam int ROUNDS = 3;
+    localparam int WITHHOLD_CYCLES = 150;
+    localparam int RETURN_CYCLES = 300;
+    longint tails_before = board.generated_tails;
+    longint poisoned_before = board.poisoned_tails;
+
+    for (int tile = 0; tile < PORTS; tile++) write(tile, REG_CONTROL, 1);
+    progress("phase time-out under backpressure: CONTROL.timeout 1, partners register lnk_credit");
+    foreach (chosen[port]) begin
+      partner[port].register_credit = 1;
+      partner[port].length_min = MAX_FLITS;
+      partner[port].length_max = MAX_FLITS;
+      start_traffic(port, map[port], VCS, 4'(1 << chosen[port]));
+    end
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) core[channel].drain_on = 0;
+      wait_cycles(WITHHOLD_CYCLES);
+      foreach (chosen[port])
+        if (partner[port].holding(chosen[port]) != 0)
+          fail($sformatf("port %0d holds %0d credits after %0d cycles without column credits", port,
+                         partner[port].holding(chosen[port]), WITHHOLD_CYCLES));
+      random_backpressure(20, 70);
+      for (int channel = 0; channel < CHANNELS; channel++) core[channel].drain_on = 1;
+      wait_cycles(RETURN_CYCLES);
+      progress($sformatf("round %0d of withheld column credits done, %0d poisoned tails on the columns", round,
+                         board.poisoned_tails - poisoned_before));
+    end
+    stop_traffic();
+    drain("time-out under backpressure");
+    if (board.generated_tails != tails_before)
+      fail($sformatf("the model closed %0d packets while the partners waited for credits",
+                     board.generated_tails - tails_before));
+    if (board.poisoned_tails != poisoned_before)
+      fail($sformatf("%0d poisoned tails on the column channels while the partners waited for credits",
+                     board.poisoned_tails - poisoned_before));
+    for (int tile = 0; tile < PORTS; tile++) begin
+      reg_read(tile, REG_COUNTER_BASE + COUNT_TIMEOUT_CLOSES);
+      reg_read(tile, REG_COUNTER_BASE + COUNT_FRAMING);
+    end
+    reset_traffic_settings();
   endtask
 
   // Three tiles on one channel with two output VCs, as in the pipeline
@@ -826,8 +898,8 @@ module spp_tb;
     core[channel].set_withhold(other_vc, 0);
     drain($sformatf("model starvation on column %0d", channel));
     board.head_check_on = 0;
-    progress($sformatf("model starvation: up to %0d heads of other tiles while tile %0d waited, %0d waits over the limit of %0d per tile",
-                       board.most_passed, waiting, board.pass_failures, WAIT_PASS_LIMIT));
+    progress($sformatf("model starvation: up to %0d heads of other tiles and %0d of one tile while tile %0d waited, %0d waits over the limit of %0d per tile",
+                       board.most_passed, board.most_passed_one, waiting, board.pass_failures, WAIT_PASS_LIMIT));
     reset_traffic_settings();
   endtask
 
@@ -982,7 +1054,8 @@ module spp_tb;
       board.head_check_on = 0;
       served[0] = board.tails_port[4][0] - earlier[0];
       served[1] = board.tails_port[5][0] - earlier[1];
-      progress($sformatf("tile 4 sent %0d packets, tile 5 sent %0d", served[0], served[1]));
+      progress($sformatf("tile 4 sent %0d packets, tile 5 sent %0d, at most %0d heads of one other tile while a head waited",
+                         served[0], served[1], board.most_passed_one));
       if (served[0] * 10 < (served[0] + served[1]) * 4 || served[1] * 10 < (served[0] + served[1]) * 4)
         fail("the two tiles did not share the output VC");
     end
@@ -1736,6 +1809,133 @@ module spp_tb;
     reset_traffic_settings();
   endtask
 
+  // Tiles send packets of fixed lengths back to back to channel 0 VC 0, each
+  // on input VC 0, from the cycle in start_at on. A tile marked as turning
+  // also sends on VC 1 to channel 1, and its VC round robin turns between
+  // the two. The switch core returns each credit in the cycle after its
+  // flit. While a head waits for the output VC, any other tile may be
+  // granted SERVED_PASS_LIMIT packets there at most.
+  task automatic shared_output_vc(string what, int lengths [PORTS], int start_at [PORTS],
+                                  bit [PORTS-1:0] turning, int cycles);
+    localparam int GROUP = 5;
+    localparam int OTHER_GROUP = 13;
+    bit [PORTS-1:0] tiles = '0;
+    longint packets [PORTS];
+    string line = "";
+
+    for (int tile = 0; tile < PORTS; tile++) begin
+      if (lengths[tile] == 0) continue;
+      tiles[tile] = 1'b1;
+      set_route(tile, GROUP, route_entry(1, 0, 0));
+      if (turning[tile]) set_route(tile, OTHER_GROUP, route_entry(1, 1, 0));
+    end
+    progress($sformatf("phase %s: tiles %b on column 0 VC 0", what, tiles));
+    foreach (packets[tile]) packets[tile] = board.tails_port[tile][0];
+    board.start_head_check(tiles, SERVED_PASS_LIMIT);
+    for (int elapsed = 0; elapsed < cycles; elapsed++) begin
+      for (int tile = 0; tile < PORTS; tile++) begin
+        LinkPartner link = partner[tile];
+        if (!tiles[tile] || start_at[tile] != elapsed) continue;
+        link.vc_mask = turning[tile] ? 4'b0011 : 4'b0001;
+        link.vc_round_robin = turning[tile];
+        link.length_min = lengths[tile];
+        link.length_max = lengths[tile];
+        link.groups[0] = '{GROUP};
+        link.groups[1] = '{OTHER_GROUP};
+        link.generate_on = 1;
+      end
+      @(posedge core_clk);
+    end
+    stop_traffic();
+    drain(what);
+    board.head_check_on = 0;
+    foreach (packets[tile]) begin
+      if (!tiles[tile]) continue;
+      packets[tile] = board.tails_port[tile][0] - packets[tile];
+      line = {line, $sformatf(" %0d:%0d", tile, packets[tile])};
+      if (packets[tile] == 0)
+        fail($sformatf("%s: tile %0d delivered no packet on column 0 VC 0", what, tile));
+    end
+    progress($sformatf("%s: packets on column 0 VC 0 by tile%s, at most %0d of one other tile while a head waited, limit %0d",
+                       what, line, board.most_passed_one, SERVED_PASS_LIMIT));
+    reset_traffic_settings();
+  endtask
+
+  // A tile with one-flit packets and tiles with three-flit packets, then seven tiles
+  task automatic short_packets_on_one_vc();
+    localparam int CYCLES = 1200;
+    int lengths [PORTS] = '{0, 1, 3, 3, 0, 0, 0, 0};
+    int start_at [PORTS] = '{default: 0};
+    shared_output_vc("one-flit against three-flit packets", lengths, start_at, '0, CYCLES);
+    lengths = '{0, 7, 1, 3, 3, 3, 3, 3};
+    shared_output_vc("seven tiles on one output VC", lengths, start_at, '0, CYCLES);
+  endtask
+
+  // A tile that starts to send while others keep the output VC busy, and a
+  // tile whose VC round robin turns to its other VC between packets
+  task automatic late_tile_on_one_vc();
+    localparam int CYCLES = 1200;
+    localparam int LATE = 300;
+    int lengths [PORTS] = '{2, 2, 2, 0, 0, 0, 0, 0};
+    int start_at [PORTS] = '{LATE, 0, 0, 0, 0, 0, 0, 0};
+    shared_output_vc("late tile against two", lengths, start_at, '0, CYCLES);
+    lengths = '{2, 2, 2, 2, 2, 0, 0, 0};
+    shared_output_vc("late tile against four", lengths, start_at, '0, CYCLES);
+    lengths = '{2, 2, 2, 2, 0, 0, 0, 0};
+    start_at = '{default: 0};
+    shared_output_vc("tile turning between two VCs against three", lengths, start_at, 8'b0000_0001, CYCLES);
+  endtask
+
+  // Two tiles stream one-flit packets to column 0 VC 0 with prompt column
+  // credits. Rounds split the output VC 1 to 2 at 0.75 flits a cycle, so
+  // each tile must get 30% of the packets and the output VC 0.7 flits a cycle.
+  task automatic one_flit_pair_on_one_vc();
+    localparam int GROUP = 5;
+    localparam int SETTLE = 200;
+    localparam int WINDOW = 2000;
+    int tiles [2] = '{1, 2};
+    longint packets [2];
+    longint flits;
+    real rate;
+
+    progress($sformatf("phase one-flit pair: tiles %0d and %0d on column 0 VC 0", tiles[0], tiles[1]));
+    foreach (tiles[index]) begin
+      LinkPartner link = partner[tiles[index]];
+      set_route(tiles[index], GROUP, route_entry(1, 0, 0));
+      link.vc_mask = 4'b0001;
+      link.length_min = 1;
+      link.length_max = 1;
+      link.groups[0] = '{GROUP};
+    end
+    board.start_head_check(8'((1 << tiles[0]) | (1 << tiles[1])), SERVED_PASS_LIMIT);
+    foreach (tiles[index]) partner[tiles[index]].generate_on = 1;
+    wait_cycles(SETTLE);
+
+    // Measure a window of steady streaming
+    foreach (tiles[index]) packets[index] = board.tails_port[tiles[index]][0];
+    flits = board.delivered_channel[0];
+    wait_cycles(WINDOW);
+    foreach (tiles[index]) packets[index] = board.tails_port[tiles[index]][0] - packets[index];
+    flits = board.delivered_channel[0] - flits;
+    stop_traffic();
+    drain("one-flit pair on one output VC");
+    board.head_check_on = 0;
+
+    // Judge shares and rate
+    rate = real'(flits) / real'(WINDOW);
+    progress($sformatf("one-flit pair: tile %0d %0d packets, tile %0d %0d packets in %0d cycles",
+                       tiles[0], packets[0], tiles[1], packets[1], WINDOW));
+    progress($sformatf("one-flit pair: column 0 VC 0 carries %.3f flits a cycle, at most %0d packets of one other tile while a head waited",
+                       rate, board.most_passed_one));
+    foreach (tiles[index])
+      if (packets[index] * 10 < (packets[0] + packets[1]) * 3)
+        fail($sformatf("one-flit pair: tile %0d got %0d of %0d packets, less than 30%%", tiles[index],
+                       packets[index], packets[0] + packets[1]));
+    if (rate < 0.7)
+      fail($sformatf("one-flit pair: column 0 VC 0 carries %.3f flits a cycle, less than 0.7", rate));
+    reset_traffic_settings();
+  endtask
+
   task automatic run_allocation();
     bring_up();
     every_tile_on_one_channel();
@@ -1746,6 +1946,9 @@ module spp_tb;
     stall_with_refusals();
     vc_pairs_with_refusals();
     progress("phase VC pairs with refusals done");
+    short_packets_on_one_vc();
+    late_tile_on_one_vc();
+    one_flit_pair_on_one_vc();
     for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
   endtask
 
@@ -1760,12 +1963,20 @@ module spp_tb;
     endcase
   endtask
 
-  // Pulse the chosen phases at 4.0 ns, phase k rising k ns into each period
-  task automatic pulse_phases(bit [3:0] phases, int count);
+  // Pulse the chosen phases at 4.0 ns, phase k rising k ns into each period.
+  // With random_in set, the scan inputs of each phase's chains change as
+  // that phase falls.
+  task automatic pulse_phases(bit [3:0] phases, int count, bit random_in = 1'b0);
     repeat (count) begin
       for (int slot = 0; slot < 4; slot++) begin
+        int falling = (slot + 2) % 4;
         if (phases[slot]) set_scan_clock(slot, 1'b1);
-        set_scan_clock((slot + 2) % 4, 1'b0);
+        set_scan_clock(falling, 1'b0);
+        if (random_in) begin
+          scan_in[8 * falling +: 8] = 8'(rng.next());
+          scan_in[8 * (falling + 4) +: 8] = 8'(rng.next());
+          if (falling == 0) scan_in[67:64] = 4'(rng.next());
+        end
         #(1.0);
       end
     end
@@ -1840,6 +2051,68 @@ module spp_tb;
     wait_cycles(300);
     stop_traffic();
     drain("functional mode after test mode");
+    reg_read(TOP_NODE, REG_GROUP_STATUS);
+    for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
+
+    scan_from_traffic(map);
+  endtask
+
+  // Stop the functional clocks in mid-traffic, shift random data with every
+  // phase, capture, shift again and return to functional mode through a core
+  // reset. The design's assertions stay on throughout.
+  task automatic scan_from_traffic(port_map_t map);
+    localparam int SHIFT_CYCLES = 40;
+    localparam int CAPTURE_PULSES = 3;
+    string phases = "";
+
+    permutation_traffic(map, 2, '1);
+    random_backpressure(30, 90);
+    wait_cycles(200);
+    progress("stopping the functional clocks in mid-traffic");
+    @(negedge core_clk);
+    monitor_on = 1'b0;
+    ring_monitor_on = 1'b0;
+    core_clock_on = 1'b0;
+    @(negedge ring_clk);
+    ring_clock_on = 1'b0;
+    #(1.0) scan_mode = 1'b1;
+
+    // Shift, capture on one phase a pulse, shift again
+    #(1.0) scan_en = 1'b1;
+    pulse_phases(4'b1111, SHIFT_CYCLES, 1'b1);
+    scan_en = 1'b0;
+    for (int pulse = 0; pulse < CAPTURE_PULSES; pulse++) begin
+      int phase = rng.below(4);
+      phases = {phases, $sformatf(" %0d", phase)};
+      pulse_phases(4'(1 << phase), 1);
+    end
+    scan_en = 1'b1;
+    pulse_phases(4'b1111, SHIFT_CYCLES, 1'b1);
+    scan_en = 1'b0;
+    scan_in = '0;
+    progress($sformatf("test mode: %0d shift cycles, capture on phases%s, %0d shift cycles", SHIFT_CYCLES,
+                       phases, SHIFT_CYCLES));
+
+    // Back to functional mode in reset, with the models as after a fall of lnk_up and col_up
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(1.0) scan_mode = 1'b0;
+    stop_traffic();
+    reset_traffic_settings();
+    for (int port = 0; port < PORTS; port++) begin
+      partner[port].clear();
+      partner[port].sample(1'b0, '0);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) core[channel].sample(1'b0, 1'b0, '0);
+    #(1.0) core_clock_on = 1'b1;
+    ring_clock_on = 1'b1;
+
+    bring_up();
+    write_routes(map, 2);
+    permutation_traffic(map, 2, '1);
+    wait_cycles(300);
+    stop_traffic();
+    drain("functional mode after shift and capture");
     reg_read(TOP_NODE, REG_GROUP_STATUS);
     for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
   endtask
@@ -1981,6 +2254,73 @@ module spp_tb;
       reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
       reg_read(tile, REG_STATUS);
     end
+
+    peer_low_before_credit(map);
+  endtask
+
+  // Every partner resets with lnk_peer_up low for one cycle only, in the
+  // cycle before the credit pulse of its last flit, and then fills the
+  // tile's buffer while the switch cores withhold their credits. Counted or
+  // not, that pulse must leave the partner at most SKID_DEPTH credits, so
+  // that no flit of the stream is dropped as a flit without a credit.
+  task automatic peer_low_before_credit(port_map_t map);
+    localparam int CREDIT_CYCLE = 6;
+    localparam int EMPTY_CYCLES = 40;
+    longint pulses [PORTS];
+    int pulse_cycle [PORTS];
+    string line = "";
+
+    // Put a one-flit packet of each port on the link pins in cycle 0
+    // Each step acts 50 ps after the edge, after the models have sampled it and before they drive.
+    reset_traffic_settings();
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS / 2);
+    for (int port = 0; port < PORTS; port++) begin
+      int vc = port % VCS;
+      partner[port].send_packet(vc, partner[port].make_packet(vc, map[port] + 8 * (vc % 2), 1));
+      pulses[port] = partner[port].pulses;
+      pulse_cycle[port] = -1;
+    end
+
+    // Drive lnk_peer_up low in the cycle before the credit is due, and note when the pulse comes
+    for (int step = 0; step <= CREDIT_CYCLE + 1; step++) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS / 2);
+      for (int port = 0; port < PORTS; port++) begin
+        if (partner[port].pulses != pulses[port] && pulse_cycle[port] < 0) pulse_cycle[port] = step;
+        pulses[port] = partner[port].pulses;
+        if (step == CREDIT_CYCLE - 2) partner[port].peer_reset(1);
+      end
+    end
+    foreach (pulse_cycle[port]) line = {line, $sformatf(" %0d", pulse_cycle[port])};
+    progress($sformatf("lnk_peer_up low in cycle %0d alone, credit pulses in cycles%s", CREDIT_CYCLE - 1, line));
+
+    // Fill each tile's buffer with one-flit packets on the same VC
+    wait_cycles(30);
+    for (int channel = 0; channel < CHANNELS; channel++) core[channel].drain_on = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      partner[port].length_min = 1;
+      partner[port].length_max = 1;
+      start_traffic(port, map[port], 2, 4'(1 << (port % VCS)));
+    end
+    begin
+      int waited = 0;
+      int empty = 0;
+      while (empty < EMPTY_CYCLES && waited < 1000) begin
+        bit none = 1;
+        @(posedge core_clk);
+        waited++;
+        for (int port = 0; port < PORTS; port++) if (partner[port].holding(port % VCS) != 0) none = 0;
+        empty = none ? empty + 1 : 0;
+      end
+      if (empty < EMPTY_CYCLES) fail("partners still hold credits with every column blocked");
+    end
+    stop_traffic();
+    progress("every partner has sent on all its credits with the columns blocked");
+    for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FRAMING);
+    for (int channel = 0; channel < CHANNELS; channel++) core[channel].drain_on = 1;
+    drain("one-cycle partner reset before a credit pulse");
+    reset_traffic_settings();
   endtask
 
   // Saturating counters
