@@ -15,7 +15,31 @@ and drop) will change with the floorplan, and each table that holds them names
 its layout in its title. Where a table names release 1.2 (commit 3948dc9), its
 figures come from that layout. Release 1.4's figures of timing, clock
 insertion and skew, power and drop are in the run record of release 1.4, and
-its pins in its LEF (Changes in release 1.4).
+its pins in its LEF (Changes in release 1.4). Release 1.5's are in the run
+record of release 1.5.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 keeps release 1.4's outline, tile size, bumps, supply grid,
+clocks, modes, registers and timing budgets at the group's pins, and changes
+the behaviour below (Interface).
+
+- After ``lnk<p>_peer_up`` is low for one cycle, a credit pulse in the cycle
+  in which it is high again counts as held, so a partner that counts it never
+  holds more than ``SKID_DEPTH`` credits of a VC.
+- The idle timer counts only credits whose pulse came three or more cycles
+  earlier, so a partner that registers ``lnk<p>_credit`` is not timed out
+  while the tile owes it credits, at any ``CONTROL.timeout``.
+- The allocator divides a contended output VC into rounds with a set of
+  served tiles beside the waiting set, and a tile outside both sets sees a
+  free output VC while others wait. No tile starves on an output VC, and the
+  bounds are in Interface, Fairness.
+- The design's assertions are off in test mode and until the next core
+  reset. Netlists are not affected.
+- The scan chains keep their ports, clocks and phases, and their register
+  orders change with the new layout. Take the chain definitions, the LEF and
+  the timing views of release 1.5.
 
 Changes in release 1.4
 ----------------------
@@ -404,8 +428,11 @@ Link partner reset (``lnk<p>_peer_up``):
 1. The partner drives ``lnk<p>_peer_up`` low for at least one cycle when it
    resets. The tile closes each open packet with a generated poisoned tail and
    cancels the credits it owes.
-2. The partner raises it holding no credits. The tile returns one credit for
-   each free entry, then one as each older flit leaves.
+2. The partner raises it holding no credits. After a low of one cycle, a pulse
+   on ``lnk<p>_credit`` in the cycle in which it is high again is a credit
+   that the partner holds, and the tile counts it. The tile returns one credit
+   for each free entry not already counted as held, then one as each older
+   flit leaves.
 
 The column channels have no up signal from the switch core toward the group.
 If the switch core is reset, reset the group's core domain with it.

@@ -21,8 +21,10 @@ random data.
 It does not reach inside the design, override its parameters, use DPI or write
 files, and it runs in Verilator as well as in the simulator. Each run has a
 watchdog, reports its progress as it goes, and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The twelve runs together take about 23 seconds of simulation,
-against a budget of 40.
+``BENCH FAIL``. The sign-off command's bench check measured the twelve runs
+together at 45 seconds in the continuous-integration run of commit 8e002c3
+and at 48 seconds in its release run, over its budget of 40, which only slows
+its netlist runs and mutants.
 
 The models follow Interface.
 
@@ -196,7 +198,10 @@ Runs
        ``SERVED_PASS_LIMIT`` packets of another tile on the output VC. Each of
        the two one-flit tiles gets at least 30% of the packets (Interface
        gives 1 to 2), and the output VC carries at least 0.7 flits a cycle
-       (0.75 in Interface).
+       (0.75 in Interface). When tiles 1 and 2 present heads on column 1 in
+       one cycle, so that tile 2 is refused as the only candidate for output
+       VC 2, the head of another tile for that output VC that arrives a cycle
+       later leaves after tile 2's, 48 times with a different late tile in turn.
    * - ``+test=test_mode``
      - ``scan_mode`` high with ``scan_en`` low and the functional clocks held
        high, a core reset through all four scan phases released one phase at
@@ -356,11 +361,9 @@ after each change of the bench.
 Results
 ~~~~~~~
 
-The figures below come from runs on the RTL of commit 36cb649 with the bench
-of commit ee4c631. For each level, ``signoff run CONFIG --only mutants`` and
-``--only lock,design,bench,coverage`` were run on ``signoff/spp_top.toml`` and
-on ``signoff/spp_tile.toml``. The tile is tested
-through the same bench.
+The figures below come from the release run of release 1.5 (commit 8e002c3),
+in which the full sign-off of each level ran the bench, coverage and mutants.
+The tile is tested through the same bench.
 
 .. list-table::
    :header-rows: 1
@@ -371,27 +374,24 @@ through the same bench.
      - Lines
      - Branches
    * - ``spp_top``
-     - 30 of 30 (1 more proved equivalent)
+     - 29 of 30 (1 more proved equivalent)
      - 19 of 20
-     - 100% (690)
-     - 99.6% (249 of 250)
+     - 100% (712)
+     - 99.6% (261 of 262)
    * - ``spp_tile``
      - 29 of 30
      - 18 of 20 (1 set aside)
-     - 100% (476)
-     - 99.5% (189 of 190)
+     - 100% (485)
+     - 99.5% (192 of 193)
 
-Both levels pass the bars. The top's run leaves mutant 96 in the control
-draw, and the tile's run leaves mutant 27 in the draw over all modules and
-mutants 90 and 98 in the control draw. Each is a row of the table of survivors
-below, with the reason why no run can catch it.
-
-The bench of commit 68ee2c9 gave the same figures, except that the top's
-control draw caught 18 of 20 (Mutant 99 of the top, below). The RTL frozen at
-commit f7574b4 with the bench of commit 5f178b2 gave the figures of that bench,
-except in the tile's control draw. With the same draw on that RTL,
-the proof replaced mutant 98 as equivalent, and 19 of the 20 were caught. On
-the RTL of commit 36cb649 the proof does not replace it, and it survives.
+Both levels pass the bars. The top's run leaves mutant 30 in the draw over
+all modules and mutant 96 in the control draw, and the tile's run leaves
+mutant 29 in the draw over all modules and mutants 90 and 98 in the control
+draw. Mutants 96, 29, 90 and 98 are rows of the table of survivors below, with
+the reason why no run can catch them. Mutant 30 of the top holds one bit of a
+head candidate of channel 1 at 0 in the choice of the next ``xb_ready`` after a
+cycle without a grant, so the hold of a refused head winner (Interface,
+Allocator, rule 6) opens the output VC to other tiles.
 
 Mutant 99 of the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -500,7 +500,7 @@ again, but by a margin of one cycle.
 
 No run can catch the survivors below. Each row is an argument, not a test,
 except the row of the tile's mutant 98, which rests on a proof (Proof of tile
-mutant 98, below). Mutants 27 and 90 of the tile's draw change outputs of the
+mutant 98, below). Mutants 29 and 90 of the tile's draw change outputs of the
 tile that the bench reaches only through the group, and the group's ports do
 not show them.
 
@@ -525,7 +525,7 @@ not show them.
        cycles after the access. Interface does not fix when in the handshake
        the access takes place, and a core reset in between makes the answer
        status 1, whose data Interface leaves open.
-   * - ``spp_tile_request``: ``xb_req_ivc[0]`` stuck at 1 (tile, 27)
+   * - ``spp_tile_request``: ``xb_req_ivc[0]`` stuck at 1 (tile, 29)
      - The change is on the tile's ``xb_req_ivc`` pins. The top reads the
        input VC only to match a body or tail request with the input VC that
        holds the lock of its output VC. With bit 0 at 1, input VCs 0 and 1,

@@ -439,13 +439,51 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - 4 H, 0 V
      - pass, three draws
      - die 157,862, cells 6,192
+   * - repaired RTL, tile at 374 rows
+     - e7873ef
+     - top floorplan stopped
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not run
+     - group die 158,132, over 158,000
+   * - repaired RTL, tile at 373 rows
+     - 9c9ce02
+     - routed, sign-off slack passes
+     - tile +27.3, top +15.9 (sign-off)
+     - 0
+     - tile +8.0, top +13.2
+     - 4 H, 0 V
+     - tile seeds 2 and 3, top seeds 2 and 3 pass
+     - flat skew 96.6 / 65.2
+   * - release 1.5, tile
+     - 8e002c3
+     - routed GDS, SIGNOFF PASS
+     - +27.3 (sign-off)
+     - 0
+     - +8.0
+     - not counted
+     - pass, three draws
+     - die 11,743, cells 5,717, hold buffers 1.05%
+   * - release 1.5, top
+     - 8e002c3
+     - routed GDS, SIGNOFF PASS
+     - +15.9 (sign-off)
+     - 0
+     - +13.2
+     - 4 H, 0 V
+     - pass, three draws
+     - die 157,862, cells 6,617
 
 Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst,
 top_signoff.rst, vt_and_hold.rst, top_setup.rst, release_1.1.rst, outline_1.2.rst, clock_and_supply_1.2.rst,
-release_1.2.rst, release_1.3.rst and release_1.4.rst. The sign-off lines of release 1.4's release run are in
-spp_tile_signoff.txt and spp_top_signoff.txt and its figures in signoff.csv; those of release 1.2 are in
+release_1.2.rst, release_1.3.rst, release_1.4.rst and release_1.5.rst. The sign-off lines of release 1.5's
+release run are in spp_tile_signoff.txt and spp_top_signoff.txt and its figures in signoff.csv; those of
+release 1.4 are in spp_tile_signoff_1.4.txt and spp_top_signoff_1.4.txt, with its figures in signoff.csv at
+commit e652ea2; those of release 1.2 are in
 spp_tile_signoff_1.2.txt and spp_top_signoff_1.2.txt, and those of the release 1.3 ECO in
 spp_tile_eco_signoff.txt and spp_top_eco_signoff.txt (the figures of release 1.3's run are in signoff.csv at
 commit aeeba8a's record, 32437c7). Those of the outline of release 1.2 are in outline_1.2_signoff.txt and
 outline_1.2_signoff.csv. spp_tile_eco_cells.png shows release 1.3's ECO cells on its routed tile.
-spp_top_spine_use.png is the spine map of release 1.4's final global route.
+spp_top_spine_use.png is the spine map of release 1.5's final global route.
