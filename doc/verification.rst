@@ -201,7 +201,7 @@ Runs
        (0.75 in Interface). When tiles 1 and 2 present heads on column 1 in
        one cycle, so that tile 2 is refused as the only candidate for output
        VC 2, the head of another tile for that output VC that arrives a cycle
-       later leaves after tile 2's, 48 times with a different late tile in turn.
+       later leaves after tile 2's, 24 times with a different late tile in turn.
    * - ``+test=test_mode``
      - ``scan_mode`` high with ``scan_en`` low and the functional clocks held
        high, a core reset through all four scan phases released one phase at

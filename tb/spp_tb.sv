@@ -1936,6 +1936,70 @@ module spp_tb;
     reset_traffic_settings();
   endtask
 
+  // Tiles 1 and 2 present heads on column 1 in one cycle, tile 1 for output
+  // VC 0 and tile 2 for output VC 2, where tile 2 is the only candidate. The
+  // channel round robin puts tile 1 first, so tile 2 is refused as the head
+  // winner. A third tile's head for output VC 2 arrives one cycle after the
+  // others and can first be requested in tile 2's ignored cycle. The third
+  // tile changes each time so that it is never served there when tile 2 is
+  // refused.
+  task automatic refused_winner_keeps_vc();
+    localparam int CHANNEL = 1;
+    localparam int WINNER_GROUP = 17;
+    localparam int OTHER_GROUP = 9;
+    localparam int TRIALS = 24;
+    int late_tiles [6] = '{3, 4, 5, 6, 7, 0};
+    int refused = 0;
+
+    progress("phase refused head winner: tiles 1 and 2 on column 1, another tile one cycle later");
+    set_route(1, OTHER_GROUP, route_entry(1, CHANNEL, 0));
+    set_route(2, WINNER_GROUP, route_entry(1, CHANNEL, 2));
+    foreach (late_tiles[index]) set_route(late_tiles[index], WINNER_GROUP, route_entry(1, CHANNEL, 2));
+
+    // Leave the channel round robin past tile 0
+    send_alone(0, CHANNEL, 2);
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int late = late_tiles[trial % 6];
+      int tiles [3] = '{1, 2, late};
+      longint earlier [3];
+      int waited = 0;
+      bit done = 0;
+      foreach (tiles[index]) earlier[index] = board.delivered_port[tiles[index]];
+
+      // Send two heads in one cycle and the late one in the next
+      @(posedge core_clk);
+      partner[1].send_packet(0, partner[1].make_packet(0, OTHER_GROUP, 1));
+      partner[2].send_packet(0, partner[2].make_packet(0, WINNER_GROUP, 1));
+      @(posedge core_clk);
+      partner[late].send_packet(0, partner[late].make_packet(0, WINNER_GROUP, 1));
+
+      while (!done && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+        done = 1;
+        foreach (tiles[index]) if (board.delivered_port[tiles[index]] == earlier[index]) done = 0;
+      end
+
+      // Judge the order on the column pins
+      if (!done) begin
+        fail($sformatf("refused head winner, trial %0d: heads of ports 1, 2 and %0d not delivered in 100 cycles",
+                       trial, late));
+      end else begin
+        if (board.delivered_at[1] < board.delivered_at[2]) refused++;
+        else
+          fail($sformatf("refused head winner, trial %0d: port 1's head left in cycle %0d, not before port 2's in cycle %0d",
+                         trial, board.delivered_at[1], board.delivered_at[2]));
+        if (board.delivered_at[late] <= board.delivered_at[2])
+          fail($sformatf("refused head winner, trial %0d: port %0d's head on column 1 VC 2 left in cycle %0d, before refused port 2's in cycle %0d",
+                         trial, late, board.delivered_at[late], board.delivered_at[2]));
+      end
+      wait_cycles(4);
+    end
+    drain("refused head winner");
+    progress($sformatf("refused head winner: port 2 refused behind port 1 in %0d of %0d trials", refused, TRIALS));
+  endtask
+
   task automatic run_allocation();
     bring_up();
     every_tile_on_one_channel();
@@ -1949,6 +2013,7 @@ module spp_tb;
     short_packets_on_one_vc();
     late_tile_on_one_vc();
     one_flit_pair_on_one_vc();
+    refused_winner_keeps_vc();
     for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
   endtask
 
