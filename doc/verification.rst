@@ -22,9 +22,9 @@ It does not reach inside the design, override its parameters, use DPI or write
 files, and it runs in Verilator as well as in the simulator. Each run has a
 watchdog, reports its progress as it goes, and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The sign-off command's bench check measured the twelve runs
-together at 45 seconds in the continuous-integration run of commit 8e002c3
-and at 48 seconds in its release run, over its budget of 40, which only slows
-its netlist runs and mutants.
+together at 53 seconds in the continuous-integration run of commit eb02479
+(48 seconds in the release run of commit 8e002c3), over its budget of 40,
+which only slows its netlist runs and mutants.
 
 The models follow Interface.
 
@@ -391,7 +391,11 @@ draw. Mutants 96, 29, 90 and 98 are rows of the table of survivors below, with
 the reason why no run can catch them. Mutant 30 of the top holds one bit of a
 head candidate of channel 1 at 0 in the choice of the next ``xb_ready`` after a
 cycle without a grant, so the hold of a refused head winner (Interface,
-Allocator, rule 6) opens the output VC to other tiles.
+Allocator, rule 6) opens the output VC to other tiles. The allocation run's
+last phase, added at commit eb02479, catches it (a refused head winner on
+column 1 VC 2, in the table of runs). The top's bench, coverage and mutant
+check in the continuous-integration run of that commit then caught 30 of 30
+(1 more proved equivalent) and 19 of 20, with mutant 96 left.
 
 Mutant 99 of the top
 ~~~~~~~~~~~~~~~~~~~~

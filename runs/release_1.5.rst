@@ -242,6 +242,21 @@ Continuous integration
 ``.ci/run`` passed on a clean clone of commit 8e002c3 with an empty HOME and an empty build folder, in
 810 s.
 
+Mutant 30 of the top
+--------------------
+
+The top's draw over all modules left mutant 30 in this run: bit 18 of channel 1's head candidates (output
+VC 2, tile 2) stuck at 0 in the choice of the next ``xb_ready`` after a cycle without a grant, so a refused
+head winner's hold opens the output VC to other tiles. Commit eb02479 adds a phase to the allocation run in
+which that head is refused behind tile 1 while another tile asks in its ignored cycle. On a copy of the RTL
+with that bit held at 0 the phase fails in its first trial, in Verilator and in the simulator::
+
+    ERROR cycle 56907: refused head winner, trial 0: port 3's head on column 1 VC 2 left in cycle 56906, before refused port 2's in cycle 56907
+
+``.ci/run`` on a clean clone of eb02479 then passed, and its run of the top's bench, coverage and mutants
+caught 30 of 30 (1 more proved equivalent) and 19 of 20, with mutant 96 left. The commit changes only the
+bench, so the layouts of this run stand.
+
 Not checked
 -----------
 

@@ -84,7 +84,9 @@ Open items stand in `signoff/pending` with their figures and causes. Also open, 
   of `peer_up_q` in tile 0's front). The verification plan argues for each why the group's ports cannot
   show it. The tile's mutant 98 (the register block's `flit_in_t3` stuck at 1) is proved equivalent on the
   whole tile by `make prove-mutants`. The top's mutant 30 (one bit of a head candidate of channel 1 stuck
-  at 0, which breaks the hold of a refused head winner) survived the release run's bench.
+  at 0, which breaks the hold of a refused head winner) survived the release run's bench. A phase added to
+  the allocation run at commit eb02479 catches it: the top's bench, coverage and mutant check in CI on that
+  commit caught 30 of 30 and 19 of 20. That commit changes only the bench, not the layouts.
 
 ## Releases
 
