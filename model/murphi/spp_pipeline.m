@@ -7,45 +7,54 @@
 -- and the data. A packet has one or two flits, its tail is buffered by the
 -- time its head is granted, and an input VC holds one packet at a time, so a
 -- tile streams two-flit packets back to back on one output VC by alternating
--- its two VCs. Late tails took the state count past a five-minute run, and
+-- its VCs. Late tails took the state count past a five-minute run, and
 -- the message model covers them. A tile sees its grant one cycle after its
 -- request and pops the entry then, which the model does at the grant,
--- because the tile's next request already counts the entry as gone.
+-- because the tile's next request already counts the entry as gone. For the
+-- same reason the tile's speculative VC order is its order of real grants
+-- whenever its next request counts.
 
 const
   TILE_COUNT: 3;
+  VC_COUNT: 2;
+  OUTPUT_VC_COUNT: 2;
   CORE_DEPTH: 2;
-  WAIT_BOUND: 4;
-  REPEAT_BOUND: 2;
   STALL_BOUND: 5;
+  WAIT_BOUND: 2;
+  REPEAT_BOUND: 2;
+  PACKET_BOUND: 1;
+  OWN_VC_BOUND: 1;
+  -- Set false for the waiting sets without age order, with served sets and
+  -- the hold of a refused head winner.
+  AGE_ORDER: true;
+  -- Set false for the tile's VC pointer, which stays on the picked VC and
+  -- moves past it at its grant, in place of the least recently granted VC.
+  OLDEST_VC_FIRST: true;
   -- Set true for the earlier rules: xb_ready registered from the locks and
   -- credits before the cycle's grant, one round robin for the channel, and
   -- neither waiting sets nor priority for refused tiles.
   EARLIER_RULES: false;
-  -- Set false to drop one of the later rules on its own.
-  WAITING_SETS: true;
-  REFUSED_FIRST: true;
-  REFUSED_HOLD: true;
-  -- Set false for the rules without served sets: a free output VC is open
-  -- to the waiting tiles alone while any tile waits, and every refused head
-  -- joins.
+  -- Without age order, set false to drop the served sets or the hold.
   SERVED_SETS: true;
+  REFUSED_HOLD: true;
   -- Set 1 for a single bit of refusal priority.
   REFUSAL_LIMIT: 3;
-  -- Set false to leave out one of the fairness checks of tile 0.
-  WAIT_CHECK: true;
-  REPEAT_CHECK: true;
-  PACKET_CHECK: true;
-  -- Packets of one other tile while tile 0 waits, when tile 0 was outside
-  -- or inside the served set at the start of the wait.
-  WAITING_PACKET_BOUND: 1;
-  SERVED_PACKET_BOUND: 2;
-  -- Set true to start the wait when the head reaches its input VC, which
-  -- also counts a tile that is never shown the output VC and so never asks.
+  -- Set true to check one bound.
+  WAIT_CHECK: false;
+  REPEAT_CHECK: false;
+  PACKET_CHECK: false;
+  ALTERNATION_CHECK: false;
+  OWN_VC_CHECK: false;
+  -- Set true to start the packet count when the head reaches its input VC,
+  -- which also counts a tile that is not shown the output VC and so never
+  -- asks.
   WAIT_FROM_ARRIVAL: false;
   -- Set true to let tile 0 or tile 1 hold one packet at a time.
   TILE_0_ONE_PACKET: false;
   TILE_1_ONE_PACKET: false;
+  -- Set true to keep tile 0's input VCs off a single output VC, so that with
+  -- three VCs one goes to one output VC and two to the other.
+  TILE_0_SPLIT: false;
   -- Tiles from ONE_FLIT_FIRST to ONE_FLIT_LAST also send one-flit packets.
   ONE_FLIT_FIRST: 0;
   ONE_FLIT_LAST: 2;
@@ -55,15 +64,18 @@ const
 
 type
   Tile: 0..TILE_COUNT - 1;
-  InputVc: scalarset(2);
-  OutputVc: scalarset(2);
+  InputVc: scalarset(VC_COUNT);
+  OutputVc: scalarset(OUTPUT_VC_COUNT);
+  VcAge: 0..VC_COUNT - 1;
+  Place: 0..TILE_COUNT;
   CoreFill: 0..CORE_DEPTH;
   FlightStage: 0..2;
   WaitCount: 0..WAIT_BOUND;
   RepeatCount: 0..REPEAT_BOUND;
   RefusalCount: 0..REFUSAL_LIMIT;
   StallCount: 0..STALL_BOUND;
-  PacketCount: 0..SERVED_PACKET_BOUND;
+  PacketCount: 0..PACKET_BOUND;
+  OwnCount: 0..OWN_VC_BOUND;
 
   InputState: record
     waiting: boolean;
@@ -80,8 +92,12 @@ type
     route: OutputVc;
   end;
 
+  -- The age of a VC is 0 for the least recently granted one. The pointer
+  -- takes its place when OLDEST_VC_FIRST is false. A refused request stays
+  -- in place through the ignored cycle.
   TileState: record
     vc: array [InputVc] of InputState;
+    age: array [InputVc] of VcAge;
     pointer: InputVc;
     xb_ready: array [OutputVc] of boolean;
     request: Request;
@@ -101,8 +117,7 @@ type
 
   PacketWait: record
     active: boolean;
-    vc: InputVc;
-    served: boolean;
+    route: OutputVc;
   end;
 
 var
@@ -114,24 +129,32 @@ var
   credit_reg: array [OutputVc] of boolean;
   channel_pointer: Tile;
   head_pointer: array [OutputVc] of Tile;
-  waiting_set: array [OutputVc] of array [Tile] of boolean;
+  -- The place of each tile in the waiting set: 0 outside, 1 for the front.
+  -- Without age order every member has place 1.
+  waiting_set: array [OutputVc] of array [Tile] of Place;
   served_set: array [OutputVc] of array [Tile] of boolean;
   refusals: array [Tile] of RefusalCount;
-  -- The refused head winner of the last cycle, and the tile that xb_ready
-  -- reserves each free output VC for.
+  -- Without age order, the refused head winner of the last cycle, and the
+  -- tile that xb_ready reserves each free output VC for.
   hold: array [OutputVc] of Holder;
   reserve: array [OutputVc] of Holder;
   -- Checkers: the packet open at the switch core on each output VC, the
-  -- grants and head grants to other tiles while tile 0 waits, and the cycles
-  -- without a grant.
+  -- grants and head grants to other tiles while tile 0 waits, the last head
+  -- granted on each output VC with the tiles that waited then, the head
+  -- grants to tile 0's other VCs while a head of tile 0 waits, and the
+  -- cycles without a grant.
   -- Tiles differ only by their place in the round robins, and every start
-  -- position is a start state, so tile 0 stands for all three.
+  -- position of the channel and head round robins is a start state, so tile
+  -- 0 stands for every tile.
   column: array [OutputVc] of Owner;
   passed: array [InputVc] of WaitCount;
   watched: Request;
   repeats: array [Tile] of RepeatCount;
   packet_wait: PacketWait;
   packets: array [Tile] of PacketCount;
+  last_head: array [OutputVc] of Holder;
+  rivals: array [OutputVc] of array [Tile] of boolean;
+  own_passes: array [InputVc] of array [InputVc] of OwnCount;
   stall: StallCount;
 
 -- Helpers
@@ -144,14 +167,22 @@ begin
   return t + 1;
 end;
 
-function OtherVc(v: InputVc): InputVc;
+function NextVc(v: InputVc): InputVc;
+var found: boolean;
 begin
+  found := false;
   for u: InputVc do
-    if u != v then
+    if found then
       return u;
     end;
+    if u = v then
+      found := true;
+    end;
   end;
-  error "an input VC has no partner VC";
+  for u: InputVc do
+    return u;
+  end;
+  error "an input VC has no successor";
 end;
 
 function IsOwner(owner: Owner; t: Tile; v: InputVc): boolean;
@@ -184,8 +215,7 @@ end;
 procedure EndPacketWait();
 begin
   packet_wait.active := false;
-  undefine packet_wait.vc;
-  undefine packet_wait.served;
+  undefine packet_wait.route;
   for k: Tile do
     packets[k] := 0;
   end;
@@ -200,25 +230,42 @@ begin
          & (!a.head | a.single = b.single);
 end;
 
+function Members(x: OutputVc): Place;
+var n: Place;
+begin
+  n := 0;
+  for k: Tile do
+    if waiting_set[x][k] != 0 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function SetEmpty(x: OutputVc): boolean;
 begin
-  return forall k: Tile do !waiting_set[x][k] end;
+  return forall k: Tile do waiting_set[x][k] = 0 end;
 end;
 
 function OthersWait(x: OutputVc; t: Tile): boolean;
 begin
-  return exists k: Tile do k != t & waiting_set[x][k] end;
+  return exists k: Tile do k != t & waiting_set[x][k] != 0 end;
 end;
 
-function OpenTo(x: OutputVc; t: Tile): boolean;
+-- A free output VC with a credit takes a head of this tile
+function Candidate(x: OutputVc; t: Tile): boolean;
 begin
+  if AGE_ORDER then
+    return SetEmpty(x) | waiting_set[x][t] = 1;
+  end;
   if reserve[x].held then
     return reserve[x].tile = t;
   end;
-  return !WAITING_SETS | EARLIER_RULES | SetEmpty(x) | waiting_set[x][t]
-         | (SERVED_SETS & !served_set[x][t]);
+  return SetEmpty(x) | waiting_set[x][t] != 0 | (SERVED_SETS & !served_set[x][t]);
 end;
 
+-- With age order a free output VC is shown to every tile but the members
+-- behind the front, so a tile outside the set can ask and join it.
 function ReadyBit(x: OutputVc; t: Tile): boolean;
 begin
   if credits[x] = 0 then
@@ -227,25 +274,112 @@ begin
   if lock[x].held then
     return lock[x].tile = t;
   end;
-  return OpenTo(x, t);
+  if AGE_ORDER then
+    return waiting_set[x][t] <= 1;
+  end;
+  return Candidate(x, t);
 end;
 
 -- A VC is ready when its output VC shows ready and, for a head, no other VC
 -- of the same tile holds that output VC.
 function VcReady(t: Tile; v: InputVc): boolean;
-var u: InputVc;
 begin
   alias s: tile[t].vc[v] do
     if !s.waiting | !tile[t].xb_ready[s.route] then
       return false;
     end;
     if s.head then
-      u := OtherVc(v);
-      return !(tile[t].vc[u].waiting & !tile[t].vc[u].head
-               & tile[t].vc[u].route = s.route);
+      return !exists u: InputVc do
+        u != v & tile[t].vc[u].waiting & !tile[t].vc[u].head
+        & tile[t].vc[u].route = s.route
+      end;
     end;
     return true;
   end;
+end;
+
+procedure MakeRecent(k: Tile; v: InputVc);
+begin
+  for u: InputVc do
+    if tile[k].age[u] > tile[k].age[v] then
+      tile[k].age[u] := tile[k].age[u] - 1;
+    end;
+  end;
+  tile[k].age[v] := VC_COUNT - 1;
+end;
+
+-- Pick the next request of a tile whose request counted or was ignored
+procedure PickRequest(k: Tile);
+var found: boolean;
+    pick: InputVc;
+    v: InputVc;
+begin
+  ClearRequest(tile[k].request);
+  tile[k].ignored := false;
+  found := false;
+  undefine pick;
+  if OLDEST_VC_FIRST then
+    for u: InputVc do
+      if VcReady(k, u) & (!found | tile[k].age[u] < tile[k].age[pick]) then
+        found := true;
+        pick := u;
+      end;
+    end;
+  else
+    v := tile[k].pointer;
+    for n: InputVc do
+      if !found & VcReady(k, v) then
+        found := true;
+        pick := v;
+      end;
+      v := NextVc(v);
+    end;
+    if found then
+      tile[k].pointer := pick;
+    end;
+  end;
+  if found then
+    alias r: tile[k].request do
+    alias s: tile[k].vc[pick] do
+      r.valid := true;
+      r.vc := pick;
+      r.head := s.head;
+      r.route := s.route;
+      if s.head then
+        r.single := s.single;
+      end;
+    end;
+    end;
+  end;
+end;
+
+procedure ResetTile(k: Tile);
+var n: VcAge;
+begin
+  n := 0;
+  undefine tile[k].pointer;
+  for v: InputVc do
+    tile[k].vc[v].waiting := false;
+    undefine tile[k].vc[v].head;
+    undefine tile[k].vc[v].single;
+    undefine tile[k].vc[v].route;
+    if OLDEST_VC_FIRST then
+      tile[k].age[v] := n;
+      if n < VC_COUNT - 1 then
+        n := n + 1;
+      end;
+    else
+      undefine tile[k].age[v];
+      if isundefined(tile[k].pointer) then
+        tile[k].pointer := v;
+      end;
+    end;
+  end;
+  for x: OutputVc do
+    tile[k].xb_ready[x] := true;
+  end;
+  ClearRequest(tile[k].request);
+  tile[k].ignored := false;
 end;
 
 -- Link side delivers a head
@@ -256,6 +390,9 @@ ruleset t: Tile; v: InputVc; w: OutputVc; single: boolean do
     & (!single | (t >= ONE_FLIT_FIRST & t <= ONE_FLIT_LAST))
     & !(TILE_0_ONE_PACKET & t = 0 & exists u: InputVc do tile[0].vc[u].waiting end)
     & !(TILE_1_ONE_PACKET & t = 1 & exists u: InputVc do tile[1].vc[u].waiting end)
+    & !(TILE_0_SPLIT & t = 0 & forall u: InputVc do
+          u = v | (tile[0].vc[u].waiting & tile[0].vc[u].route = w)
+        end)
   ==>
   begin
     tile[t].vc[v].waiting := true;
@@ -280,8 +417,8 @@ var counted: array [Tile] of boolean;
     t: Tile;
     old_lock: array [OutputVc] of Owner;
     old_credits: array [OutputVc] of CoreFill;
-    old_waiting: array [OutputVc] of array [Tile] of boolean;
-    watched_route: OutputVc;
+    old_waiting: array [OutputVc] of array [Tile] of Place;
+    old_head_pointer: array [OutputVc] of Tile;
     keep_watch: boolean;
     used: boolean;
     granted_route: OutputVc;
@@ -289,10 +426,10 @@ begin
   old_lock := lock;
   old_credits := credits;
   old_waiting := waiting_set;
+  old_head_pointer := head_pointer;
   undefine head_tile;
   undefine winner;
   undefine granted_route;
-  undefine watched_route;
 
   -- Take the requests that count this cycle
   for k: Tile do
@@ -317,7 +454,7 @@ begin
       for n: Tile do
         if !head_found[x] & counted[t] then
           alias r: tile[t].request do
-            if r.head & r.route = x & !lock[x].held & credits[x] > 0 & OpenTo(x, t) then
+            if r.head & r.route = x & !lock[x].held & credits[x] > 0 & Candidate(x, t) then
               head_found[x] := true;
               head_tile[x] := t;
             end;
@@ -370,8 +507,7 @@ begin
   if WAIT_CHECK & winner_found & winner != 0 then
     for v: InputVc do
       if tile[0].vc[v].waiting & tile[0].vc[v].route = tile[winner].request.route
-         & ((tile[0].request.valid & tile[0].request.vc = v)
-            | (tile[0].ignored & tile[0].pointer = v)) then
+         & tile[0].request.valid & tile[0].request.vc = v then
         assert passed[v] < WAIT_BOUND "tile 0 passed too often on its output VC";
         passed[v] := passed[v] + 1;
       end;
@@ -403,51 +539,78 @@ begin
   end;
 
   -- Count head grants to each other tile while tile 0 waits for an output VC
-  -- The wait starts at tile 0's first counted head request and ends at its
-  -- head grant or at a request for its other VC. A packet that holds the
-  -- lock at the start counts for its tile.
+  -- The wait starts at tile 0's first counted head request and ends at a
+  -- head grant of tile 0 on that output VC or at a request of tile 0 for
+  -- another output VC. A packet that holds the lock at the start counts for
+  -- its tile.
   if PACKET_CHECK then
     alias r: tile[0].request do
-      if counted[0] & packet_wait.active & r.vc != packet_wait.vc then
+      if counted[0] & packet_wait.active & r.route != packet_wait.route then
         EndPacketWait();
       end;
       if !packet_wait.active then
         if WAIT_FROM_ARRIVAL then
           for v: InputVc do
             if !packet_wait.active & tile[0].vc[v].waiting & tile[0].vc[v].head
-               & !(counted[0] & r.vc != v) then
+               & !(counted[0] & r.route != tile[0].vc[v].route) then
               packet_wait.active := true;
-              packet_wait.vc := v;
+              packet_wait.route := tile[0].vc[v].route;
             end;
           end;
         elsif counted[0] & r.head then
           packet_wait.active := true;
-          packet_wait.vc := r.vc;
+          packet_wait.route := r.route;
         end;
         if packet_wait.active then
-          watched_route := tile[0].vc[packet_wait.vc].route;
-          packet_wait.served := served_set[watched_route][0];
-          if lock[watched_route].held & lock[watched_route].tile != 0 then
-            packets[lock[watched_route].tile] := 1;
+          alias x: packet_wait.route do
+            if lock[x].held & lock[x].tile != 0 then
+              packets[lock[x].tile] := 1;
+            end;
           end;
         end;
       end;
     end;
-    if packet_wait.active then
-      watched_route := tile[0].vc[packet_wait.vc].route;
-      if winner_found & winner != 0 & tile[winner].request.head
-         & tile[winner].request.route = watched_route then
-        if packet_wait.served then
-          assert packets[winner] < SERVED_PACKET_BOUND
-            "another tile passed tile 0 too often from the served set";
-        else
-          assert packets[winner] < WAITING_PACKET_BOUND
-            "another tile passed tile 0 too often from the waiting set";
-        end;
+    if packet_wait.active & winner_found & tile[winner].request.head
+       & tile[winner].request.route = packet_wait.route then
+      if winner = 0 then
+        EndPacketWait();
+      else
+        assert packets[winner] < PACKET_BOUND
+          "another tile granted too many packets while tile 0 waits";
         packets[winner] := packets[winner] + 1;
       end;
-      if winner_found & winner = 0 & tile[0].request.vc = packet_wait.vc then
-        EndPacketWait();
+    end;
+  end;
+
+  -- Check that a tile takes no two heads in a row while another tile waits
+  if ALTERNATION_CHECK & winner_found & tile[winner].request.head then
+    alias x: tile[winner].request.route do
+      assert !(last_head[x].held & last_head[x].tile = winner
+               & exists k: Tile do rivals[x][k] end)
+        "a tile granted two heads in a row while another tile waits";
+      last_head[x].held := true;
+      last_head[x].tile := winner;
+      for k: Tile do
+        rivals[x][k] := k != winner & exists v: InputVc do
+          tile[k].vc[v].waiting & tile[k].vc[v].head & tile[k].vc[v].route = x
+        end;
+      end;
+    end;
+  end;
+
+  -- Count head grants to each other VC of tile 0 while a head of tile 0 waits
+  if OWN_VC_CHECK & winner_found & winner = 0 & tile[0].request.head then
+    alias u: tile[0].request.vc do
+      for v: InputVc do
+        if v != u & tile[0].vc[v].waiting & tile[0].vc[v].head
+           & tile[0].vc[v].route = tile[0].request.route then
+          assert own_passes[v][u] < OWN_VC_BOUND
+            "an input VC passed too often by another VC of its tile";
+          own_passes[v][u] := own_passes[v][u] + 1;
+        end;
+      end;
+      for v: InputVc do
+        own_passes[u][v] := 0;
       end;
     end;
   end;
@@ -460,7 +623,7 @@ begin
     stall := stall + 1;
   end;
 
-  -- Apply the grant to lock, credit, pointers and column
+  -- Apply the grant to lock, credit, pointers, waiting set and column
   if winner_found then
     alias r: tile[winner].request do
     alias s: tile[winner].vc[r.vc] do
@@ -478,7 +641,14 @@ begin
         if !EARLIER_RULES then
           head_pointer[r.route] := NextTile(winner);
         end;
-        waiting_set[r.route][winner] := false;
+        if AGE_ORDER & waiting_set[r.route][winner] != 0 then
+          for k: Tile do
+            if waiting_set[r.route][k] > waiting_set[r.route][winner] then
+              waiting_set[r.route][k] := waiting_set[r.route][k] - 1;
+            end;
+          end;
+        end;
+        waiting_set[r.route][winner] := 0;
         if r.single then
           s.waiting := false;
           undefine s.head;
@@ -510,10 +680,10 @@ begin
 
   -- Hold a free output VC for its refused head winner
   -- The reservation covers the ignored cycle and the repeated request after
-  -- it, and a grant on the output VC ends it.
+  -- it, and a grant on the output VC ends it. Age order implies it.
   for x: OutputVc do
     used := winner_found & granted_route = x;
-    if used | !REFUSED_HOLD then
+    if used | !REFUSED_HOLD | AGE_ORDER then
       FreeHolder(reserve[x]);
     elsif head_found[x] then
       reserve[x].held := true;
@@ -521,26 +691,41 @@ begin
     else
       reserve[x] := hold[x];
     end;
-    if !used & head_found[x] & REFUSED_HOLD then
+    if !used & head_found[x] & REFUSED_HOLD & !AGE_ORDER then
       hold[x] := reserve[x];
     else
       FreeHolder(hold[x]);
     end;
   end;
 
-  -- Record refused requests
-  -- A served tile stays out of a waiting set that has members, so it cannot
-  -- pass a waiting tile twice.
+  -- Add refused heads to the waiting sets
+  -- Tiles that join in one cycle are placed in the order of the head round
+  -- robin from its pointer at the start of the cycle. Without age order a
+  -- served tile stays out of a set that has members, so it cannot pass a
+  -- waiting tile twice.
+  if !EARLIER_RULES then
+    for x: OutputVc do
+      t := old_head_pointer[x];
+      for n: Tile do
+        if counted[t] & !granted[t] & tile[t].request.head & tile[t].request.route = x then
+          if AGE_ORDER then
+            if waiting_set[x][t] = 0 then
+              waiting_set[x][t] := Members(x) + 1;
+            end;
+          elsif !(SERVED_SETS & served_set[x][t]
+                  & exists j: Tile do old_waiting[x][j] != 0 end) then
+            waiting_set[x][t] := 1;
+          end;
+        end;
+        t := NextTile(t);
+      end;
+    end;
+  end;
+
+  -- Count refusals in a row
   for k: Tile do
     if counted[k] then
-      alias r: tile[k].request do
-        if !granted[k] & r.head & WAITING_SETS & !EARLIER_RULES
-           & !(SERVED_SETS & served_set[r.route][k]
-               & exists j: Tile do old_waiting[r.route][j] end) then
-          waiting_set[r.route][k] := true;
-        end;
-      end;
-      if !REFUSED_FIRST | EARLIER_RULES | !eligible[k] | granted[k] then
+      if EARLIER_RULES | !eligible[k] | granted[k] then
         refusals[k] := 0;
       elsif refusals[k] < REFUSAL_LIMIT then
         refusals[k] := refusals[k] + 1;
@@ -551,9 +736,9 @@ begin
   -- Add the head winner to the served set
   -- A grant that takes the last tile out of the waiting set starts a new
   -- round with the granted tile alone.
-  if SERVED_SETS & winner_found & tile[winner].request.head then
+  if SERVED_SETS & !AGE_ORDER & !EARLIER_RULES & winner_found & tile[winner].request.head then
     alias x: tile[winner].request.route do
-      if (exists j: Tile do old_waiting[x][j] end) & SetEmpty(x) then
+      if (exists j: Tile do old_waiting[x][j] != 0 end) & SetEmpty(x) then
         for k: Tile do
           served_set[x][k] := false;
         end;
@@ -563,36 +748,23 @@ begin
   end;
 
   -- Compute the next request of each tile
+  -- A refused tile asked as if granted, so the top ignores its next request,
+  -- and its VC order stays as the real grants left it.
   for k: Tile do
-    alias p: tile[k].pointer do
-      if counted[k] & !granted[k] then
-        -- The tile asked as if granted, so the top ignores its next request
-        -- and the pointer stays on the refused VC.
-        p := tile[k].request.vc;
-        ClearRequest(tile[k].request);
-        tile[k].ignored := true;
-      else
-        if granted[k] then
-          p := OtherVc(tile[k].request.vc);
-        end;
-        ClearRequest(tile[k].request);
-        tile[k].ignored := false;
-        if VcReady(k, p) then
-          tile[k].request.valid := true;
-          tile[k].request.vc := p;
-        elsif VcReady(k, OtherVc(p)) then
-          p := OtherVc(p);
-          tile[k].request.valid := true;
-          tile[k].request.vc := p;
-        end;
-        if tile[k].request.valid then
-          tile[k].request.head := tile[k].vc[p].head;
-          tile[k].request.route := tile[k].vc[p].route;
-          if tile[k].vc[p].head then
-            tile[k].request.single := tile[k].vc[p].single;
-          end;
+    if counted[k] & !granted[k] then
+      if !OLDEST_VC_FIRST then
+        tile[k].pointer := tile[k].request.vc;
+      end;
+      tile[k].ignored := true;
+    else
+      if granted[k] then
+        if OLDEST_VC_FIRST then
+          MakeRecent(k, tile[k].request.vc);
+        else
+          tile[k].pointer := NextVc(tile[k].request.vc);
         end;
       end;
+      PickRequest(k);
     end;
   end;
 
@@ -623,35 +795,28 @@ begin
 end;
 
 -- Start idle from any round robin position
+-- Every tile starts with its VCs in reset order, and traffic reaches the
+-- other orders.
 
-ruleset c: Tile; h: Tile; p0: InputVc; p1: InputVc; p2: InputVc do
+ruleset c: Tile; h: Tile do
   startstate "idle, credits returned"
   begin
     for k: Tile do
-      for v: InputVc do
-        tile[k].vc[v].waiting := false;
-        undefine tile[k].vc[v].head;
-        undefine tile[k].vc[v].single;
-        undefine tile[k].vc[v].route;
-      end;
+      ResetTile(k);
       for x: OutputVc do
-        tile[k].xb_ready[x] := true;
-        waiting_set[x][k] := false;
+        waiting_set[x][k] := 0;
         served_set[x][k] := false;
+        rivals[x][k] := false;
       end;
-      ClearRequest(tile[k].request);
-      tile[k].ignored := false;
       refusals[k] := 0;
       repeats[k] := 0;
     end;
-    tile[0].pointer := p0;
-    tile[1].pointer := p1;
-    tile[2].pointer := p2;
     channel_pointer := c;
     for x: OutputVc do
       head_pointer[x] := h;
       FreeHolder(hold[x]);
       FreeHolder(reserve[x]);
+      FreeHolder(last_head[x]);
       FreeOwner(lock[x]);
       FreeOwner(column[x]);
       credits[x] := CORE_DEPTH;
@@ -663,6 +828,9 @@ ruleset c: Tile; h: Tile; p0: InputVc; p1: InputVc; p2: InputVc do
     end;
     for v: InputVc do
       passed[v] := 0;
+      for u: InputVc do
+        own_passes[v][u] := 0;
+      end;
     end;
     ClearRequest(watched);
     EndPacketWait();
@@ -691,6 +859,13 @@ invariant "lock held exactly while its input VC owes a tail"
       = (tile[k].vc[v].waiting & !tile[k].vc[v].head & tile[k].vc[v].route = x)
   end end end;
 
+invariant "waiting set places run from the front without gaps"
+  !AGE_ORDER
+  | forall x: OutputVc do forall k: Tile do
+      waiting_set[x][k] <= Members(x)
+      & (waiting_set[x][k] != 0 -> forall j: Tile do j = k | waiting_set[x][j] != waiting_set[x][k] end)
+    end end;
+
 -- Bounds reached
 
 cover "tile 0 passed the full bound on its output VC"
@@ -699,28 +874,37 @@ cover "tile 0 passed the full bound on its output VC"
 cover "another tile granted the full bound while tile 0 stays eligible"
   !REPEAT_CHECK | exists k: Tile do repeats[k] = REPEAT_BOUND end;
 
-cover "another tile passed tile 0 the full bound from the waiting set"
+cover "another tile granted the full packet bound while tile 0 waits"
   !PACKET_CHECK
-  | (packet_wait.active & !packet_wait.served
-     & exists k: Tile do packets[k] = WAITING_PACKET_BOUND end);
+  | (packet_wait.active & exists k: Tile do packets[k] = PACKET_BOUND end);
 
-cover "another tile passed tile 0 the full bound from the served set"
-  !PACKET_CHECK
-  | (packet_wait.active & packet_wait.served
-     & exists k: Tile do packets[k] = SERVED_PACKET_BOUND end);
+cover "an input VC of tile 0 passed the full bound by another of its VCs"
+  !OWN_VC_CHECK
+  | exists v: InputVc do exists u: InputVc do own_passes[v][u] = OWN_VC_BOUND end end;
 
 cover "no grant for the full bound while a packet waits"
   stall = STALL_BOUND;
 
 -- Cases reached
 
+cover "a head granted while another tile waits for the output VC"
+  !ALTERNATION_CHECK
+  | exists x: OutputVc do exists k: Tile do rivals[x][k] end end;
+
 cover "tile 0 asks while other tiles wait for its output VC"
   !PACKET_CHECK
   | (tile[0].request.valid & !tile[0].ignored & tile[0].request.head
-     & !waiting_set[tile[0].request.route][0]
+     & waiting_set[tile[0].request.route][0] = 0
      & OthersWait(tile[0].request.route, 0));
 
-cover "tile 0 asks again for an output VC after asking for its other VC"
-  !PACKET_CHECK | TILE_0_ONE_PACKET
+cover "tile 0 asks again for an output VC after asking for another one"
+  !PACKET_CHECK | TILE_0_ONE_PACKET | OUTPUT_VC_COUNT = 1
   | (tile[0].request.valid & !tile[0].ignored & tile[0].request.head
-     & waiting_set[tile[0].request.route][0] & !packet_wait.active);
+     & waiting_set[tile[0].request.route][0] != 0 & !packet_wait.active);
+
+cover "tile 0 has heads for two output VCs on three VCs"
+  !TILE_0_SPLIT
+  | ((forall v: InputVc do tile[0].vc[v].waiting end)
+     & exists u: InputVc do exists v: InputVc do
+         tile[0].vc[u].route != tile[0].vc[v].route
+       end end);
