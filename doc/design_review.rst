@@ -19,7 +19,11 @@ and their fixes are now in the plan and the constraints. The R15 rows come
 from the allocator's rounds of waiting and served tiles and the link credit
 and idle timer rules of release 1.5, which were reviewed from the plan and
 Interface while the first layout run of the new RTL was under way, and before
-the release run.
+the release run. The R16 rows come from the allocator's ordered waiting sets
+and the tiles' least-recent VC pick of release 1.6, which were reviewed from
+the rules in Interface and the pipeline model before the first layout run of
+the new RTL. Release 1.6 has neither served sets nor a separate hold, so its
+rows replace the fixes of R15-1, R15-2, R15-4 and R15-5.
 
 A fault is high when it loses or corrupts packets, deadlocks or starves a port,
 or misses a sign-off target. It is medium when it stalls or slows traffic, or
@@ -597,9 +601,10 @@ when the fix was adopted only in part.
        20: three packets of tile 2 during tile 0's wait, where the table gave
        two.
      - medium
-     - The Fairness table counts from the head's arrival at the front (two
-       packets, three for a served tile) and, separately, from the first
-       request (one, two for a served tile), and the text gives the cause.
+     - Replaced in release 1.6, which has no served set. The Fairness table
+       counted from the head's arrival at the front (two packets, three for a
+       served tile) and, separately, from the first request (one, two for a
+       served tile).
        The pipeline model finds each bound exact. Three variants of the
        served set's lifetime were worked through the same cases and none
        removed the third packet.
@@ -612,9 +617,7 @@ when the fix was adopted only in part.
        ask) and one idle cycle. The output VC carries 0.75 flits a cycle,
        split 1 to 2.
      - medium
-     - Not fixed. A variant that kept the tile that ended a round out of the
-       next cycle gave equal shares at 0.67 flits a cycle. Interface,
-       Fairness states the split and the rate.
+     - Replaced in release 1.6 by equal shares at 0.5 flits a cycle (R16-2).
      - bench, allocation run (shares and rate)
    * - R15-3
      - Credits after a one-cycle low. The pulse in the cycle after the fall is
@@ -631,17 +634,15 @@ when the fix was adopted only in part.
        tile is granted while another tile is refused and joins in the same
        cycle.
      - low
-     - Rule 4 reads the set at the start of the cycle, and rule 5 acts when
-       the set had members then and is empty after the cycle's grant and
-       joins.
+     - Replaced in release 1.6, which has no served set. Same-cycle joins
+       are ordered by the round robin (R16-5).
      - RTL assertions on ``xb_ready`` and the served sets, every bench run
    * - R15-5
      - VC pointer after a refusal. If a grant moved the pointer past a VC that
        was chosen speculatively, another input VC of the same tile could take
        the hold of rule 6 from the refused head.
      - low
-     - Crossbar interface states that the request two cycles after a refusal
-       is picked from the refused request's VC on.
+     - Replaced in release 1.6 by the order of real grants (R16-6).
      - bench, allocation run
    * - R15-6
      - Reset state. Only the two sets were said to clear at core reset.
@@ -649,6 +650,71 @@ when the fix was adopted only in part.
      - Interface, Allocator gives the reset state of the locks, holds,
        refusal counts, sets, round robins and credit counts.
      - bench, core_reset run; ``make xprop``
+   * - R16-1
+     - Deadlock if every waiting tile saw the free output VC. Tile 0 is the
+       oldest waiting tile of channel 0 VC 0 and waits behind tile 1 for
+       channel 1 VC 0, and tile 1 the reverse. A refused VC keeps its place in
+       its tile's order, so if both output VCs were shown to both tiles, tile 0
+       could ask for channel 1 VC 0 in every other cycle and be refused, tile 1
+       for channel 0 VC 0, and neither output VC would ever be granted.
+     - high
+     - ``xb_ready`` shows a free output VC with waiting tiles only to the
+       oldest of them and to the tiles that are not waiting. A tile therefore
+       asks only where it can be granted or join.
+     - pipeline model (stall bound); bench, allocation run (VC pairs with
+       refusals); RTL assertion on ``xb_ready``
+   * - R16-2
+     - Idle cycle between packets. The next oldest tile learns that it is the
+       oldest from ``xb_ready`` in the cycle after the grant ahead of it and
+       asks one cycle later. Two or three tiles that stream one-flit packets
+       to one output VC are granted in alternate cycles, 0.5 flits a cycle,
+       where release 1.4 gave 0.67 for two tiles and 1.0 for three with
+       unequal waits. Packets of *n* flits fill *n* of *n* + 1 cycles.
+     - medium
+     - Not fixed. Showing the output VC to the second oldest tile as well
+       would let it ask one cycle earlier, but it re-opens the deadlock of
+       R16-1 through two tiles that are each second on the other's output VC.
+       Interface, Fairness states the rates.
+     - bench, allocation run (shares and rate); pipeline model
+   * - R16-3
+     - Output VC held for a busy tile. The oldest waiting tile may pick up to
+       three of its other VCs before the one for the output VC, and no other
+       tile may take the free output VC meanwhile.
+     - medium
+     - Kept. The wait is bounded by the tile's VC pick. In the pipeline model
+       two tiles that are each the oldest on one output VC and ask first for
+       the other stall the channel for up to three cycles with credits in
+       time, where the served-set rules stalled one.
+     - pipeline model (stall bounds, pipeline_short_stall_in_time)
+   * - R16-4
+     - Two VCs of one tile for one output VC. A tile leaves the waiting set
+       when either head is granted, and the other head joins again behind the
+       tiles that waited meanwhile, so another tile can be granted twice from
+       that head's first request.
+     - low
+     - Interface, Fairness counts per tile: a wait ends at a grant of any head
+       of the tile on that output VC, or when the tile asks for another
+       output VC.
+     - pipeline model (turning tile)
+   * - R16-5
+     - Refused winner among new tiles. When no tile waits and the head winner
+       loses the channel, other tiles that asked in the same cycle also join.
+       If they could be ordered before the winner, one of them would take the
+       output VC in the winner's ignored cycle.
+     - low
+     - Tiles that join in one cycle are ordered by the output VC's round
+       robin, whose first requester is the winner, so the winner is the
+       oldest waiting tile.
+     - RTL assertions on the oldest tile and head grants; bench, allocation
+       run (refused head winner)
+   * - R16-6
+     - Speculative VC order after a refusal. The request after a refused one
+       counts the refused VC as granted, so an order taken from the requests
+       alone would move the refused VC to the back and lose its turn.
+     - low
+     - The tile keeps a second order from the real grants and picks from it
+       after a refusal (Interface, Crossbar interface).
+     - bench, allocation run (VCs of one tile on two output VCs)
 
 Cases within budget
 -------------------

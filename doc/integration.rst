@@ -16,7 +16,27 @@ its layout in its title. Where a table names release 1.2 (commit 3948dc9), its
 figures come from that layout. Release 1.4's figures of timing, clock
 insertion and skew, power and drop are in the run record of release 1.4, and
 its pins in its LEF (Changes in release 1.4). Release 1.5's are in the run
-record of release 1.5.
+record of release 1.5, and release 1.6's in the run record of release 1.6.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 keeps release 1.5's outline, tile size, bumps, supply grid,
+clocks, modes, registers and timing budgets at the group's pins. It changes
+only how the crossbar is shared (Interface, Crossbar interface, Allocator and
+Fairness).
+
+- Each output VC serves the tiles that want it in the order in which they
+  first asked, one packet each. From a tile's first request, every other tile
+  is granted at most one packet there. Tiles that stream packets of equal
+  length to one output VC get equal shares, with one cycle without a grant
+  between packets (0.5 flits a cycle for one-flit packets).
+- Each tile picks among its ready VCs the one granted least recently, so
+  VCs that go to a contended output VC take turns there while the tile also
+  serves other output VCs.
+- The scan chains keep their ports, clocks and phases, and their register
+  orders change with the new layout. Take the chain definitions, the LEF and
+  the timing views of release 1.6.
 
 Changes in release 1.5
 ----------------------
@@ -31,10 +51,8 @@ the behaviour below (Interface).
 - The idle timer counts only credits whose pulse came three or more cycles
   earlier, so a partner that registers ``lnk<p>_credit`` is not timed out
   while the tile owes it credits, at any ``CONTROL.timeout``.
-- The allocator divides a contended output VC into rounds with a set of
-  served tiles beside the waiting set, and a tile outside both sets sees a
-  free output VC while others wait. No tile starves on an output VC, and the
-  bounds are in Interface, Fairness.
+- The allocator no longer starves a tile on a contended output VC. Release
+  1.6 replaces its rules.
 - The design's assertions are off in test mode and until the next core
   reset. Netlists are not affected.
 - The scan chains keep their ports, clocks and phases, and their register

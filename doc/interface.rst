@@ -296,7 +296,7 @@ These ports exist only between the tiles and the top. All are on ``core_clk``.
    * - ``xb_ready``
      - in
      - 32
-     - bit ``4*c + v``: output channel *c* VC *v* has a credit and is held by this tile, or is free and not reserved for another tile
+     - bit ``4*c + v``: output channel *c* VC *v* has a credit and is held by this tile, or is free and shown to this tile (see Allocator)
 
 Every crossbar port is driven from a register on both sides, because the
 request and grant cannot cross the tile edge, the spine and the allocator in
@@ -335,31 +335,36 @@ A flit written into the skid buffer at the end of cycle *n* can be requested in
 cycle *n* + 1, so the tile's request register takes the write into account
 when that VC has nothing older waiting.
 
-The tile picks one VC a cycle by round robin among its ready VCs. A VC is ready
-when it has a flit or a generated tail waiting, the ``xb_ready`` bit of that
-flit's output channel and VC is set, and, for a head, no other VC of the same
-tile holds that output VC. The pointer stays on the chosen VC until it is
-granted or stops being ready, then moves past it. When a request is refused,
-the tile picks the request two cycles later from the refused request's VC on,
-so that VC comes first again while it is ready.
+The tile picks one VC a cycle among its ready VCs, the one whose last grant is
+the oldest. A VC is ready when it has a flit or a generated tail waiting, the
+``xb_ready`` bit of that flit's output channel and VC is set, and, for a head,
+no other VC of the same tile holds that output VC. Each grant makes its VC the
+most recent, so the VCs take turns in the order of their last grants, and a
+VC that stays ready is picked after at most three grants of the tile's other
+VCs. After reset
+VC 0 counts as the oldest, then VCs 1, 2 and 3. The request of the next cycle
+counts the current one as granted. When a request is refused, the tile picks
+the request two cycles later from the order of the real grants, in which the
+refused VC keeps its place. A VC of another output VC that is picked while the
+refused VC is not ready therefore takes nothing from the refused VC, which
+comes first again once it is ready.
 
 Allocator
 ~~~~~~~~~
 
 For each output channel *c* and VC *v* the top keeps a lock (free, or held by one
-input tile and input VC), a credit count, a set of waiting tiles and a set of
-served tiles. A request of a tile counts in a cycle unless the top ignores it
-(see above). In each cycle and for each channel:
+input tile and input VC), a credit count and a queue of waiting tiles, the
+waiting set, whose members are kept in the order in which they joined. A
+request of a tile counts in a cycle unless the top ignores it (see above). In
+each cycle and for each channel:
 
 1. A body or tail request is eligible when its (tile, input VC) holds the lock
    of its output VC and that VC has a credit.
-2. A head request is a candidate when its output VC is free, has a credit and
-   is open to its tile. An output VC that is held for a refused head winner
-   (rule 6) is open to that tile alone. Otherwise it is open to every tile
-   when no tile is waiting for it, and, when some are, to the waiting tiles
-   and to the tiles that are not served. Candidates for one output VC compete
-   by a round robin of their own. Its pointer moves past the winner only when
-   a head is granted on that output VC. The winner is eligible.
+2. A head request is a candidate when its output VC is free and has a credit,
+   and either no tile waits for it or the tile is the oldest waiting tile.
+   Candidates for one output VC, which can be several only while none waits,
+   compete by a round robin of their own. Its pointer moves past the winner
+   only when a head is granted on that output VC. The winner is eligible.
 3. Among the eligible requests, the channel grants the one whose tile has the
    highest refusal count, and among equal counts the first by round robin over
    the eight tiles. The round robin pointer moves past the winner at each grant.
@@ -367,52 +372,50 @@ served tiles. A request of a tile counts in a cycle unless the top ignores it
    on that channel, up to three. Any other counted request on the channel
    clears the count.
 4. A tile whose head request for an output VC is refused joins that VC's
-   waiting set, unless the set had members at the start of the cycle and the
-   tile is served. It leaves the set when a head of that tile is granted on
-   that output VC.
-5. A tile whose head is granted on an output VC becomes served there. When
-   the set had members at the start of the cycle and is empty after the
-   cycle's grant and joins, the granted tile is the only served tile
-   afterwards.
-6. When the head winner of an output VC is refused, the output VC is held for
-   its tile in the next two cycles. The tile's request in the first of them is
-   ignored, and in the second it repeats the refused head, which is then the
-   only candidate. A grant on the output VC ends the hold.
+   waiting set behind every member, unless it is a member already. Tiles that
+   join in the same cycle are ordered by the output VC's round robin, the
+   first from its pointer being the oldest. A tile leaves the set when a head
+   of that tile is granted on that output VC, and the other members keep their
+   order.
 
 A granted head takes the lock unless it is also a tail. A granted tail frees it.
-Each grant uses one credit. ``xb_ready`` is registered from the locks, holds,
-waiting and served sets and credits as they stand after the cycle's grants and
-credit returns, so it shows a locked output VC to its owner alone and a free
-one only to the tiles it is open to. Core reset frees every lock and clears the
-holds, the refusal counts, both sets and every round robin, which then starts
-at tile 0. The credit counts start at zero (see Column channels).
+Each grant uses one credit. ``xb_ready`` is registered from the locks, waiting
+sets and credits as they stand after the cycle's grants, joins and credit
+returns. It shows a locked output VC with a credit to its owner alone, and a
+free one with a credit to every tile while no tile waits for it, and otherwise
+to the oldest waiting tile and to the tiles that are not waiting. Core reset
+frees every lock and clears the refusal counts and the waiting sets, and
+every round robin then starts at tile 0. The credit counts start at zero (see
+Column channels).
 
-The two sets divide the traffic on a contended output VC into rounds. A round
-begins when a head is refused while no tile waits, and ends with the grant to
-its last waiting tile. Within a round each tile is granted at most one head on
-the output VC: a tile that has been granted is served, is not shown the free
-output VC while others wait, and does not join the set if its next head is
-refused. A tile that is neither waiting nor served sees the free output VC,
-and joins the set at its first refusal, so a tile that starts to ask, or comes
-back from its other VC, while the set is occupied is served in the same round.
+The waiting set serves the tiles that want a contended output VC in the order
+in which they first asked, one packet each. A tile that has just been granted
+is outside the set, so its next head joins behind the tiles that were already
+waiting. A tile that is not waiting sees the free output VC, so a tile that
+starts to ask, or comes back from its other VCs, joins at its first refusal.
+A waiting tile other than the oldest is not shown the output VC, so it serves
+its other VCs meanwhile and never holds its requests on an output VC that it
+cannot be granted. A head winner that the channel refuses stays the oldest
+waiting tile, because it was the oldest already or joined first among that
+cycle's requesters, so the output VC stays reserved for it through its ignored
+cycle.
 
 Fairness
 ~~~~~~~~
 
 A refused tile is ignored for one cycle and then repeats its request, so its
-requests fall in every other cycle. The hold of rule 6 covers the cycle in
-which a refused head winner cannot ask. Without it, another waiting tile could
-take the output VC in that cycle, move the round robin past the refused tile,
-and do so again at its next attempt. The refusal count of rule 3 does the same
-for the channel. A single priority bit would let tiles granted in the cycles
-between move the channel's round robin so that the refused tile is always
-behind another refused tile.
+requests fall in every other cycle. A refused head winner is the oldest
+waiting tile, and the output VC stays closed to every other tile through the
+cycle in which it cannot ask. The refusal count of rule 3 does the same for the
+channel. A single priority bit would let tiles granted in the cycles between
+move the channel's round robin so that the refused tile is always behind
+another refused tile.
 
 An eligible request stays eligible while it is refused, because the lock or the
-hold keeps its output VC and credits for it. Each output VC gives at most one
-eligible request per cycle, and a tile refused later has a lower count, so a
-tile refused with an eligible request in cycle *n* meets at most two older or
-equal requests and is granted at the latest in cycle *n* + 6.
+waiting set keeps its output VC and credits for it. Each output VC gives at
+most one eligible request per cycle, and a tile refused later has a lower
+count, so a tile refused with an eligible request in cycle *n* meets at most
+two older or equal requests and is granted at the latest in cycle *n* + 6.
 
 .. list-table:: Grants to other tiles while a tile waits
    :header-rows: 1
@@ -420,21 +423,17 @@ equal requests and is granted at the latest in cycle *n* + 6.
    * - The waiting tile
      - From and to
      - Other tiles granted at most
-   * - asks with a head for an output VC on which it is not served
-     - from that first request until its head is granted there or the tile
-       asks for its other VC
+   * - asks with a head for an output VC
+     - from that first request until a head of the tile is granted there or
+       the tile asks for another output VC
      - one packet each on that output VC, the packet in progress at the start
        included
-   * - asks with a head for an output VC on which it is served
-     - as above
-     - two packets each on that output VC, the packet in progress at the
-       start included
    * - has a head at the front of its chosen VC
      - from the first cycle in which the head can be requested, whether or not
-       ``xb_ready`` shows the output VC to the tile, until it is granted or the
-       tile asks for its other VC
-     - two packets each on that output VC if the tile is not served there,
-       three if it is, the packet in progress at the start included
+       ``xb_ready`` shows the output VC to the tile, until a head of the tile
+       is granted there or the tile asks for another output VC
+     - two packets each on that output VC, the packet in progress at the start
+       included
    * - has an eligible request
      - from the cycle of the first refusal of that request until its grant
      - four grants each on the channel (one in the cycles of its own requests,
@@ -444,19 +443,18 @@ With two output VCs per channel the last bound becomes two grants, one of
 them in the cycle that refused the waiting tile, and the tile is granted at its
 first repeat.
 
-A tile that is not served joins the waiting set at its first refusal, and
-every tile granted after that is served and stays out until the set is empty.
-A served tile is not open to the free output VC while the set has members, so
-it waits for the set to empty. The last member's next head can then be granted
-in the cycle after its tail, before ``xb_ready`` shows the free output VC to
-the served tile, which gives the second packet. The same lag of ``xb_ready``
-adds one packet to each bound counted from the head's arrival at the front.
+The second row allows one more packet than the first because ``xb_ready``
+lags the lock by a cycle. A tile that streams packets to a free output VC that
+no tile waits for requests its next head in the cycle after its tail, before
+``xb_ready`` has shown the free output VC to any other tile, so a head that
+arrives during the packet can first be refused in the packet that follows.
 
-Rounds do not divide an output VC evenly when the packets are short. Two tiles
-that both stream one-flit packets to one output VC are granted in a repeating
-pattern of four cycles. One tile is granted once, the other twice (at the end
-of the round and again before the first tile can ask), and one cycle carries
-nothing, so the output VC carries 0.75 flits a cycle, split 1 to 2.
+Tiles that stream packets of equal length to one output VC take turns, one
+packet each. The oldest waiting tile learns that it is the oldest from
+``xb_ready`` in the cycle after the grant of the tile ahead of it, so one cycle
+passes between packets without a grant. Packets of *n* flits therefore fill
+*n* of every *n* + 1 cycles, and two or more tiles that stream one-flit packets
+are granted in alternate cycles, 0.5 flits a cycle in equal shares.
 
 Column channels
 ---------------

@@ -143,9 +143,10 @@ gives the split.
 
 The estimate counted about 700 allocator flops (locks, credit counts and
 pointers of the 32 output VCs, and the registered ``xb_ready``). The
-allocator holds 1,808: ``xb_ready`` (256), the locks (352), the waiting and
-served sets (256 each), the round robin masks (280), the refusal counts (128),
-the credit counts (128), and the select, hold and grant registers (152). Each column holds 286
+allocator holds 2,416: ``xb_ready`` (256), the locks (352), the waiting sets
+(256) and the order in which their members joined (896, one bit per pair of
+tiles), the round robin masks (280), the refusal counts (128), the credit
+counts (128), and the select and grant registers (120). Each column holds 286
 flops: the 272-bit flit and sideband register, the delayed select (9) and the
 credit and valid registers (5).
 
@@ -288,9 +289,13 @@ Crossbar request
 ~~~~~~~~~~~~~~~~
 
 The tile presents one request a cycle from a register at its edge, for the
-oldest flit of a VC that it picks by round robin among its ready VCs. The
-pointer stays on the chosen VC until it is granted or stops being ready. The
-request carries the input VC, and a head is not picked while another VC of the
+oldest flit of a VC that it picks among its ready VCs, the one granted least
+recently. The tile keeps the order of the last grants of its four VCs in six
+bits, once counting each request as granted and once counting only the grants.
+After a refusal it picks from the second, so a VC that is refused keeps its
+turn while the tile serves a VC of another output VC. Without that, the VC
+after the one on the other output VC would win every time that the contended
+output VC became free. The request carries the input VC, and a head is not picked while another VC of the
 same tile holds its output VC. The grant comes back from a register at the top
 in the next cycle. The tile computes each request before it knows the outcome
 of the one before, as if that one had been granted. When it was refused, the
@@ -314,26 +319,27 @@ is granted on it. Each channel then grants one eligible request, first by the
 number of times in a row that its tile was refused while eligible and then by
 a round robin over the tiles, which moves past the winner at each grant. A body
 or tail is eligible only for the owner of the lock. A head winner that the
-channel refuses keeps its free output VC for two cycles, until it can ask again.
+channel refuses is the oldest waiting tile, which keeps the free output VC
+for it until it can ask again.
 The rules and their order are given in Interface, Allocator, and the bounds
 that follow from them in Interface, Fairness.
 
-Each output VC also keeps a set of waiting tiles and a set of served tiles. A
-tile whose head is refused joins the waiting set, and a tile whose head is
-granted becomes served. While the waiting set is not empty, the free output VC
-is open to the waiting tiles and to the tiles not served, and a served tile
-whose head is refused does not join. The grant that empties the waiting set
-leaves the granted tile as the only served one. Without the waiting set, a tile
-that streams packets to one output VC would take the VC again with its
-speculative head in the cycle after its own tail, before any other tile could
-see the VC free. Without the served set, a tile granted since another began to
-wait would rejoin the waiting set at its next refusal, and the round robin
-could meet the waiting tile behind it every time. A tile outside both sets
-sees the free output VC, so a tile that starts to ask while others wait joins
-them.
+Each output VC also keeps a queue of waiting tiles, a set whose members are
+ordered by the cycle in which they joined, with one bit for each pair of
+tiles. A tile whose head is refused joins behind the members, and tiles that
+join in one cycle are ordered by the output VC's round robin. While tiles
+wait, only the oldest of them can be granted a head on the free output VC,
+and ``xb_ready`` shows the free output VC to that tile and to the tiles that
+are not waiting, which can then ask and join. A tile that streams packets to
+one output VC takes it with its speculative head in the cycle after its own
+tail while no tile waits, and joins behind the waiting tiles when some do, so
+tiles that want one output VC are served one packet each in the order in
+which they first asked. A waiting tile that is not the oldest is not shown
+the output VC, so it serves its other VCs, and no tile holds its requests on
+an output VC that it cannot be granted while it is the oldest on another.
 
-``xb_ready`` is registered from the locks, waiting and served sets and credits
-as they stand after the cycle's grants and credit returns. The allocator and credit
+``xb_ready`` is registered from the locks, waiting sets, join orders and
+credits as they stand after the cycle's grants, joins and credit returns. The allocator and credit
 rules are model-checked in Protocol models.
 
 Crossbar and column registers

@@ -43,11 +43,12 @@ module spp_tile_request #(
   logic                       last_head;
   logic                       last_tail;
   logic [4:0]                 last_key;
-  logic [3:0]                 pointer;
+  logic [5:0]                 order;
+  logic [5:0]                 order_granted;
   logic [1:0][3:0]            held_valid;
   logic [1:0][3:0][4:0]       held_key;
 
-  logic [1:0][3:0]            pointer_from;
+  logic [1:0][5:0]            order_from;
   logic [1:0][3:0]            ready;
   logic [1:0][3:0]            pick;
   logic [1:0]                 any;
@@ -57,7 +58,8 @@ module spp_tile_request #(
   logic [1:0]                 pick_tail;
   logic [1:0]                 pick_gen;
   logic [1:0][3:0][DEPTH-1:0] pick_entry;
-  logic [1:0][3:0]            pointer_to;
+  logic [1:0][5:0]            order_to;
+  logic [5:0]                 order_granted_to;
   logic [1:0][3:0]            held_valid_to;
   logic [1:0][3:0][4:0]       held_key_to;
   logic [3:0]                 commit_valid_to;
@@ -80,25 +82,50 @@ module spp_tile_request #(
     return found;
   endfunction
 
-  // Pick the first ready VC from the pointer on
-  function automatic logic [3:0] first_ready(
-    input logic [3:0] candidates,
-    input logic [3:0] start
-  );
-    logic [3:0] chosen;
-    logic       ahead;
-    for (int v = 0; v < 4; v++) begin
-      ahead = 1'b0;
-      for (int u = 0; u < 4; u++) begin
-        for (int p = 0; p < 4; p++) begin
-          if (start[p] && candidates[u] && ((u - p) & 3) < ((v - p) & 3)) begin
-            ahead = 1'b1;
-          end
-        end
+  // Expand an order into a matrix
+  // Bit k of an order stands for the k-th VC pair (u, w) with u below w, counted with w running fastest, and is set
+  // when VC u was granted before VC w. Entry [w][u] of the matrix is set when VC u was granted before VC w.
+  function automatic logic [3:0][3:0] expand(input logic [5:0] order_bits);
+    logic [3:0][3:0] granted_first;
+    int              index;
+    granted_first = '0;
+    index = 0;
+    for (int u = 0; u < 4; u++) begin
+      for (int w = u + 1; w < 4; w++) begin
+        granted_first[w][u] = order_bits[index];
+        granted_first[u][w] = ~order_bits[index];
+        index++;
       end
-      chosen[v] = candidates[v] & ~ahead;
+    end
+    return granted_first;
+  endfunction
+
+  // Pick the ready VC granted longest ago
+  function automatic logic [3:0] least_recent(
+    input logic [3:0] candidates,
+    input logic [5:0] order_bits
+  );
+    logic [3:0][3:0] granted_first;
+    logic [3:0]      chosen;
+    granted_first = expand(order_bits);
+    for (int v = 0; v < 4; v++) begin
+      chosen[v] = candidates[v] & ~|(candidates & granted_first[v]);
     end
     return chosen;
+  endfunction
+
+  // Make the picked VC the most recent
+  function automatic logic [5:0] move_last(input logic [5:0] order_bits, input logic [3:0] picked);
+    logic [5:0] result;
+    int         index;
+    index = 0;
+    for (int u = 0; u < 4; u++) begin
+      for (int w = u + 1; w < 4; w++) begin
+        result[index] = picked[w] | (~picked[u] & order_bits[index]);
+        index++;
+      end
+    end
+    return result;
   endfunction
 
   // Number a one-hot VC
@@ -113,10 +140,11 @@ module spp_tile_request #(
   assign pop = {4{xb_gnt}} & last_pick;
 
   // Pick a VC in both views
-  // Both picks are formed before xb_gnt arrives, which then only selects one of them at the registers. After a refusal
-  // the pointer starts at the refused VC again.
-  assign pointer_from[ISSUE] = pointer;
-  assign pointer_from[COMMIT] = last_pick;
+  // Both picks are formed before xb_gnt arrives, which then only selects one of them at the registers. The issue view
+  // orders the VCs as if every request were granted, the commit view by the grants alone. After a refusal the refused
+  // VC therefore keeps its place, even when a VC of another output VC is picked while the refused one is not ready.
+  assign order_from[ISSUE] = order;
+  assign order_from[COMMIT] = order_granted;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -125,7 +153,7 @@ module spp_tile_request #(
                     & xb_ready[front_key[v][k]]
                     & ~(front_head[v][k] & held_elsewhere(front_key[v][k], v, held_valid[k], held_key[k]));
       end
-      pick[k] = first_ready(ready[k], pointer_from[k]);
+      pick[k] = least_recent(ready[k], order_from[k]);
       any[k] = |ready[k];
     end
   end
@@ -153,10 +181,12 @@ module spp_tile_request #(
   assign take_issue = pick[ISSUE];
   assign take_commit = pick[COMMIT];
 
-  // Advance the pointer and held VCs
+  // Advance the orders and held VCs
+  assign order_granted_to = move_last(order_granted, last_pick);
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      pointer_to[k] = any[k] ? {pick[k][2:0], pick[k][3]} : pointer_from[k];
+      order_to[k] = move_last(order_from[k], pick[k]);
       held_valid_to[k] = held_valid[k];
       held_key_to[k] = held_key[k];
       for (int v = 0; v < 4; v++) begin
@@ -232,20 +262,27 @@ module spp_tile_request #(
     end
   end
 
-  // Check each grant
+  // Check each grant and pick
   always_ff @(posedge clk) begin
-    if (checks_on && !rst && xb_gnt) begin
-      assert (last_live);
+    if (checks_on && !rst) begin
+      if (xb_gnt) begin
+        assert (last_live);
+      end
+      assert ($onehot0(pick[ISSUE]) && $onehot0(pick[COMMIT]));
     end
   end
 
-  // Update the pointer and held VCs
+  // Update the orders and held VCs
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= 4'b0001;
+      order <= '1;
+      order_granted <= '1;
       held_valid <= '0;
     end else begin
-      pointer <= rewind ? pointer_to[COMMIT] : pointer_to[ISSUE];
+      order <= rewind ? order_to[COMMIT] : order_to[ISSUE];
+      if (xb_gnt) begin
+        order_granted <= order_granted_to;
+      end
       held_valid[ISSUE] <= rewind ? held_valid_to[COMMIT] : held_valid_to[ISSUE];
       if (xb_gnt) begin
         held_valid[COMMIT] <= commit_valid_to;

@@ -20,7 +20,7 @@ module spp_channel_arbiter (
   logic [3:0][7:0]      lock_owner;
   logic [3:0][1:0]      lock_input_vc;
   logic [3:0][7:0]      waiting;
-  logic [3:0][7:0]      served;
+  logic [3:0][27:0]     order;
 
   logic [3:0]           has_credit;
   logic [3:0]           credit_after_grant;
@@ -32,6 +32,10 @@ module spp_channel_arbiter (
   logic [7:0][7:0]      channel_ahead;
 
   logic [3:0][7:0]      on_vc;
+  logic [3:0][7:0][7:0] joined_earlier;
+  logic [3:0][7:0]      front;
+  logic [3:0][7:0]      oldest;
+  logic [3:0][7:0]      open_now;
   logic [3:0][7:0]      head_candidate;
   logic [3:0][7:0]      body_request;
   logic [3:0][7:0]      vc_winner;
@@ -42,17 +46,15 @@ module spp_channel_arbiter (
   logic [3:0][1:0]      winner_input_vc;
   logic [3:0]           winner_tail;
   logic [3:0]           owner_tail;
-  logic [3:0][7:0]      joins;
+  logic [3:0][7:0]      newcomer;
   logic [3:0][7:0]      member;
-  logic [3:0][7:0]      other_member;
-  logic [3:0][7:0]      member_alone;
-  logic [3:0]           winner_alone;
-  logic [3:0][7:0]      open_to;
-  logic [3:0][7:0]      open_after_single;
-  logic [3:0]           hold_valid;
-  logic [3:0][7:0]      hold;
-  logic [3:0][7:0]      reserve;
-  logic [3:0][7:0]      open_without_grant;
+  logic [3:0][27:0]     order_next;
+  logic [3:0][7:0][7:0] joined_next;
+  logic [3:0][7:0][7:0] member_before;
+  logic [3:0][7:0]      first_member;
+  logic [3:0][7:0]      second_member;
+  logic [3:0][7:0]      open_kept;
+  logic [3:0][7:0]      open_after_head;
 
   logic [3:0]           used;
   logic [3:0]           head_granted;
@@ -61,6 +63,24 @@ module spp_channel_arbiter (
   logic [3:0]           lock_freed;
   logic [3:0][7:0]      ready_granted;
   logic [3:0][7:0]      ready_refused;
+
+  // Expand an order into a matrix
+  // Bit k of an order stands for the k-th tile pair (i, j) with i below j, counted with j running fastest, and is set
+  // when tile i joined the waiting set before tile j. Entry [j][i] of the matrix is set when tile i joined before j.
+  function automatic logic [7:0][7:0] expand(input logic [27:0] order_bits);
+    logic [7:0][7:0] earlier;
+    int              index;
+    earlier = '0;
+    index = 0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        earlier[j][i] = order_bits[index];
+        earlier[i][j] = ~order_bits[index];
+        index++;
+      end
+    end
+    return earlier;
+  endfunction
 
   // Count credits per output VC
   spp_column_credit u_credit (
@@ -95,15 +115,22 @@ module spp_channel_arbiter (
     .ahead   (channel_order)
   );
 
+  // Open a free output VC to its oldest waiting tile, or to all while none waits
+  always_comb begin
+    for (int vc = 0; vc < 4; vc++) begin
+      open_now[vc] = front[vc] | {8{~|waiting[vc]}};
+    end
+  end
+
   // Sort requests into head candidates and owner bodies
-  // The registered ready bit already holds the credit, the owner and the
-  // waiting set, so only the lock state and the input VC are added here.
+  // The registered ready bit already holds the credit and the owner, so the
+  // lock state, the oldest waiting tile and the input VC are added here.
   always_comb begin
     for (int vc = 0; vc < 4; vc++) begin
       for (int tile = 0; tile < 8; tile++) begin
         on_vc[vc][tile] = output_vc[tile] == 2'(vc);
         head_request[vc][tile] = request[tile] & head[tile] & on_vc[vc][tile];
-        head_candidate[vc][tile] = head_request[vc][tile] & ready[vc][tile] & ~lock_held[vc];
+        head_candidate[vc][tile] = head_request[vc][tile] & ready[vc][tile] & ~lock_held[vc] & open_now[vc][tile];
         body_request[vc][tile] = request[tile] & ~head[tile] & on_vc[vc][tile] & ready[vc][tile] &
             lock_held[vc] & (lock_input_vc[vc] == input_vc[tile]);
       end
@@ -154,31 +181,54 @@ module spp_channel_arbiter (
 
   assign any_eligible = |eligible;
 
-  // Prepare both outcomes of each output VC before the grant is known
-  // A head requester joins the waiting set unless it is granted, or the set has
-  // members and the tile was served since the set last emptied. Only the head
-  // winner can be granted a head, and only the owner a body or tail. Whether
-  // the winner is the only member is found per tile ahead of the winner, to
-  // keep it off the late path. A free output VC is open to the members and to
-  // the tiles not served, or to every tile while the set is empty. A refused
-  // head winner keeps the free output VC reserved through its ignored cycle
-  // and its repeated request, because another head could otherwise take the VC
-  // while the winner cannot ask. There is a winner exactly when there is a
-  // candidate, so the reservation is selected by the earlier candidate bits.
+  // Order the waiting tiles after this cycle's refusals
+  // Every head requester outside the set joins it behind the members, unless
+  // its head is granted, and requesters of one cycle join in the order of the
+  // head round robin. The order of a granted requester is left as it is,
+  // because only members read it.
   always_comb begin
     for (int vc = 0; vc < 4; vc++) begin
-      joins[vc] = head_request[vc] & ({8{~|waiting[vc]}} | ~served[vc]);
-      member[vc] = waiting[vc] | joins[vc];
-      for (int tile = 0; tile < 8; tile++) begin
-        member_alone[vc][tile] = ~|(member[vc] & ~(8'd1 << tile));
+      int index;
+      newcomer[vc] = head_request[vc] & ~waiting[vc];
+      member[vc] = waiting[vc] | newcomer[vc];
+      index = 0;
+      for (int i = 0; i < 8; i++) begin
+        for (int j = i + 1; j < 8; j++) begin
+          if (newcomer[vc][j]) begin
+            order_next[vc][index] = ~newcomer[vc][i] | head_order[vc][j][i];
+          end else begin
+            order_next[vc][index] = ~newcomer[vc][i] & order[vc][index];
+          end
+          index++;
+        end
       end
-      other_member[vc] = (member[vc] | ~served[vc]) & ~vc_winner[vc];
-      winner_alone[vc] = |(vc_winner[vc] & member_alone[vc]);
-      open_to[vc] = member[vc] | ~served[vc] | {8{~|member[vc]}};
-      open_after_single[vc] = other_member[vc] | {8{winner_alone[vc]}};
-      hold[vc] = {8{hold_valid[vc]}} & ready[vc];
-      reserve[vc] = vc_winner[vc] | hold[vc];
-      open_without_grant[vc] = (|head_candidate[vc] | hold_valid[vc]) ? reserve[vc] : open_to[vc];
+    end
+  end
+
+  // Find the first and second member in the new order
+  // A granted head always belongs to the first member. When the set was
+  // empty, the winner is the first by round robin among the requesters, which
+  // all join, so the second member is the new oldest after a head grant.
+  always_comb begin
+    for (int vc = 0; vc < 4; vc++) begin
+      joined_next[vc] = expand(order_next[vc]);
+      for (int tile = 0; tile < 8; tile++) begin
+        member_before[vc][tile] = member[vc] & joined_next[vc][tile];
+        first_member[vc][tile] = member[vc][tile] & ~|member_before[vc][tile];
+        second_member[vc][tile] = member[vc][tile] & ~first_member[vc][tile] &
+            ~|(member_before[vc][tile] & ~first_member[vc]);
+      end
+      open_kept[vc] = ~member[vc] | first_member[vc];
+      open_after_head[vc] = ~(member[vc] & ~first_member[vc]) | second_member[vc];
+    end
+  end
+
+  // Prepare both outcomes of each output VC before the grant is known
+  // A free output VC is shown to every tile while none waits, and otherwise
+  // to the oldest waiting tile and to the tiles outside the set, which can
+  // then ask and join.
+  always_comb begin
+    for (int vc = 0; vc < 4; vc++) begin
       winner_tail[vc] = |(vc_winner[vc] & tail);
       owner_tail[vc] = |(body_request[vc] & tail);
       winner_input_vc[vc] = '0;
@@ -186,11 +236,11 @@ module spp_channel_arbiter (
         winner_input_vc[vc] = winner_input_vc[vc] | ({2{vc_winner[vc][tile]}} & input_vc[tile]);
       end
       if (lock_held[vc]) begin
-        ready_granted[vc] = {8{credit_after_grant[vc]}} & (owner_tail[vc] ? open_to[vc] : lock_owner[vc]);
+        ready_granted[vc] = {8{credit_after_grant[vc]}} & (owner_tail[vc] ? open_kept[vc] : lock_owner[vc]);
         ready_refused[vc] = {8{credit_without_grant[vc]}} & lock_owner[vc];
       end else begin
-        ready_granted[vc] = {8{credit_after_grant[vc]}} & (winner_tail[vc] ? open_after_single[vc] : vc_winner[vc]);
-        ready_refused[vc] = {8{credit_without_grant[vc]}} & open_without_grant[vc];
+        ready_granted[vc] = {8{credit_after_grant[vc]}} & (winner_tail[vc] ? open_after_head[vc] : first_member[vc]);
+        ready_refused[vc] = {8{credit_without_grant[vc]}} & open_kept[vc];
       end
     end
   end
@@ -225,38 +275,28 @@ module spp_channel_arbiter (
   end
 
   // Update the waiting sets
+  // The oldest member is registered as well, so that the head candidates
+  // need not decode it from the order.
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting <= '0;
+      order <= '0;
+      front <= '0;
     end else begin
       for (int vc = 0; vc < 4; vc++) begin
         waiting[vc] <= member[vc] & ~(grant & head_request[vc]);
+        front[vc] <= head_granted[vc] ? second_member[vc] : first_member[vc];
       end
+      order <= order_next;
     end
   end
 
-  // Update the served sets
-  // A grant that empties the waiting set starts a new round with the granted tile alone.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      served <= '0;
-    end else begin
-      for (int vc = 0; vc < 4; vc++) begin
-        if (head_granted[vc]) begin
-          served[vc] <= (|waiting[vc] & winner_alone[vc]) ? vc_winner[vc] : served[vc] | vc_winner[vc];
-        end
-      end
-    end
-  end
-
-  // Remember for one cycle that the head winner was refused
-  // The registered ready bits then show the winner alone, so they name it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_valid <= '0;
-    end else begin
-      for (int vc = 0; vc < 4; vc++) begin
-        hold_valid[vc] <= ~used[vc] & |head_candidate[vc];
+  // Decode the oldest member from the order for the checks
+  always_comb begin
+    for (int vc = 0; vc < 4; vc++) begin
+      joined_earlier[vc] = expand(order[vc]);
+      for (int tile = 0; tile < 8; tile++) begin
+        oldest[vc][tile] = waiting[vc][tile] & ~|(waiting[vc] & joined_earlier[vc][tile]);
       end
     end
   end
@@ -296,21 +336,18 @@ module spp_channel_arbiter (
       $onehot0(vc_winner[vc]));
     a_one_body: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       $onehot0(body_request[vc]));
+    a_one_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+      $onehot(oldest[vc]) || waiting[vc] == '0);
+    a_front_is_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+      front[vc] == oldest[vc]);
     for (genvar tile = 0; tile < 8; tile++) begin : g_check_tile
       a_ready_matches_state: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         ready[vc][tile] == (has_credit[vc] &&
-          (lock_held[vc] ? lock_owner[vc][tile] :
-           (hold_valid[vc] || $past(hold_valid[vc])) ?
-             (hold_valid[vc] ? $past(vc_winner[vc][tile]) : $past(vc_winner[vc][tile], 2)) :
-           (waiting[vc] == '0 || waiting[vc][tile] || !served[vc][tile]))));
+          (lock_held[vc] ? lock_owner[vc][tile] : (!waiting[vc][tile] || front[vc][tile]))));
       a_head_needs_free_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && head_request[vc][tile]) |-> !lock_held[vc]);
-      a_head_respects_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
-        (grant[tile] && head_request[vc][tile]) |-> (waiting[vc] == '0 || waiting[vc][tile] || !served[vc][tile]));
-      a_served_needs_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
-        (!served[vc][tile] && !(grant[tile] && head_request[vc][tile])) |=> !served[vc][tile]);
-      a_served_refused_stays_out: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
-        (waiting[vc] != '0 && served[vc][tile] && !waiting[vc][tile]) |=> !waiting[vc][tile]);
+      a_head_to_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+        (grant[tile] && head_request[vc][tile]) |-> (waiting[vc] == '0 || front[vc][tile]));
       a_body_only_to_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && on_vc[vc][tile] && !head[tile]) |->
           (lock_held[vc] && lock_owner[vc][tile] && lock_input_vc[vc] == input_vc[tile]));
@@ -318,6 +355,9 @@ module spp_channel_arbiter (
         (!waiting[vc][tile] && !head_request[vc][tile]) |=> !waiting[vc][tile]);
       a_head_grant_leaves: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && head_request[vc][tile]) |=> !waiting[vc][tile]);
+      a_joins_behind_members: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+        !waiting[vc][tile] |=>
+          (!waiting[vc][tile] || (waiting[vc] & $past(waiting[vc]) & ~joined_earlier[vc][tile]) == '0));
     end
   end
 
