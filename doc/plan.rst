@@ -143,10 +143,11 @@ gives the split.
 
 The estimate counted about 700 allocator flops (locks, credit counts and
 pointers of the 32 output VCs, and the registered ``xb_ready``). The
-allocator holds 2,416: ``xb_ready`` (256), the locks (352), the waiting sets
-(256) and the order in which their members joined (896, one bit per pair of
-tiles), the round robin masks (280), the refusal counts (128), the credit
-counts (128), and the select and grant registers (120). Each column holds 286
+allocator holds 2,672: ``xb_ready`` (256), the locks (352), the waiting sets
+(256), their oldest members (256) and the order in which their members joined
+(896, one bit per pair of tiles), the round robin masks (280), the refusal
+counts (128), the credit counts (128), and the select and grant registers
+(120). Each column holds 286
 flops: the 272-bit flit and sideband register, the delayed select (9) and the
 credit and valid registers (5).
 

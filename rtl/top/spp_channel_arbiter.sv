@@ -215,6 +215,8 @@ module spp_channel_arbiter (
       for (int tile = 0; tile < 8; tile++) begin
         member_before[vc][tile] = member[vc] & joined_next[vc][tile];
         first_member[vc][tile] = member[vc][tile] & ~|member_before[vc][tile];
+      end
+      for (int tile = 0; tile < 8; tile++) begin
         second_member[vc][tile] = member[vc][tile] & ~first_member[vc][tile] &
             ~|(member_before[vc][tile] & ~first_member[vc]);
       end
