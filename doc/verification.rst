@@ -63,19 +63,21 @@ could have been requested, which is four cycles after it was accepted or the
 cycle after the VC's previous grant.
 
 - While a tile has a head waiting for an output VC, any one other tile may be
-  granted a head there at most ``WAIT_PASS_LIMIT`` times (3). Interface,
-  Fairness allows three packets each in that time, the packet in progress at
-  the start included. The check counts heads, so it does not see a packet that
-  was already in progress and is one looser than the table for such a tile.
-- In the allocation run's phases on one shared output VC, the first check
-  allows ``SERVED_PASS_LIMIT`` heads (2) instead, which is tighter than
-  Interface, Fairness. A tile that was granted there since the waiting set
-  last emptied can see one packet of another tile before the set empties and
-  one after it.
+  granted a head there at most ``WAIT_PASS_LIMIT`` times (2). Interface,
+  Fairness allows two packets each from the head's arrival, the packet in
+  progress at the start included. The check counts heads, so it does not see a
+  packet that was already in progress and is one looser than the table for
+  such a tile. Its wait also goes on while the tile asks with its other VCs,
+  where the table's ends.
+- The bench cannot see the crossbar requests, which lie inside the design, so
+  the first-request bound of Interface, Fairness (one packet each) is held by
+  the same count with ``REQUEST_PASS_LIMIT`` (1), in the allocation run's
+  phase in which the two counts must agree. There two tiles stream to one
+  output VC, one of them always waits, and no packet of the other tile is in
+  progress when a head becomes ready.
 - While a tile has a head waiting for a free output VC, any one other tile may
   be granted at most ``REPEAT_LIMIT`` flits (2) on the other output VCs of the
-  channel. A free output VC is closed to a served tile while other tiles wait
-  for it, so grants on the head's own output VC are left to the first check.
+  channel. Grants on the head's own output VC are left to the first check.
   Interface allows four grants on the channel in general and two where a
   channel carries two output VCs, none of them on the waiting tile's own
   output VC.
@@ -135,8 +137,8 @@ Runs
        stopped in mid-packet while other tiles wait for its output VC, every
        VC stopped in mid-packet, with ``CONTROL.timeout`` at 1 and then at 2
        a head and its tail sent 1 to 6 cycles apart on each VC of every port,
-       and with ``CONTROL.timeout`` at 0 one packet of each port stopped for
-       66,000 cycles, past the range of the 16-bit idle timer
+       and with ``CONTROL.timeout`` at 0 one packet on each VC of each port
+       stopped for 66,000 cycles, past the range of the 16-bit idle timer
      - no ``TIMEOUT_CLOSES`` under backpressure, generated tails after the
        time-out and none with it off, the other tiles' packets delivered, and
        the tail sent on after a gap of up to ``CONTROL.timeout`` cycles and
@@ -191,14 +193,19 @@ Runs
        one-flit against three-flit packets, seven tiles with packets of 7, 1
        and 3 flits, a tile that starts while two and then four others stream,
        a tile whose VC round robin turns between that output VC and another
-       channel, and two tiles that stream one-flit packets for 2,000 cycles.
+       channel, two tiles with four-flit packets, two and three tiles that
+       stream one-flit packets for 3,000 cycles, and tile 0 with its VC 0 on
+       column 1 and its VCs 1 to 3 on column 0 VC 0 against tiles 1 to 3.
      - every VC delivers, *w* + 1 leaves before *w*, the other VCs of a tile
        deliver while one VC is stopped, and the repeat limit. In the last
        phases every tile delivers, and no tile whose head waits sees more than
-       ``SERVED_PASS_LIMIT`` packets of another tile on the output VC. Each of
-       the two one-flit tiles gets at least 30% of the packets (Interface
-       gives 1 to 2), and the output VC carries at least 0.7 flits a cycle
-       (0.75 in Interface). When tiles 1 and 2 present heads on column 1 in
+       ``WAIT_PASS_LIMIT`` heads of another tile on the output VC, and in the
+       four-flit pair no more than ``REQUEST_PASS_LIMIT``. Tiles that stream
+       one-flit packets get shares within 2% of each other, at 0.45 flits a
+       cycle or more (0.5 in Interface). Each of tile 0's VCs 1 to 3 gets a
+       quarter of its packets on column 0 VC 0 or more, and no head of theirs
+       waits at the front of its VC longer than 100 cycles. When tiles 1 and 2
+       present heads on column 1 in
        one cycle, so that tile 2 is refused as the only candidate for output
        VC 2, the head of another tile for that output VC that arrives a cycle
        later leaves after tile 2's, 24 times with a different late tile in turn.

@@ -12,16 +12,21 @@ package spp_bench_pkg;
   localparam int TOP_NODE = 8;
   localparam int GRANT_TO_COLUMN = 3;
 
-  // Heads of any one other tile that may be granted an output VC while a head
-  // waits for it, from the first cycle in which the head could have been
-  // requested. Interface, Fairness allows three packets each in that time, the
-  // packet in progress at the start included.
-  localparam int WAIT_PASS_LIMIT = 3;
+  // Packets of any one other tile on an output VC while a tile waits for it,
+  // from the tile's first counted head request there until a head of it is
+  // granted there, the packet in progress at the start included. Interface,
+  // Fairness allows one, whether or not the tile was granted there lately.
+  // Crossbar requests lie inside the design, so this bound is held by the
+  // count from a head's arrival, in phases where that count cannot exceed it.
+  localparam int REQUEST_PASS_LIMIT = 1;
 
-  // Packets of any one other tile on an output VC while a head waits for it,
-  // where the waiting tile may have been granted there since the waiting set
-  // last emptied: one before the set empties and one after.
-  localparam int SERVED_PASS_LIMIT = 2;
+  // Heads of any one other tile granted an output VC while a head waits for
+  // it, from the first cycle in which the head could have been requested
+  // until a head of the tile is granted there. Unlike the first request's
+  // bound, this wait goes on while the tile asks with its other VCs. Such a
+  // tile can miss the one cycle in which the freed output VC is shown to it,
+  // and the holder's next head then goes first, so one head more is allowed.
+  localparam int WAIT_PASS_LIMIT = 2;
 
   // Grants of any one other tile on the other output VCs of a channel while a
   // tile's head waits there for a free output VC. Interface, Fairness allows

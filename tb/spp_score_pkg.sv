@@ -59,6 +59,7 @@ package spp_score_pkg;
     int heads_passed [PORTS][CHANNELS][VCS][PORTS];
     int heads_passed_total [PORTS][CHANNELS][VCS];
     bit pass_reported [PORTS][CHANNELS][VCS];
+    bit [PORTS-1:0] pass_port_reported;
     int pass_limit;
     int most_passed;
     int most_passed_one;
@@ -103,6 +104,7 @@ package spp_score_pkg;
       most_passed = 0;
       most_passed_one = 0;
       pass_failures = 0;
+      pass_port_reported = '0;
       repeat_check_on = 0;
       repeat_ports = '0;
       wait_bodies_only = 0;
@@ -434,6 +436,7 @@ package spp_score_pkg;
       most_passed = 0;
       most_passed_one = 0;
       pass_failures = 0;
+      pass_port_reported = '0;
       for (int port = 0; port < PORTS; port++)
         for (int channel = 0; channel < CHANNELS; channel++)
           for (int vc = 0; vc < VCS; vc++) clear_passed(port, channel, vc);
@@ -456,7 +459,8 @@ package spp_score_pkg;
     // Count the grants of other tiles on a channel while a watched tile has a
     // head there that could have been requested for a free output VC. A grant
     // on the output VC of any such head is left to count_passed_heads, because
-    // a free output VC is closed to a served tile while others wait for it.
+    // a free output VC is shown to the oldest waiting tile alone among those
+    // that wait for it.
     function void count_repeats(int winner, int channel, int output_vc, longint now);
       longint grant = now - GRANT_TO_COLUMN;
       if (!repeat_check_on) return;
@@ -530,9 +534,15 @@ package spp_score_pkg;
             && !pass_reported[port][channel][output_vc]) begin
           pass_reported[port][channel][output_vc] = 1;
           pass_failures++;
-          fail($sformatf("port %0d waits for column %0d VC %0d from cycle %0d while port %0d wins it %0d times, last in cycle %0d",
-                         port, channel, output_vc, since, winner,
-                         heads_passed[port][channel][output_vc][winner], grant));
+
+          // Report only the first wait over the limit of each tile, so that a
+          // phase that fails on every wait leaves the error limit to later phases
+          if (!pass_port_reported[port]) begin
+            pass_port_reported[port] = 1;
+            fail($sformatf("port %0d waits for column %0d VC %0d from cycle %0d while port %0d wins it %0d times, last in cycle %0d",
+                           port, channel, output_vc, since, winner,
+                           heads_passed[port][channel][output_vc][winner], grant));
+          end
         end
       end
     endfunction

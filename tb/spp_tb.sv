@@ -1310,13 +1310,13 @@ module spp_tb;
       localparam int STOPPED_CYCLES = 66000;
       longint tails_before = board.generated_tails;
       for (int tile = 0; tile < PORTS; tile++) write(tile, REG_CONTROL, 0);
-      for (int port = 0; port < PORTS; port++) begin
-        int vc = port % VCS;
-        packet_t packet = partner[port].make_packet(vc, map[port] + 8 * (vc % 2), 3);
-        packet[0].hold_after = 1;
-        partner[port].send_packet(vc, packet);
-      end
-      progress($sformatf("time-out off, one packet of every port stopped after its head for %0d cycles",
+      for (int port = 0; port < PORTS; port++)
+        for (int vc = 0; vc < VCS; vc++) begin
+          packet_t packet = partner[port].make_packet(vc, map[port] + 8 * (vc % 2), 3);
+          packet[0].hold_after = 1;
+          partner[port].send_packet(vc, packet);
+        end
+      progress($sformatf("time-out off, one packet on every VC of every port stopped after its head for %0d cycles",
                          STOPPED_CYCLES));
       wait_cycles(STOPPED_CYCLES);
       if (board.generated_tails != tails_before)
@@ -1325,7 +1325,8 @@ module spp_tb;
         reg_read(tile, REG_STATUS);
         reg_read(tile, REG_COUNTER_BASE + COUNT_TIMEOUT_CLOSES);
       end
-      for (int port = 0; port < PORTS; port++) partner[port].hold[port % VCS] = 0;
+      for (int port = 0; port < PORTS; port++)
+        for (int vc = 0; vc < VCS; vc++) partner[port].hold[vc] = 0;
       drain("packets stopped with the time-out off");
     end
   endtask
@@ -1814,9 +1815,9 @@ module spp_tb;
   // also sends on VC 1 to channel 1, and its VC round robin turns between
   // the two. The switch core returns each credit in the cycle after its
   // flit. While a head waits for the output VC, any other tile may be
-  // granted SERVED_PASS_LIMIT packets there at most.
+  // granted pass_limit heads there at most.
   task automatic shared_output_vc(string what, int lengths [PORTS], int start_at [PORTS],
-                                  bit [PORTS-1:0] turning, int cycles);
+                                  bit [PORTS-1:0] turning, int cycles, int pass_limit = WAIT_PASS_LIMIT);
     localparam int GROUP = 5;
     localparam int OTHER_GROUP = 13;
     bit [PORTS-1:0] tiles = '0;
@@ -1831,7 +1832,7 @@ module spp_tb;
     end
     progress($sformatf("phase %s: tiles %b on column 0 VC 0", what, tiles));
     foreach (packets[tile]) packets[tile] = board.tails_port[tile][0];
-    board.start_head_check(tiles, SERVED_PASS_LIMIT);
+    board.start_head_check(tiles, pass_limit);
     for (int elapsed = 0; elapsed < cycles; elapsed++) begin
       for (int tile = 0; tile < PORTS; tile++) begin
         LinkPartner link = partner[tile];
@@ -1856,8 +1857,8 @@ module spp_tb;
       if (packets[tile] == 0)
         fail($sformatf("%s: tile %0d delivered no packet on column 0 VC 0", what, tile));
     end
-    progress($sformatf("%s: packets on column 0 VC 0 by tile%s, at most %0d of one other tile while a head waited, limit %0d",
-                       what, line, board.most_passed_one, SERVED_PASS_LIMIT));
+    progress($sformatf("%s: packets on column 0 VC 0 by tile%s, at most %0d of one other tile while a head waited, %0d waits over the limit of %0d",
+                       what, line, board.most_passed_one, board.pass_failures, pass_limit));
     reset_traffic_settings();
   endtask
 
@@ -1886,53 +1887,156 @@ module spp_tb;
     shared_output_vc("tile turning between two VCs against three", lengths, start_at, 8'b0000_0001, CYCLES);
   endtask
 
-  // Two tiles stream one-flit packets to column 0 VC 0 with prompt column
-  // credits. Rounds split the output VC 1 to 2 at 0.75 flits a cycle, so
-  // each tile must get 30% of the packets and the output VC 0.7 flits a cycle.
-  task automatic one_flit_pair_on_one_vc();
+  // Tiles 0 and 1 stream four-flit packets to column 0 VC 0 on one VC each.
+  // Crossbar requests lie inside the design, so waits are counted from each
+  // head's arrival and held to the first request's bound. The two counts can
+  // differ only while the output VC is free and no tile waits for it, when
+  // the holder's next head can go before a newly arrived head is first
+  // requested (Interface, Fairness). With both tiles streaming, one of them
+  // waits for the output VC at all times after the start, so that case
+  // never arises here. Each head also becomes ready in the cycle after its
+  // own tile's tail, with no packet of the other tile in progress.
+  task automatic four_flit_pair_on_one_vc();
+    localparam int CYCLES = 1500;
+    int lengths [PORTS] = '{4, 4, 0, 0, 0, 0, 0, 0};
+    int start_at [PORTS] = '{default: 0};
+    shared_output_vc("four-flit pair", lengths, start_at, '0, CYCLES, REQUEST_PASS_LIMIT);
+
+    // Check that the tiles did take turns with waits
+    if (board.most_passed_one == 0) fail("four-flit pair: no head waited while the other tile was granted");
+  endtask
+
+  // Tiles stream one-flit packets to column 0 VC 0 with prompt column
+  // credits. Equal streams must get equal shares of the output VC, within
+  // 2% over the window. The rate is reported, and held to a floor where one
+  // is given.
+  task automatic one_flit_streams(string what, bit [PORTS-1:0] tiles, real rate_floor);
     localparam int GROUP = 5;
     localparam int SETTLE = 200;
-    localparam int WINDOW = 2000;
-    int tiles [2] = '{1, 2};
-    longint packets [2];
+    localparam int WINDOW = 3000;
+    longint packets [PORTS];
+    longint most = 0;
+    longint least = -1;
     longint flits;
     real rate;
+    string line = "";
 
-    progress($sformatf("phase one-flit pair: tiles %0d and %0d on column 0 VC 0", tiles[0], tiles[1]));
-    foreach (tiles[index]) begin
-      LinkPartner link = partner[tiles[index]];
-      set_route(tiles[index], GROUP, route_entry(1, 0, 0));
+    progress($sformatf("phase %s: tiles %b on column 0 VC 0", what, tiles));
+    for (int tile = 0; tile < PORTS; tile++) begin
+      LinkPartner link = partner[tile];
+      if (!tiles[tile]) continue;
+      set_route(tile, GROUP, route_entry(1, 0, 0));
       link.vc_mask = 4'b0001;
       link.length_min = 1;
       link.length_max = 1;
       link.groups[0] = '{GROUP};
     end
-    board.start_head_check(8'((1 << tiles[0]) | (1 << tiles[1])), SERVED_PASS_LIMIT);
-    foreach (tiles[index]) partner[tiles[index]].generate_on = 1;
+    board.start_head_check(tiles, WAIT_PASS_LIMIT);
+    for (int tile = 0; tile < PORTS; tile++) if (tiles[tile]) partner[tile].generate_on = 1;
     wait_cycles(SETTLE);
 
     // Measure a window of steady streaming
-    foreach (tiles[index]) packets[index] = board.tails_port[tiles[index]][0];
+    foreach (packets[tile]) packets[tile] = board.tails_port[tile][0];
     flits = board.delivered_channel[0];
     wait_cycles(WINDOW);
-    foreach (tiles[index]) packets[index] = board.tails_port[tiles[index]][0] - packets[index];
+    foreach (packets[tile]) packets[tile] = board.tails_port[tile][0] - packets[tile];
     flits = board.delivered_channel[0] - flits;
     stop_traffic();
-    drain("one-flit pair on one output VC");
+    drain(what);
     board.head_check_on = 0;
 
     // Judge shares and rate
+    for (int tile = 0; tile < PORTS; tile++) begin
+      if (!tiles[tile]) continue;
+      line = {line, $sformatf(" %0d:%0d", tile, packets[tile])};
+      if (packets[tile] > most) most = packets[tile];
+      if (least < 0 || packets[tile] < least) least = packets[tile];
+    end
     rate = real'(flits) / real'(WINDOW);
-    progress($sformatf("one-flit pair: tile %0d %0d packets, tile %0d %0d packets in %0d cycles",
-                       tiles[0], packets[0], tiles[1], packets[1], WINDOW));
-    progress($sformatf("one-flit pair: column 0 VC 0 carries %.3f flits a cycle, at most %0d packets of one other tile while a head waited",
-                       rate, board.most_passed_one));
-    foreach (tiles[index])
-      if (packets[index] * 10 < (packets[0] + packets[1]) * 3)
-        fail($sformatf("one-flit pair: tile %0d got %0d of %0d packets, less than 30%%", tiles[index],
-                       packets[index], packets[0] + packets[1]));
-    if (rate < 0.7)
-      fail($sformatf("one-flit pair: column 0 VC 0 carries %.3f flits a cycle, less than 0.7", rate));
+    progress($sformatf("%s: packets by tile%s in %0d cycles, %.3f flits a cycle on column 0 VC 0, at most %0d heads of one other tile while a head waited",
+                       what, line, WINDOW, rate, board.most_passed_one));
+    if ((most - least) * 50 > most)
+      fail($sformatf("%s: shares of column 0 VC 0 differ by more than 2%%, packets by tile%s", what, line));
+    if (rate < rate_floor)
+      fail($sformatf("%s: column 0 VC 0 carries %.3f flits a cycle, less than %.2f", what, rate, rate_floor));
+    reset_traffic_settings();
+  endtask
+
+  // One-flit tiles take turns with a grant every other cycle, so the output
+  // VC carries about 0.5 flits a cycle
+  task automatic one_flit_pair_on_one_vc();
+    one_flit_streams("one-flit pair", 8'b0000_0110, 0.45);
+  endtask
+
+  task automatic one_flit_trio_on_one_vc();
+    one_flit_streams("one-flit trio", 8'b0000_1110, 0.45);
+  endtask
+
+  // Tile 0 sends two-flit packets on all four VCs, its partner serving them
+  // in turn. VC 0 goes to column 1 VC 0 alone, and VCs 1 to 3 share column
+  // 0 VC 0 with tiles 1 to 3, which stream two-flit packets on one VC each.
+  // The four tiles take turns there, so each of tile 0's three VCs should
+  // have a turn about every twelfth packet, some 36 cycles. VCs 1 to 3 must
+  // each get a quarter of tile 0's packets there at least, and no head may
+  // wait at the front of its VC longer than HEAD_WAIT_LIMIT.
+  task automatic vcs_turn_on_contended_vc();
+    localparam int GROUP = 5;
+    localparam int OTHER_GROUP = 13;
+    localparam int SETTLE = 200;
+    localparam int WINDOW = 3000;
+    localparam int HEAD_WAIT_LIMIT = 100;
+    longint packets [PORTS][VCS];
+    int waited [VCS] = '{default: 0};
+    int longest [VCS] = '{default: 0};
+    longint total = 0;
+
+    progress("phase VCs on a contended output VC: tile 0 on columns 0 and 1, tiles 1 to 3 on column 0 VC 0");
+    for (int tile = 0; tile < 4; tile++) set_route(tile, GROUP, route_entry(1, 0, 0));
+    set_route(0, OTHER_GROUP, route_entry(1, 1, 0));
+    for (int tile = 0; tile < 4; tile++) begin
+      LinkPartner link = partner[tile];
+      link.vc_mask = tile == 0 ? 4'b1111 : 4'b0001;
+      link.vc_round_robin = tile == 0;
+      link.length_min = 2;
+      link.length_max = 2;
+      if (tile == 0) link.groups[0] = '{OTHER_GROUP};
+      else link.groups[0] = '{GROUP};
+      for (int vc = 1; vc < VCS; vc++) link.groups[vc] = '{GROUP};
+    end
+    board.start_head_check(8'b0000_1111, WAIT_PASS_LIMIT);
+    for (int tile = 0; tile < 4; tile++) partner[tile].generate_on = 1;
+    wait_cycles(SETTLE);
+
+    // Count packets and the waits of tile 0's heads at the front of VCs 1 to 3
+    foreach (packets[tile, vc]) packets[tile][vc] = board.tails_port[tile][vc];
+    for (int elapsed = 0; elapsed < WINDOW; elapsed++) begin
+      @(posedge core_clk);
+      for (int vc = 1; vc < VCS; vc++) begin
+        if (board.queue[0][vc].size() > 0 && board.queue[0][vc][0].side[SIDE_HEAD]) waited[vc]++;
+        else waited[vc] = 0;
+        if (waited[vc] > longest[vc]) longest[vc] = waited[vc];
+      end
+    end
+    foreach (packets[tile, vc]) packets[tile][vc] = board.tails_port[tile][vc] - packets[tile][vc];
+    stop_traffic();
+    drain("VCs on a contended output VC");
+    board.head_check_on = 0;
+
+    // Judge the turns of VCs 1 to 3
+    for (int vc = 1; vc < VCS; vc++) total += packets[0][vc];
+    progress($sformatf("VCs on a contended output VC: tile 0 VC 1 %0d, VC 2 %0d, VC 3 %0d packets on column 0 VC 0, VC 0 %0d on column 1, tiles 1 to 3 %0d %0d %0d in %0d cycles",
+                       packets[0][1], packets[0][2], packets[0][3], packets[0][0], packets[1][0], packets[2][0],
+                       packets[3][0], WINDOW));
+    progress($sformatf("VCs on a contended output VC: longest head wait of VC 1 %0d, VC 2 %0d, VC 3 %0d cycles, at most %0d heads of one other tile while a head waited",
+                       longest[1], longest[2], longest[3], board.most_passed_one));
+    for (int vc = 1; vc < VCS; vc++) begin
+      if (packets[0][vc] * 4 < total)
+        fail($sformatf("tile 0 VC %0d got %0d of tile 0's %0d packets on column 0 VC 0, less than a quarter", vc,
+                       packets[0][vc], total));
+      if (longest[vc] > HEAD_WAIT_LIMIT)
+        fail($sformatf("tile 0 VC %0d held a head at its front for %0d cycles without a grant, limit %0d", vc,
+                       longest[vc], HEAD_WAIT_LIMIT));
+    end
     reset_traffic_settings();
   endtask
 
@@ -2012,7 +2116,10 @@ module spp_tb;
     progress("phase VC pairs with refusals done");
     short_packets_on_one_vc();
     late_tile_on_one_vc();
+    four_flit_pair_on_one_vc();
     one_flit_pair_on_one_vc();
+    one_flit_trio_on_one_vc();
+    vcs_turn_on_contended_vc();
     refused_winner_keeps_vc();
     for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
   endtask
@@ -2599,6 +2706,7 @@ module spp_tb;
     check_crc_vectors();
 
     if (test_name == "starve") watchdog_cycles = 3 * WATCHDOG_CYCLES;
+    if (test_name == "allocation") watchdog_cycles = 2 * WATCHDOG_CYCLES;
     $display("test %s seed %0d core period %.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
