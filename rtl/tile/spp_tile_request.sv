@@ -268,7 +268,7 @@ module spp_tile_request #(
       if (xb_gnt) begin
         assert (last_live);
       end
-      assert ($onehot0(pick[ISSUE]) && $onehot0(pick[COMMIT]));
+      assert ((pick[ISSUE] & (pick[ISSUE] - 4'd1)) == 4'd0 && (pick[COMMIT] & (pick[COMMIT] - 4'd1)) == 4'd0);
     end
   end
 
