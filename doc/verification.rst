@@ -368,7 +368,7 @@ after each change of the bench.
 Results
 ~~~~~~~
 
-The figures below come from the release run of release 1.5 (commit 8e002c3),
+The figures below come from the release run of release 1.6 (commit cb3ebf2),
 in which the full sign-off of each level ran the bench, coverage and mutants.
 The tile is tested through the same bench.
 
@@ -381,28 +381,29 @@ The tile is tested through the same bench.
      - Lines
      - Branches
    * - ``spp_top``
-     - 29 of 30 (1 more proved equivalent)
+     - 30 of 30 (1 more proved equivalent)
      - 19 of 20
-     - 100% (712)
-     - 99.6% (261 of 262)
+     - 100% (755)
+     - 99.6% (255 of 256)
    * - ``spp_tile``
      - 29 of 30
-     - 18 of 20 (1 set aside)
-     - 100% (485)
+     - 19 of 20 (1 more proved equivalent, 1 set aside)
+     - 100% (506)
      - 99.5% (192 of 193)
 
-Both levels pass the bars. The top's run leaves mutant 30 in the draw over
-all modules and mutant 96 in the control draw, and the tile's run leaves
-mutant 29 in the draw over all modules and mutants 90 and 98 in the control
-draw. Mutants 96, 29, 90 and 98 are rows of the table of survivors below, with
-the reason why no run can catch them. Mutant 30 of the top holds one bit of a
-head candidate of channel 1 at 0 in the choice of the next ``xb_ready`` after a
-cycle without a grant, so the hold of a refused head winner (Interface,
-Allocator, rule 6) opens the output VC to other tiles. The allocation run's
-last phase, added at commit eb02479, catches it (a refused head winner on
-column 1 VC 2, in the table of runs). The top's bench, coverage and mutant
-check in the continuous-integration run of that commit then caught 30 of 30
-(1 more proved equivalent) and 19 of 20, with mutant 96 left.
+Both levels pass the bars. The top's run leaves mutant 96 in the control
+draw, and the tile's run leaves mutant 29 in the draw over all modules and
+mutant 90 in the control draw. The tile's control draw also holds
+``flit_in_t3`` stuck at 1, which the sign-off proved equivalent in this run
+(mutant 98 of earlier draws). Mutants 96, 29 and 90 are rows of the table of
+survivors below, with the reason why no run can catch them. The new RTL of
+release 1.6 changed the top's draw. A run of the top's bench, coverage and
+mutant check on the working tree before commit cb3ebf2 left mutant 30 of the
+new draw, tile 5's time-out enable held at 1 on VC 3
+(``spp_framing.sv`` line 151, ``timeout_cycles != 16'd0``), so that a packet
+on that VC closes at once with the time-out off. The starve run stopped one
+packet per port with the time-out off, on VC 1 for port 5. It now stops one on
+every VC of every port, and the same check then caught 30 of 30.
 
 Mutant 99 of the top
 ~~~~~~~~~~~~~~~~~~~~

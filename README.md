@@ -10,83 +10,82 @@ and scan capture modes.
 
 ![Routed group](runs/spp_top_routed.png)
 
-The routed group of release 1.5 (commit 8e002c3), drawn by `make pictures`: eight tiles in two rows
+The routed group of release 1.6 (commit cb3ebf2), drawn by `make pictures`: eight tiles in two rows
 around the spine that holds the top's logic (supply straps hidden).
 
 ## Status
 
-The group is signed off only if the release run of release 1.5 gives SIGNOFF PASS at both levels and every
+The group is signed off only if the release run of release 1.6 gives SIGNOFF PASS at both levels and every
 project check passes. In that run both levels give SIGNOFF PASS (tile 27 checks, top 29), and every project
-check passes except the spine check: the top's final global route leaves four gcell edges over the router's
-capacity in the spine, one track each, as in release 1.4. The group is therefore not signed off, and the
-spine row stays in `signoff/pending`.
+check passes except the spine check: the top's final global route leaves two gcell edges over the router's
+capacity in the spine, one track each (release 1.5 left four). The group is therefore not signed off, and
+the spine row stays in `signoff/pending`.
 
-Release 1.5 is the release (`runs/release_1.5.rst`). It repairs four faults of release 1.4's function and
-its test-mode assertions, and meets every target that release 1.4 met.
+Release 1.6 is the release (`runs/release_1.6.rst`). It repairs two faults of release 1.5's allocation and
+meets every target that release 1.5 met. Commit ca99fe1, after the release run, changes only how one
+assertion of the tile is written. Synthesis gives the same tile netlist, so the layouts of cb3ebf2 stand.
 
-### Release 1.5
+### Release 1.6
 
-- After a one-cycle low of `lnk_peer_up`, a credit pulse in the cycle in which it is high again counts as
-  held, so the partner never holds more than `SKID_DEPTH` credits (Interface, Up signals and link resets).
-- The idle timer counts only credits whose pulse came three or more cycles earlier, so backpressure never
-  times out a partner that registers `lnk_credit` (Interface, Idle time-out).
-- Each output VC keeps a set of served tiles beside its waiting set, which divides a contended output VC
-  into rounds. No tile starves behind one-flit packets, and a tile that starts to ask while others wait
-  joins them (Interface, Allocator and Fairness; Protocol models).
-- The design's assertions are off in scan shift and capture and until the next core reset.
+- Each output VC serves the tiles that want it in the order in which they first asked. From a tile's first
+  request there, every other tile is granted at most one packet, and tiles that stream packets of equal
+  length get equal shares (Interface, Allocator and Fairness; Protocol models).
+- Each tile picks the ready VC granted least recently, so its VCs take turns on a contended output VC while
+  the tile also serves other output VCs (Interface, Crossbar interface).
 
-The layout is a new run of the flow with release 1.4's outline, tile size (373 rows), bumps and grid. The
-figures come from the release run of commit 8e002c3 recorded in `runs/release_1.5.rst`, unless a row names
-another run. Release 1.4's come from its own release run (`runs/release_1.4.rst`, commit 554ae43).
+The layout is a new run of the flow with release 1.5's outline, tile size (373 rows), bumps and grid. The
+figures come from the release run of commit cb3ebf2 recorded in `runs/release_1.6.rst`, unless a row names
+another run. Release 1.5's come from its own release run (`runs/release_1.5.rst`, commit 8e002c3).
 
-| Target (specification) | Limit | Release 1.5 tile | Release 1.5 top or group | Release 1.4 (tile; top or group) | Run |
+| Target (specification) | Limit | Release 1.6 tile | Release 1.6 top or group | Release 1.5 (tile; top or group) | Run |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the die area goal | SIGNOFF PASS, 29 checks | PASS, 27 checks; PASS, 29 checks | `make signoff` |
-| setup slack at SS, routed | ≥ 0 | +27.3 ps | +15.9 ps | +37.0 ps; +6.8 ps | sign-off |
-| hold slack, every mode and corner | ≥ 0 | +8.0 ps | +13.2 ps | +7.8 ps; +11.8 ps | sign-off |
-| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +15.2 ps (func, SS), hold +12.6 ps (FF) | +16.3 ps, +9.7 ps | `make check-flat-timing` |
-| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +15.2 ps, grant +34.9 ps | +17.5 ps, +50.8 ps | `make check-flat-timing` |
-| core skew across the group | ≤ 100 ps | | 96.6 ps SS, 65.2 ps FF | 88.4 ps, 80.8 ps | `make check-skew` |
-| scan phase gaps | ≥ 0.8 ns | | 905.1 ps or more | 909.7 ps or more | `make check-scan-phases` |
-| SLVT share | ≤ 35% of cells | 5.6% | 7.3% | 6.1%; 7.0% | `make check-cell-mix` |
-| hold buffer area | < 8%; plan of release 1.4: tile ≤ 3% | 1.05% (710 buffers) | 0.87% | 1.36%; 0.53% | `make check-cell-mix` |
-| tile utilization, routed | 52% ± 1 | 51.1% | | 51.4% | `make check-utilization` |
+| setup slack at SS, routed | ≥ 0 | +35.2 ps | +23.1 ps | +27.3 ps; +15.9 ps | sign-off |
+| hold slack, every mode and corner | ≥ 0 | +10.9 ps | +13.3 ps | +8.0 ps; +13.2 ps | sign-off |
+| flat timing of the group, every mode, SS and FF | ≥ 0 | | setup +17.7 ps (func, SS), hold +12.0 ps (FF) | +15.2 ps, +12.6 ps | `make check-flat-timing` |
+| request and grant paths across the tile edge (flat, routed) | ≥ 0 | | request +17.7 ps, grant +52.4 ps | +15.2 ps, +34.9 ps | `make check-flat-timing` |
+| core skew across the group | ≤ 100 ps | | 89.8 ps SS, 62.7 ps FF | 96.6 ps, 65.2 ps | `make check-skew` |
+| scan phase gaps | ≥ 0.8 ns | | 894.2 ps or more | 905.1 ps or more | `make check-scan-phases` |
+| SLVT share | ≤ 35% of cells | 5.7% | 5.6% | 5.6%; 7.3% | `make check-cell-mix` |
+| hold buffer area | < 8%; plan of release 1.4: tile ≤ 3% | 1.50% (992 buffers) | 0.55% | 1.05%; 0.87% | `make check-cell-mix` |
+| tile utilization, routed | 52% ± 1 | 51.6% | | 51.1% | `make check-utilization` |
 | die area | tile: plan 11,743 um²; group ≤ 158,000 um², 1.55 to 1.65 | 11,743 um² (114.156 × 102.87 um) | 157,862 um², 1.585 to 1 | 11,743 um²; 157,862 um² | sign-off size and goals, `make check-utilization` |
 | channels between tiles | ≤ 12 um | | 4.212 to 4.752 um | 4.212 to 4.752 um | `make check-utilization` |
-| idle against full-load power | ≤ 15% | 9.52% | 8.93% | 10.05%; 9.16% | `make check-power` |
-| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.544% / 0.517% (0.435% / 0.414% at the peak, share 0.5%) | 2.187% VDD, 2.160% VSS | 0.599% / 0.563%; 2.242%, 2.320% | `make check-ir` |
-| static drop in shift, tile and top added | ≤ 3% per rail | 0.154% / 0.157% | 0.579% / 0.564% | 0.174% / 0.170%; 0.573% / 0.564% | `make check-ir` |
-| spine congestion | no overflow | | 4 horizontal gcell edges over capacity, one track each (open) | 4 | `make check-spine` |
+| idle against full-load power | ≤ 15% | 10.00% | 10.12% | 9.52%; 8.93% | `make check-power` |
+| static drop at 1.25 times peak, tile and top added | ≤ 3% per rail | 0.549% / 0.536% (0.439% / 0.429% at the peak, share 0.5%) | 2.149% VDD, 2.164% VSS | 0.544% / 0.517%; 2.187%, 2.160% | `make check-ir` |
+| static drop in shift, tile and top added | ≤ 3% per rail | 0.134% / 0.122% | 0.560% / 0.542% | 0.154% / 0.157%; 0.579% / 0.564% | `make check-ir` |
+| spine congestion | no overflow | | 2 horizontal gcell edges over capacity, one track each (open) | 4 | `make check-spine` |
 | DRC on three draws of the sampled windows | no class beyond a stock block's | pass, default draw and seeds 2 and 3 | pass, default draw and seeds 2 and 3 | pass, three draws each | sign-off drc, `--seed` |
 | scan shift through every chain | pass | 8 chains | 68 chains | pass | `make scan-shift-top` |
 | head latency, throughput | ≤ 8 cycles, 1 flit per port per cycle | | 7 cycles, 1 flit | 7 cycles, 1 flit | sign-off bench |
 | reset state from an unknown start | no unknown control output | pass | pass | pass | `make xprop` |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 19 of 20 | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20; 29 of 30, 19 of 20 | sign-off mutants |
 
-Tile power is 5.14 mW at the workload in the sign-off's power check (5.32 mW in release 1.4). The table of
+Tile power is 5.36 mW at the workload in the sign-off's power check (5.14 mW in release 1.5). The table of
 runs is in `runs/README.rst`.
 
 Open items stand in `signoff/pending` with their figures and causes. Also open, and not in that file:
 
 - The spine's middle is still filled to the router's capacity in the column bands, with a mean use at the
-  centre of 21.9 guides per gcell edge and 40.7% of edges at 26 or more (`runs/spp_top_spine_use.png`, from
+  centre of 20.8 guides per gcell edge and 39.7% of edges at 26 or more (`runs/spp_top_spine_use.png`, from
   `make top-spine-map`, white at 26 guides on an edge).
-- Flat skew at SS is 96.6 ps against 100 ps, the smallest margin of the group's targets.
-- Two tiles that stream one-flit packets to one output VC share it 1 to 2 at 0.75 flits a cycle, and a
-  served tile can see three packets of another tile from its head's arrival (Interface, Fairness; design
-  review rows R15-1 and R15-2). The pipeline model's stall bound at a switch core depth of two is not
-  proven within its five-minute limit (Protocol models).
+- Tiles that stream packets to one output VC leave one cycle without a grant between packets, so tiles
+  that stream one-flit packets alternate at 0.5 flits a cycle, where release 1.4 gave 0.67 for two tiles
+  and 1.0 for three. Two tiles that are each the oldest waiting tile on one output VC and ask first for
+  the other's can stall a channel for up to three cycles (Interface, Fairness; design review rows R16-2
+  and R16-3).
+- The pipeline model checks the tile's VC pick with two tiles of three VCs, not four, and its packet bound
+  with one-flit packets from every tile on two output VCs did not finish within five minutes (Protocol
+  models). The bench holds the first-request bound only in the phase where it equals the count from a
+  head's arrival, because the crossbar requests lie inside the design, and that count leaves out a packet
+  already in progress (Verification plan, Testbench).
 - Fault coverage in scan capture was measured only for release 1.3's ECO cells (`make eco-faults` in that
   release's run: 496 of 500). No ATPG patterns exist for the group.
 - The tiles are balanced to the top at SS, and the sign-off's own slack decides at both corners.
 - Surviving mutants of the release run: in the tile, 29 (`xb_req_ivc[0]` of the request register stuck at
   1) and 90 (the ring node's `send_answer` stuck at 1), and in the top's control draw, 96 (a reset constant
   of `peer_up_q` in tile 0's front). The verification plan argues for each why the group's ports cannot
-  show it. The tile's mutant 98 (the register block's `flit_in_t3` stuck at 1) is proved equivalent on the
-  whole tile by `make prove-mutants`. The top's mutant 30 (one bit of a head candidate of channel 1 stuck
-  at 0, which breaks the hold of a refused head winner) survived the release run's bench. A phase added to
-  the allocation run at commit eb02479 catches it: the top's bench, coverage and mutant check in CI on that
-  commit caught 30 of 30 and 19 of 20. That commit changes only the bench, not the layouts.
+  show it.
 
 ## Releases
 
@@ -96,6 +95,7 @@ Makefile pins.
 
 | Release | Commit | Rebuild | Record |
 |---|---|---|---|
+| 1.6 | cb3ebf2 | `make signoff`, then `make handoff` | `runs/release_1.6.rst` |
 | 1.5 | 8e002c3 | `make signoff`, then `make handoff` | `runs/release_1.5.rst` |
 | 1.4 | 554ae43 | `make signoff`, then `make handoff` | `runs/release_1.4.rst`, `doc/release_1.4.rst` |
 | 1.3 | aeeba8a | `make signoff` rebuilds release 1.2 and applies the ECO; `make handoff-eco` | `runs/release_1.3.rst` in that commit and this one |
@@ -103,8 +103,8 @@ Makefile pins.
 
 The commits of releases 1.2 and 1.3 still rebuild their recorded databases (the digests are in the run
 record of release 1.3). The lock holds the limits of `signoff/` and the list of items that may stay open,
-and no longer the sources of `rtl/` and `tb/`, so `signoff lock` passes on the commits of releases 1.2, 1.3
-and 1.4 as well as on this one. Release 1.3's record of its release run and its hand-off stand as its
+and no longer the sources of `rtl/` and `tb/`, so `signoff lock` passes on the commits of releases 1.2, 1.3,
+1.4 and 1.5 as well as on this one. Release 1.3's record of its release run and its hand-off stand as its
 sign-off.
 
 The ECO flow of release 1.3 stays for the next change to a routed tile: `make eco-patch` derives the patch
@@ -112,7 +112,7 @@ from this release's routed netlist against the patched RTL's synthesis, `make ec
 added cells on this release's routed tile with every other cell locked, and `make eco-tile-views`,
 `make pictures-eco` and `make eco-faults` follow. Each target stops with a message while `eco/` holds no
 patch. It is outside `make signoff` and CI. The flow was last run in release 1.3's release run, at commit
-aeeba8a, and release 1.5 is a new run of the whole flow.
+aeeba8a, and release 1.6 is a new run of the whole flow.
 
 ## Building and testing
 
