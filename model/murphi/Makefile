@@ -40,6 +40,11 @@ PIPELINE_ARRIVAL := $(PIPELINE_PACKETS) $(PIPELINE_TILE_0_ONE_PACKET) $(PIPELINE
 PIPELINE_ARRIVAL_BOUND := -e 's/PACKET_BOUND: 1/PACKET_BOUND: 2/'
 PIPELINE_TURN := $(PIPELINE_PACKETS) $(PIPELINE_TWO_FLITS) $(call pipeline_stall_bound,2)
 PIPELINE_ALTERNATION := $(call pipeline_check,ALTERNATION) $(PIPELINE_ONE_OUTPUT_VC)
+# Two or three tiles stream one-flit packets on one VC each to one output VC,
+# two tiles at least four grants in every five cycles and three tiles three
+# in every four
+PIPELINE_STREAM := -e 's/STREAM: false/STREAM: true/' $(call pipeline_check,RATE) $(call pipeline_check,ALTERNATION) \
+                   $(PIPELINE_ONE_OUTPUT_VC) -e 's/^  VC_COUNT: 2/  VC_COUNT: 1/'
 # Tile 0's three VCs never all wait for one output VC, so one goes to one
 # output VC and two to the other.
 PIPELINE_OWN_VC := $(call pipeline_check,OWN_VC) $(PIPELINE_TWO_TILES) $(PIPELINE_TWO_FLITS) \
@@ -57,11 +62,13 @@ PIPELINE_VC_POINTER := -e 's/OLDEST_VC_FIRST: true/OLDEST_VC_FIRST: false/' \
 PASSING_RUNS := message_two_tiles message_resets_one_tile message_resets_one_vc pipeline_wait pipeline_repeat \
                 pipeline_stall pipeline_stall_depth_two pipeline_packets_tile_1 pipeline_packets_tile_2 \
                 pipeline_packets_turn pipeline_packets_arrival pipeline_packets_one_vc_two_tiles \
-                pipeline_packets_one_vc pipeline_alternation pipeline_own_vc pipeline_served_set_wait
+                pipeline_packets_one_vc pipeline_alternation pipeline_own_vc pipeline_served_set_wait \
+                pipeline_stream_two_tiles pipeline_stream_three_tiles
 FAILING_RUNS := message_lock_by_tile message_core_full_credits pipeline_earlier_rules pipeline_without_hold \
                 pipeline_one_repeat pipeline_short_stall pipeline_short_stall_in_time \
                 pipeline_without_served_sets pipeline_arrival_without_served_sets pipeline_short_arrival \
-                pipeline_served_set_packets pipeline_served_set_alternation pipeline_vc_pointer
+                pipeline_served_set_packets pipeline_served_set_alternation pipeline_vc_pointer \
+                pipeline_stream_without_turns pipeline_short_wait pipeline_turn_without_hold
 
 .PHONY: model model-counterexamples model-setup $(PASSING_RUNS) $(FAILING_RUNS)
 
@@ -116,10 +123,16 @@ pipeline_alternation:
 pipeline_own_vc:
 	$(MODEL_RUN) $@ $(PIPELINE_MODEL) pass $(PIPELINE_OWN_VC)
 
+pipeline_stream_two_tiles:
+	$(MODEL_RUN) $@ $(PIPELINE_MODEL) pass $(PIPELINE_STREAM) $(PIPELINE_TWO_TILES) -e 's/RATE_WINDOW: 4/RATE_WINDOW: 5/'
+
+pipeline_stream_three_tiles:
+	$(MODEL_RUN) $@ $(PIPELINE_MODEL) pass $(PIPELINE_STREAM)
+
 # The served-set rules meet a wait bound of 4, which the two variants below do not
 pipeline_served_set_wait:
 	$(MODEL_RUN) $@ $(PIPELINE_MODEL) pass $(PIPELINE_WAIT) $(PIPELINE_CREDITS_IN_TIME) $(PIPELINE_SERVED_SET_RULES) \
-	  -e 's/WAIT_BOUND: 2/WAIT_BOUND: 4/' $(call pipeline_stall_bound,1)
+	  -e 's/WAIT_BOUND: 3/WAIT_BOUND: 4/' $(call pipeline_stall_bound,1)
 
 message_lock_by_tile:
 	$(MODEL_RUN) $@ $(MESSAGE_MODEL) "two packets interleaved" \
@@ -134,12 +147,12 @@ message_core_full_credits:
 pipeline_earlier_rules:
 	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "tile 0 passed too often" $(PIPELINE_WAIT) \
 	  -e 's/EARLIER_RULES: false/EARLIER_RULES: true/' -e 's/OLDEST_VC_FIRST: true/OLDEST_VC_FIRST: false/' \
-	  -e 's/WAIT_BOUND: 2/WAIT_BOUND: 4/' $(call pipeline_stall_bound,12)
+	  -e 's/WAIT_BOUND: 3/WAIT_BOUND: 4/' $(call pipeline_stall_bound,12)
 
 pipeline_without_hold:
 	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "tile 0 passed too often" $(PIPELINE_WAIT) $(PIPELINE_CREDITS_IN_TIME) \
 	  $(PIPELINE_SERVED_SET_RULES) -e 's/REFUSED_HOLD: true/REFUSED_HOLD: false/' \
-	  -e 's/REFUSAL_LIMIT: 3/REFUSAL_LIMIT: 1/' -e 's/WAIT_BOUND: 2/WAIT_BOUND: 4/'
+	  -e 's/REFUSAL_LIMIT: 3/REFUSAL_LIMIT: 1/' -e 's/WAIT_BOUND: 3/WAIT_BOUND: 4/'
 
 pipeline_one_repeat:
 	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "another tile granted too often" $(PIPELINE_REPEAT) \
@@ -170,6 +183,23 @@ pipeline_served_set_packets:
 
 pipeline_served_set_alternation:
 	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "two heads in a row" $(PIPELINE_ALTERNATION) $(PIPELINE_SERVED_SET_RULES)
+
+# A tile whose turn comes while the packet ahead still has a flit to go is
+# refused once, so two grants of another tile fall within its wait
+pipeline_short_wait:
+	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "tile 0 passed too often" $(PIPELINE_WAIT) $(PIPELINE_CREDITS_IN_TIME) \
+	  $(call pipeline_stall_bound,2) -e 's/WAIT_BOUND: 3/WAIT_BOUND: 2/'
+
+# Without the hold, the next tile takes the output VC in the ignored cycle of a
+# head winner that lost the channel
+pipeline_turn_without_hold:
+	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "another tile granted too many packets" \
+	  $(PIPELINE_ONE_FLIT_TILE_1) -e 's/TURN_HOLD: true/TURN_HOLD: false/'
+
+# Release 1.6's rules grant a streaming tile's head only in every other cycle
+pipeline_stream_without_turns:
+	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "two cycles without a grant in too short a window" \
+	  $(PIPELINE_STREAM) $(PIPELINE_TWO_TILES) -e 's/RATE_WINDOW: 4/RATE_WINDOW: 5/' -e 's/TURNS: true/TURNS: false/'
 
 pipeline_vc_pointer:
 	$(MODEL_RUN) $@ $(PIPELINE_MODEL) "input VC passed too often" $(PIPELINE_OWN_VC) $(PIPELINE_VC_POINTER)

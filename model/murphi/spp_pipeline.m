@@ -20,13 +20,20 @@ const
   OUTPUT_VC_COUNT: 2;
   CORE_DEPTH: 2;
   STALL_BOUND: 5;
-  WAIT_BOUND: 2;
+  WAIT_BOUND: 3;
   REPEAT_BOUND: 2;
   PACKET_BOUND: 1;
   OWN_VC_BOUND: 1;
   -- Set false for the waiting sets without age order, with served sets and
   -- the hold of a refused head winner.
   AGE_ORDER: true;
+  -- Set false for release 1.6's turns with age order: xb_ready shows a free
+  -- output VC to the oldest waiting tile, which alone may take it, in place of
+  -- a turn that passes to the next waiting tile one cycle ahead, with the
+  -- first body flit following its head without xb_ready.
+  TURNS: true;
+  -- With turns, set false to let the turn move on past a refused head winner.
+  TURN_HOLD: true;
   -- Set false for the tile's VC pointer, which stays on the picked VC and
   -- moves past it at its grant, in place of the least recently granted VC.
   OLDEST_VC_FIRST: true;
@@ -45,6 +52,12 @@ const
   PACKET_CHECK: false;
   ALTERNATION_CHECK: false;
   OWN_VC_CHECK: false;
+  -- Set true for tiles that stream one-flit packets back to back on every
+  -- VC to output VC 0, and to check that every RATE_WINDOW cycles after the
+  -- first grant to each tile hold at most one cycle without a grant.
+  STREAM: false;
+  RATE_CHECK: false;
+  RATE_WINDOW: 4;
   -- Set true to start the packet count when the head reaches its input VC,
   -- which also counts a tile that is not shown the output VC and so never
   -- asks.
@@ -76,6 +89,7 @@ type
   StallCount: 0..STALL_BOUND;
   PacketCount: 0..PACKET_BOUND;
   OwnCount: 0..OWN_VC_BOUND;
+  RateAge: 0..RATE_WINDOW;
 
   InputState: record
     waiting: boolean;
@@ -138,6 +152,12 @@ var
   -- tile that xb_ready reserves each free output VC for.
   hold: array [OutputVc] of Holder;
   reserve: array [OutputVc] of Holder;
+  -- With turns, the waiting tile that xb_ready shows each free output VC to,
+  -- the one whose request counts in this cycle, and whether the output VC is
+  -- closed in this cycle after a refused head winner, which keeps the turn.
+  turn: array [OutputVc] of Holder;
+  expected: array [OutputVc] of Holder;
+  turn_held: array [OutputVc] of boolean;
   -- Checkers: the packet open at the switch core on each output VC, the
   -- grants and head grants to other tiles while tile 0 waits, the last head
   -- granted on each output VC with the tiles that waited then, the head
@@ -156,6 +176,11 @@ var
   rivals: array [OutputVc] of array [Tile] of boolean;
   own_passes: array [InputVc] of array [InputVc] of OwnCount;
   stall: StallCount;
+  -- Rate checker: cycles since the last cycle without a grant, the tiles
+  -- granted at least once, and whether an idle cycle came at the bound.
+  since_idle: RateAge;
+  served_once: array [Tile] of boolean;
+  rate_reached: boolean;
 
 -- Helpers
 
@@ -230,6 +255,12 @@ begin
          & (!a.head | a.single = b.single);
 end;
 
+-- Turns apply to the age-ordered waiting sets of the current rules
+function Turns(): boolean;
+begin
+  return TURNS & AGE_ORDER & !EARLIER_RULES;
+end;
+
 function Members(x: OutputVc): Place;
 var n: Place;
 begin
@@ -255,6 +286,9 @@ end;
 -- A free output VC with a credit takes a head of this tile
 function Candidate(x: OutputVc; t: Tile): boolean;
 begin
+  if Turns() then
+    return SetEmpty(x) | (!turn_held[x] & expected[x].held & expected[x].tile = t);
+  end;
   if AGE_ORDER then
     return SetEmpty(x) | waiting_set[x][t] = 1;
   end;
@@ -265,7 +299,8 @@ begin
 end;
 
 -- With age order a free output VC is shown to every tile but the members
--- behind the front, so a tile outside the set can ask and join it.
+-- behind the front, so a tile outside the set can ask and join it. With turns
+-- the members are shown only in their turn.
 function ReadyBit(x: OutputVc; t: Tile): boolean;
 begin
   if credits[x] = 0 then
@@ -273,6 +308,9 @@ begin
   end;
   if lock[x].held then
     return lock[x].tile = t;
+  end;
+  if Turns() then
+    return waiting_set[x][t] = 0 | (turn[x].held & turn[x].tile = t);
   end;
   if AGE_ORDER then
     return waiting_set[x][t] <= 1;
@@ -282,10 +320,15 @@ end;
 
 -- A VC is ready when its output VC shows ready and, for a head, no other VC
 -- of the same tile holds that output VC.
-function VcReady(t: Tile; v: InputVc): boolean;
+-- With turns the first body flit of a packet follows its granted head
+-- without xb_ready, which then still shows the next tile's turn.
+function VcReady(t: Tile; v: InputVc; follow: boolean): boolean;
 begin
   alias s: tile[t].vc[v] do
-    if !s.waiting | !tile[t].xb_ready[s.route] then
+    if !s.waiting then
+      return false;
+    end;
+    if !tile[t].xb_ready[s.route] & !(Turns() & follow & !s.head) then
       return false;
     end;
     if s.head then
@@ -309,18 +352,30 @@ begin
 end;
 
 -- Pick the next request of a tile whose request counted or was ignored
-procedure PickRequest(k: Tile);
+-- Follow is set when the tile's head was granted in this cycle and its
+-- packet goes on.
+procedure PickRequest(k: Tile; follow: boolean);
 var found: boolean;
     pick: InputVc;
     v: InputVc;
+    follow_vc: InputVc;
+    here: boolean;
 begin
+  undefine follow_vc;
+  if follow then
+    follow_vc := tile[k].request.vc;
+  end;
   ClearRequest(tile[k].request);
   tile[k].ignored := false;
   found := false;
   undefine pick;
   if OLDEST_VC_FIRST then
     for u: InputVc do
-      if VcReady(k, u) & (!found | tile[k].age[u] < tile[k].age[pick]) then
+      here := false;
+      if follow then
+        here := follow_vc = u;
+      end;
+      if VcReady(k, u, here) & (!found | tile[k].age[u] < tile[k].age[pick]) then
         found := true;
         pick := u;
       end;
@@ -328,7 +383,11 @@ begin
   else
     v := tile[k].pointer;
     for n: InputVc do
-      if !found & VcReady(k, v) then
+      here := false;
+      if follow then
+        here := follow_vc = v;
+      end;
+      if !found & VcReady(k, v, here) then
         found := true;
         pick := v;
       end;
@@ -386,7 +445,8 @@ end;
 
 ruleset t: Tile; v: InputVc; w: OutputVc; single: boolean do
   rule "head reaches its input VC"
-    !tile[t].vc[v].waiting
+    !STREAM
+    & !tile[t].vc[v].waiting
     & (!single | (t >= ONE_FLIT_FIRST & t <= ONE_FLIT_LAST))
     & !(TILE_0_ONE_PACKET & t = 0 & exists u: InputVc do tile[0].vc[u].waiting end)
     & !(TILE_1_ONE_PACKET & t = 1 & exists u: InputVc do tile[1].vc[u].waiting end)
@@ -422,6 +482,7 @@ var counted: array [Tile] of boolean;
     keep_watch: boolean;
     used: boolean;
     granted_route: OutputVc;
+    old_turn: Holder;
 begin
   old_lock := lock;
   old_credits := credits;
@@ -623,6 +684,21 @@ begin
     stall := stall + 1;
   end;
 
+  -- Check the rate once every tile has been granted
+  if winner_found then
+    if since_idle < RATE_WINDOW then
+      since_idle := since_idle + 1;
+    end;
+  else
+    if RATE_CHECK & forall k: Tile do served_once[k] end then
+      assert since_idle >= RATE_WINDOW - 1 "two cycles without a grant in too short a window";
+      if since_idle = RATE_WINDOW - 1 then
+        rate_reached := true;
+      end;
+    end;
+    since_idle := 0;
+  end;
+
   -- Apply the grant to lock, credit, pointers, waiting set and column
   if winner_found then
     alias r: tile[winner].request do
@@ -674,6 +750,15 @@ begin
       if winner = 0 then
         passed[r.vc] := 0;
       end;
+
+      -- A streaming tile has its next one-flit packet right behind
+      if STREAM & r.head & r.single then
+        s.waiting := true;
+        s.head := true;
+        s.single := true;
+        s.route := r.route;
+      end;
+      served_once[winner] := true;
     end;
     end;
   end;
@@ -764,7 +849,7 @@ begin
           tile[k].pointer := NextVc(tile[k].request.vc);
         end;
       end;
-      PickRequest(k);
+      PickRequest(k, granted[k] & tile[k].request.head & !tile[k].request.single);
     end;
   end;
 
@@ -779,6 +864,35 @@ begin
     flight[x][2] := flight[x][1];
     flight[x][1] := flight[x][0];
     flight[x][0] := CREDIT_LOOP & winner_found & granted_route = x;
+  end;
+
+  -- Pass each free output VC's turn
+  -- The tile whose turn it was asks in the next cycle, so the turn goes to
+  -- the oldest other waiting tile. A refused head winner keeps the turn and
+  -- closes the output VC to heads through its ignored cycle.
+  if Turns() then
+    for x: OutputVc do
+      expected[x] := turn[x];
+      turn_held[x] := TURN_HOLD & head_found[x] & !(winner_found & granted_route = x);
+      old_turn := turn[x];
+      FreeHolder(turn[x]);
+      if !lock[x].held & !SetEmpty(x) & credits[x] > 0 then
+        if turn_held[x] then
+          turn[x].held := true;
+          turn[x].tile := head_tile[x];
+        else
+          for place: Place do
+            for k: Tile do
+              if !turn[x].held & place != 0 & waiting_set[x][k] = place
+                 & !(old_turn.held & old_turn.tile = k) then
+                turn[x].held := true;
+                turn[x].tile := k;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
   end;
 
   -- Register xb_ready
@@ -812,8 +926,26 @@ ruleset c: Tile; h: Tile do
       repeats[k] := 0;
     end;
     channel_pointer := c;
+    since_idle := RATE_WINDOW;
+    rate_reached := false;
+    for k: Tile do
+      served_once[k] := false;
+      if STREAM then
+        for v: InputVc do
+          for x: OutputVc do
+            tile[k].vc[v].waiting := true;
+            tile[k].vc[v].head := true;
+            tile[k].vc[v].single := true;
+            tile[k].vc[v].route := x;
+          end;
+        end;
+      end;
+    end;
     for x: OutputVc do
       head_pointer[x] := h;
+      FreeHolder(turn[x]);
+      FreeHolder(expected[x]);
+      turn_held[x] := false;
       FreeHolder(hold[x]);
       FreeHolder(reserve[x]);
       FreeHolder(last_head[x]);
@@ -884,6 +1016,9 @@ cover "an input VC of tile 0 passed the full bound by another of its VCs"
 
 cover "no grant for the full bound while a packet waits"
   stall = STALL_BOUND;
+
+cover "two cycles without a grant in a window of the full length"
+  !RATE_CHECK | rate_reached;
 
 -- Cases reached
 
