@@ -23,7 +23,10 @@ the release run. The R16 rows come from the allocator's ordered waiting sets
 and the tiles' least-recent VC pick of release 1.6, which were reviewed from
 the rules in Interface and the pipeline model before the first layout run of
 the new RTL. Release 1.6 has neither served sets nor a separate hold, so its
-rows replace the fixes of R15-1, R15-2, R15-4 and R15-5.
+rows replace the fixes of R15-1, R15-2, R15-4 and R15-5. The R17 rows come
+from the turns of release 1.7, which pass a contended output VC to the next
+waiting tile one cycle ahead of the grant, and were reviewed from the rules
+in Interface and the pipeline model before the RTL was changed. They replace the fixes of R16-1, R16-2 and R16-3.
 
 A fault is high when it loses or corrupts packets, deadlocks or starves a port,
 or misses a sign-off target. It is medium when it stalls or slows traffic, or
@@ -658,9 +661,9 @@ when the fix was adopted only in part.
        could ask for channel 1 VC 0 in every other cycle and be refused, tile 1
        for channel 0 VC 0, and neither output VC would ever be granted.
      - high
-     - ``xb_ready`` shows a free output VC with waiting tiles only to the
-       oldest of them and to the tiles that are not waiting. A tile therefore
-       asks only where it can be granted or join.
+     - Replaced in release 1.7: ``xb_ready`` shows a free output VC with
+       waiting tiles to one of them, in its turn, and the turn passes on when
+       it is not taken (R17-3).
      - pipeline model (stall bound); bench, allocation run (VC pairs with
        refusals); RTL assertion on ``xb_ready``
    * - R16-2
@@ -671,20 +674,24 @@ when the fix was adopted only in part.
        where release 1.4 gave 0.67 for two tiles and 1.0 for three with
        unequal waits. Packets of *n* flits fill *n* of *n* + 1 cycles.
      - medium
-     - Not fixed. Showing the output VC to the second oldest tile as well
-       would let it ask one cycle earlier, but it re-opens the deadlock of
-       R16-1 through two tiles that are each second on the other's output VC.
-       Interface, Fairness states the rates.
-     - bench, allocation run (shares and rate); pipeline model
+     - Fixed in release 1.7 (R17-1): the turn passes to the next waiting tile
+       in the cycle in which the tile ahead of it asks, and no other waiting
+       tile is shown the output VC, so the deadlock of R16-1 stays closed. Two
+       tiles that stream one-flit packets now make the output VC carry 0.8
+       flits a cycle, three tiles 0.75 and eight 1.0, in equal shares; packets
+       of *n* flits still fill *n* of *n* + 1 cycles.
+     - bench, allocation run (stream rates); pipeline model
+       (pipeline_stream_two_tiles, pipeline_stream_three_tiles,
+       pipeline_stream_without_turns)
    * - R16-3
      - Output VC held for a busy tile. The oldest waiting tile may pick up to
        three of its other VCs before the one for the output VC, and no other
        tile may take the free output VC meanwhile.
      - medium
-     - Kept. The wait is bounded by the tile's VC pick. In the pipeline model
-       two tiles that are each the oldest on one output VC and ask first for
-       the other stall the channel for up to three cycles with credits in
-       time, where the served-set rules stalled one.
+     - Replaced in release 1.7: a turn that the busy tile does not take passes
+       to the next waiting tile (R17-3). In the pipeline model two tiles that
+       each have the turn on one output VC and ask first for the other still
+       stall the channel for up to three cycles with credits in time.
      - pipeline model (stall bounds, pipeline_short_stall_in_time)
    * - R16-4
      - Two VCs of one tile for one output VC. A tile leaves the waiting set
@@ -715,6 +722,78 @@ when the fix was adopted only in part.
      - The tile keeps a second order from the real grants and picks from it
        after a refusal (Interface, Crossbar interface).
      - bench, allocation run (VCs of one tile on two output VCs)
+   * - R17-1
+     - Turn one cycle ahead. ``xb_ready`` that a tile reads in cycle *n* - 1
+       is registered in cycle *n* - 2, before the request of cycle *n* - 1 is
+       seen. If it showed the output VC to the oldest waiting tile only, as in
+       release 1.6, tiles 0 and 1 streaming one-flit packets would be granted
+       in alternate cycles, 0.5 flits a cycle, with the granted tile's
+       speculative head refused in every cycle between.
+     - medium
+     - The output VC's turn is registered with ``xb_ready``. In the cycle in
+       which the tile whose turn it was asks, the turn goes to the oldest
+       other waiting tile, which asks in the next cycle. Only the tile whose
+       turn it was can be granted a head while tiles wait.
+     - pipeline model (pipeline_stream_two_tiles, rate and alternation;
+       pipeline_stream_without_turns); bench, allocation run (one-flit pair,
+       floor 0.75); RTL assertions on turns and head grants
+   * - R17-2
+     - First body after a head. Tile 0 asks for the head of a two-flit packet
+       in cycle *n*, in its turn. ``xb_ready`` of cycle *n*, registered before
+       the head was seen, shows the output VC to tile 1's turn and not to
+       tile 0, so tile 0 cannot ask for its second flit in cycle *n* + 1, and
+       each packet loses a cycle after its head as well as after its tail:
+       two tiles streaming two-flit packets would carry 0.5 flits a cycle,
+       not 0.67.
+     - medium
+     - In the view that counts the head as granted, the flit after it is
+       ready without ``xb_ready``. The top grants it only with the lock and a
+       credit, as any body flit (Interface, Crossbar interface).
+     - bench, allocation run (two-flit and four-flit rates); pipeline model
+       (every run with two-flit packets)
+   * - R17-3
+     - Crossed waiting sets with turns. Tile 0 waits on channel 0 VC 0 and tile
+       1 on channel 1 VC 0, each behind the other, and both have the turn on
+       both output VCs at once. Each tile asks for one of them, and the turn
+       that it does not take would otherwise stay with it.
+     - low
+     - A turn passes on whether or not it is taken, so the other tile asks
+       in the next cycle. The stall bounds of the pipeline model are the same
+       as with release 1.6's rules (1, 2, 3, 5 and 6 cycles).
+     - pipeline model (stall bounds)
+   * - R17-4
+     - Refused head winner. Tile 0 asks in its turn, wins the output VC and
+       loses the channel to another output VC. The turn has moved to tile 1
+       in that cycle, and tile 1 would take the output VC in tile 0's ignored
+       cycle: tile 1, granted once already since tile 0's first request,
+       would get a second packet.
+     - medium
+     - A head winner that the channel refuses keeps the turn, and no head is
+       granted on that output VC in the next cycle.
+     - pipeline model (pipeline_turn_without_hold finds the second packet);
+       bench, allocation run (refused head winner)
+   * - R17-5
+     - Longer packet ahead. Tile 1's turn comes while tile 0's head of a
+       two-flit packet is asked for, and tile 1's head is refused while the
+       lock is held. Tile 1 loses two cycles of its other VCs, and in the
+       pipeline model tiles 1 and 2 are granted three times, not two, while
+       tile 0 asks or is ignored.
+     - low
+     - Kept. No turn is kept while the lock is held, so the turn goes to the
+       oldest waiting tile after the tail and the packet bounds of Interface,
+       Fairness hold. The pipeline model's wait bound is 3.
+     - pipeline model (pipeline_wait; pipeline_short_wait finds 3)
+   * - R17-6
+     - Set emptied between two streams. When tiles 0 and 1 stream one-flit
+       packets, tile 1 is granted as the last waiting tile while tile 0,
+       granted one cycle before, is outside the set. ``xb_ready`` then shows
+       the output VC to both, tile 0's speculative head and tile 1's head
+       meet in one cycle, and the refused one costs a cycle: four packets in
+       every five cycles, and three in every four for three tiles.
+     - low
+     - Kept. Two tiles still carry more than 0.75 flits a cycle, and eight
+       tiles lose no cycle.
+     - bench, allocation run (one-flit pair and trio rates)
 
 Cases within budget
 -------------------

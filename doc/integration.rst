@@ -18,6 +18,27 @@ insertion and skew, power and drop are in the run record of release 1.4, and
 its pins in its LEF (Changes in release 1.4). Release 1.5's are in the run
 record of release 1.5, and release 1.6's in the run record of release 1.6.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 keeps release 1.6's outline, tile size, bumps, supply grid,
+clocks, modes, registers and timing budgets at the group's pins. It changes
+only how a contended output VC passes from one tile to the next (Interface,
+Crossbar interface, Allocator and Fairness).
+
+- A contended output VC has a turn, which ``xb_ready`` shows to one waiting
+  tile at a time and which passes to the next waiting tile one cycle ahead of
+  the grant. Two tiles that stream one-flit packets to one output VC make it
+  carry 0.8 flits a cycle in equal shares (release 1.6: 0.5), three tiles
+  0.75 and eight 1.0. Packets of *n* flits still fill *n* of every *n* + 1
+  cycles, and the packet bounds of Interface, Fairness are unchanged.
+- A tile requests the flit after a head of a longer packet in the next
+  cycle without waiting for ``xb_ready``; the top grants it only with the lock
+  and a credit.
+- The scan chains keep their ports, clocks and phases, and their register
+  orders change with the new layout. Take the chain definitions, the LEF and
+  the timing views of release 1.7.
+
 Changes in release 1.6
 ----------------------
 

@@ -338,7 +338,12 @@ when that VC has nothing older waiting.
 The tile picks one VC a cycle among its ready VCs, the one whose last grant is
 the oldest. A VC is ready when it has a flit or a generated tail waiting, the
 ``xb_ready`` bit of that flit's output channel and VC is set, and, for a head,
-no other VC of the same tile holds that output VC. Each grant makes its VC the
+no other VC of the same tile holds that output VC. The flit after a head of a
+longer packet is also ready in the cycle after that head's request, whatever
+``xb_ready`` shows: it is picked from the view that counts the head as
+granted, and in that cycle ``xb_ready`` shows the output VC to the next
+waiting tile's turn (see Allocator). The top grants it only if its input VC
+holds the lock and the output VC has a credit, as for any other body flit. Each grant makes its VC the
 most recent, so the VCs take turns in the order of their last grants, and a
 VC that stays ready is picked after at most three grants of the tile's other
 VCs. After reset
@@ -361,9 +366,10 @@ each cycle and for each channel:
 1. A body or tail request is eligible when its (tile, input VC) holds the lock
    of its output VC and that VC has a credit.
 2. A head request is a candidate when its output VC is free and has a credit,
-   and either no tile waits for it or the tile is the oldest waiting tile.
-   Candidates for one output VC, which can be several only while none waits,
-   compete by a round robin of their own. Its pointer moves past the winner
+   and either no tile waits for it or the tile had the turn in the previous
+   cycle (see below), unless that output VC's head winner was refused in the
+   previous cycle. Candidates for one output VC, which can be several only
+   while none waits, compete by a round robin of their own. Its pointer moves past the winner
    only when a head is granted on that output VC. The winner is eligible.
 3. Among the eligible requests, the channel grants the one whose tile has the
    highest refusal count, and among equal counts the first by round robin over
@@ -380,33 +386,44 @@ each cycle and for each channel:
 
 A granted head takes the lock unless it is also a tail. A granted tail frees it.
 Each grant uses one credit. ``xb_ready`` is registered from the locks, waiting
-sets and credits as they stand after the cycle's grants, joins and credit
-returns. It shows a locked output VC with a credit to its owner alone, and a
-free one with a credit to every tile while no tile waits for it, and otherwise
-to the oldest waiting tile and to the tiles that are not waiting. Core reset
-frees every lock and clears the refusal counts and the waiting sets, and
-every round robin then starts at tile 0. The credit counts start at zero (see
-Column channels).
+sets, turns and credits as they stand after the cycle's grants, joins and
+credit returns. It shows a locked output VC with a credit to its owner alone,
+and a free one with a credit to every tile while no tile waits for it, and
+otherwise to the tiles that are not waiting and to the one waiting tile whose
+turn it is. The turn is registered with ``xb_ready``. On a free output VC with
+waiting tiles and a credit it goes to the oldest waiting tile other than the
+tile whose turn it was in the cycle before, because that tile's request
+arrives in the next cycle and is expected to take the output VC. A head
+winner that the channel refuses keeps the turn instead, and no head is
+granted on its output VC in its ignored cycle. A locked output VC, or one
+without a credit, has no turn, so after a tail the turn goes to the oldest
+waiting tile. Core reset frees every lock and clears the refusal counts, the
+waiting sets and the turns, and every round robin then starts at tile 0. The
+credit counts start at zero (see Column channels).
 
 The waiting set serves the tiles that want a contended output VC in the order
 in which they first asked, one packet each. A tile that has just been granted
 is outside the set, so its next head joins behind the tiles that were already
 waiting. A tile that is not waiting sees the free output VC, so a tile that
 starts to ask, or comes back from its other VCs, joins at its first refusal.
-A waiting tile other than the oldest is not shown the output VC, so it serves
-its other VCs meanwhile and never holds its requests on an output VC that it
-cannot be granted. A head winner that the channel refuses stays the oldest
-waiting tile, because it was the oldest already or joined first among that
-cycle's requesters, so the output VC stays reserved for it through its ignored
-cycle.
+A waiting tile sees the output VC only in its turn, so it serves its other VCs
+meanwhile. Its turn comes in the cycle in which the tile ahead of it asks,
+which is one cycle before the output VC is free again when that tile's packet
+is one flit long. When the packet is longer, the waiting tile's head is
+refused once, while the lock is held, and the tile asks again when its turn
+comes after the tail. A turn that is not taken passes on, so a tile that asks
+for another output VC in its turn lets the next waiting tile go first. A head
+winner that the channel refuses had the turn or, while none waited, joined
+first among that cycle's requesters, so it keeps the turn and asks again
+after its ignored cycle.
 
 Fairness
 ~~~~~~~~
 
 A refused tile is ignored for one cycle and then repeats its request, so its
-requests fall in every other cycle. A refused head winner is the oldest
-waiting tile, and the output VC stays closed to every other tile through the
-cycle in which it cannot ask. The refusal count of rule 3 does the same for the
+requests fall in every other cycle. A refused head winner keeps the turn, and
+the output VC stays closed to every other head through the cycle in which it
+cannot ask. The refusal count of rule 3 does the same for the
 channel. A single priority bit would let tiles granted in the cycles between
 move the channel's round robin so that the refused tile is always behind
 another refused tile.
@@ -450,11 +467,16 @@ no tile waits for requests its next head in the cycle after its tail, before
 arrives during the packet can first be refused in the packet that follows.
 
 Tiles that stream packets of equal length to one output VC take turns, one
-packet each. The oldest waiting tile learns that it is the oldest from
-``xb_ready`` in the cycle after the grant of the tile ahead of it, so one cycle
-passes between packets without a grant. Packets of *n* flits therefore fill
-*n* of every *n* + 1 cycles, and two or more tiles that stream one-flit packets
-are granted in alternate cycles, 0.5 flits a cycle in equal shares.
+packet each. The turn passes to the next waiting tile in the cycle in which
+the tile ahead of it asks, so one-flit packets of different tiles can follow
+each other without a cycle between them. The set empties for a moment when
+two or three tiles stream, and a head of the tile granted last then meets a
+head of another tile in the same cycle, which costs one cycle. Two tiles that
+stream one-flit packets to one output VC make it carry 0.8 flits a cycle
+(four packets in every five cycles), three tiles 0.75 and eight tiles
+1.0, in equal shares. A packet of two flits or more holds the lock past
+the turn, so the next tile asks again after the tail, and packets of *n* flits
+fill *n* of every *n* + 1 cycles.
 
 Column channels
 ---------------

@@ -143,11 +143,11 @@ gives the split.
 
 The estimate counted about 700 allocator flops (locks, credit counts and
 pointers of the 32 output VCs, and the registered ``xb_ready``). The
-allocator holds 2,672: ``xb_ready`` (256), the locks (352), the waiting sets
-(256), their oldest members (256) and the order in which their members joined
-(896, one bit per pair of tiles), the round robin masks (280), the refusal
-counts (128), the credit counts (128), and the select and grant registers
-(120). Each column holds 286
+allocator holds 2,928: ``xb_ready`` (256), the locks (352), the waiting sets
+(256), their turns (256), the open bits for heads (256) and the order in
+which their members joined (896, one bit per pair of tiles), the round robin
+masks (280), the refusal counts (128), the credit counts (128), and the
+select and grant registers (120). Each column holds 286
 flops: the 272-bit flit and sideband register, the delayed select (9) and the
 credit and valid registers (5).
 
@@ -320,8 +320,8 @@ is granted on it. Each channel then grants one eligible request, first by the
 number of times in a row that its tile was refused while eligible and then by
 a round robin over the tiles, which moves past the winner at each grant. A body
 or tail is eligible only for the owner of the lock. A head winner that the
-channel refuses is the oldest waiting tile, which keeps the free output VC
-for it until it can ask again.
+channel refuses keeps the turn (see below), and the free output VC stays
+closed to other heads until it can ask again.
 The rules and their order are given in Interface, Allocator, and the bounds
 that follow from them in Interface, Fairness.
 
@@ -329,19 +329,32 @@ Each output VC also keeps a queue of waiting tiles, a set whose members are
 ordered by the cycle in which they joined, with one bit for each pair of
 tiles. A tile whose head is refused joins behind the members, and tiles that
 join in one cycle are ordered by the output VC's round robin. While tiles
-wait, only the oldest of them can be granted a head on the free output VC,
-and ``xb_ready`` shows the free output VC to that tile and to the tiles that
-are not waiting, which can then ask and join. A tile that streams packets to
-one output VC takes it with its speculative head in the cycle after its own
-tail while no tile waits, and joins behind the waiting tiles when some do, so
-tiles that want one output VC are served one packet each in the order in
-which they first asked. A waiting tile that is not the oldest is not shown
-the output VC, so it serves its other VCs, and no tile holds its requests on
-an output VC that it cannot be granted while it is the oldest on another.
+wait, the free output VC has a turn, registered with ``xb_ready``: one waiting
+tile to which ``xb_ready`` shows it, besides the tiles that are not waiting,
+which can then ask and join. A tile asks in the cycle after ``xb_ready`` shows
+it the output VC, so a head of the tile whose turn it was is the only head
+that can be granted there while tiles wait, and the turn then moves on to the
+oldest other waiting tile, one cycle ahead of the grant. After a one-flit
+packet the next waiting tile asks in the very next cycle. A longer packet
+takes the lock, the next tile's head is refused once, and the turn comes
+back to the oldest waiting tile after the tail. A tile that streams packets
+to one output VC takes it with its speculative head in the cycle after its
+own tail while no tile waits, and joins behind the waiting tiles when some
+do, so tiles that want one output VC are served one packet each in the order
+in which they first asked. A waiting tile sees the output VC only in its
+turn, and a turn that it does not take passes on, so no tile holds its
+requests on an output VC that it cannot be granted.
 
-``xb_ready`` is registered from the locks, waiting sets, join orders and
-credits as they stand after the cycle's grants, joins and credit returns. The allocator and credit
-rules are model-checked in Protocol models.
+Because ``xb_ready`` shows the turn to the next tile in the cycle in which a
+head is asked for, it cannot show the same output VC to that head's own
+tile for its next flit. The tile therefore requests the flit after a head of
+a longer packet without ``xb_ready``, and the top checks the lock and credit
+as for any body flit (Interface, Crossbar interface).
+
+``xb_ready``, the turns and the open bits that admit heads in the next cycle
+are registered from the locks, waiting sets, join orders and credits as they
+stand after the cycle's grants, joins and credit returns. The allocator and
+credit rules are model-checked in Protocol models.
 
 Crossbar and column registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,6 +50,7 @@ module spp_tile_request #(
 
   logic [1:0][5:0]            order_from;
   logic [1:0][3:0]            ready;
+  logic [1:0][3:0]            follow;
   logic [1:0][3:0]            pick;
   logic [1:0]                 any;
   logic [1:0][2:0]            pick_chan;
@@ -143,14 +144,23 @@ module spp_tile_request #(
   // Both picks are formed before xb_gnt arrives, which then only selects one of them at the registers. The issue view
   // orders the VCs as if every request were granted, the commit view by the grants alone. After a refusal the refused
   // VC therefore keeps its place, even when a VC of another output VC is picked while the refused one is not ready.
+  // In the issue view the flit after a head of a longer packet follows it without xb_ready, which in that cycle
+  // shows the output VC to the next tile's turn; the top checks its lock and credit as for any other flit.
   assign order_from[ISSUE] = order;
   assign order_from[COMMIT] = order_granted;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      follow[ISSUE][v] = xb_req_valid & xb_req_head & ~xb_req_tail & req_pick[v] & ~front_head[v][ISSUE];
+      follow[COMMIT][v] = 1'b0;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int v = 0; v < 4; v++) begin
         ready[k][v] = front_valid[v][k]
-                    & xb_ready[front_key[v][k]]
+                    & (xb_ready[front_key[v][k]] | follow[k][v])
                     & ~(front_head[v][k] & held_elsewhere(front_key[v][k], v, held_valid[k], held_key[k]));
       end
       pick[k] = least_recent(ready[k], order_from[k]);

@@ -21,6 +21,8 @@ module spp_channel_arbiter (
   logic [3:0][1:0]      lock_input_vc;
   logic [3:0][7:0]      waiting;
   logic [3:0][27:0]     order;
+  logic [3:0][7:0]      turn;
+  logic [3:0][7:0]      head_open;
 
   logic [3:0]           has_credit;
   logic [3:0]           credit_after_grant;
@@ -33,9 +35,7 @@ module spp_channel_arbiter (
 
   logic [3:0][7:0]      on_vc;
   logic [3:0][7:0][7:0] joined_earlier;
-  logic [3:0][7:0]      front;
   logic [3:0][7:0]      oldest;
-  logic [3:0][7:0]      open_now;
   logic [3:0][7:0]      head_candidate;
   logic [3:0][7:0]      body_request;
   logic [3:0][7:0]      vc_winner;
@@ -50,11 +50,15 @@ module spp_channel_arbiter (
   logic [3:0][7:0]      member;
   logic [3:0][27:0]     order_next;
   logic [3:0][7:0][7:0] joined_next;
-  logic [3:0][7:0][7:0] member_before;
-  logic [3:0][7:0]      first_member;
-  logic [3:0][7:0]      second_member;
-  logic [3:0][7:0]      open_kept;
-  logic [3:0][7:0]      open_after_head;
+  logic [3:0][7:0]      others_kept;
+  logic [3:0][7:0]      others_after_head;
+  logic [3:0][7:0]      next_kept;
+  logic [3:0][7:0]      next_after_head;
+  logic [3:0]           head_won;
+  logic [3:0][7:0]      turn_granted;
+  logic [3:0][7:0]      turn_refused;
+  logic [3:0][7:0]      open_granted;
+  logic [3:0][7:0]      open_refused;
 
   logic [3:0]           used;
   logic [3:0]           head_granted;
@@ -115,22 +119,16 @@ module spp_channel_arbiter (
     .ahead   (channel_order)
   );
 
-  // Open a free output VC to its oldest waiting tile, or to all while none waits
-  always_comb begin
-    for (int vc = 0; vc < 4; vc++) begin
-      open_now[vc] = front[vc] | {8{~|waiting[vc]}};
-    end
-  end
-
   // Sort requests into head candidates and owner bodies
-  // The registered ready bit already holds the credit and the owner, so the
-  // lock state, the oldest waiting tile and the input VC are added here.
+  // The registered open bits already hold the credit, the free lock and the
+  // tile whose turn it was, and the registered ready bit the credit and the
+  // owner, so only the input VC is added here.
   always_comb begin
     for (int vc = 0; vc < 4; vc++) begin
       for (int tile = 0; tile < 8; tile++) begin
         on_vc[vc][tile] = output_vc[tile] == 2'(vc);
         head_request[vc][tile] = request[tile] & head[tile] & on_vc[vc][tile];
-        head_candidate[vc][tile] = head_request[vc][tile] & ready[vc][tile] & ~lock_held[vc] & open_now[vc][tile];
+        head_candidate[vc][tile] = head_request[vc][tile] & head_open[vc][tile];
         body_request[vc][tile] = request[tile] & ~head[tile] & on_vc[vc][tile] & ready[vc][tile] &
             lock_held[vc] & (lock_input_vc[vc] == input_vc[tile]);
       end
@@ -205,45 +203,59 @@ module spp_channel_arbiter (
     end
   end
 
-  // Find the first and second member in the new order
-  // A granted head always belongs to the first member. When the set was
-  // empty, the winner is the first by round robin among the requesters, which
-  // all join, so the second member is the new oldest after a head grant.
+  // Find the next turn in the new order
+  // The tile whose turn it was asks in the next cycle, so the turn goes to the
+  // oldest other member: among the members with the head winner kept, or
+  // with it taken out when its head is granted.
   always_comb begin
     for (int vc = 0; vc < 4; vc++) begin
       joined_next[vc] = expand(order_next[vc]);
+      others_kept[vc] = member[vc] & ~turn[vc];
+      others_after_head[vc] = member[vc] & ~turn[vc] & ~vc_winner[vc];
       for (int tile = 0; tile < 8; tile++) begin
-        member_before[vc][tile] = member[vc] & joined_next[vc][tile];
-        first_member[vc][tile] = member[vc][tile] & ~|member_before[vc][tile];
+        next_kept[vc][tile] = others_kept[vc][tile] & ~|(others_kept[vc] & joined_next[vc][tile]);
+        next_after_head[vc][tile] = others_after_head[vc][tile] & ~|(others_after_head[vc] & joined_next[vc][tile]);
       end
-      for (int tile = 0; tile < 8; tile++) begin
-        second_member[vc][tile] = member[vc][tile] & ~first_member[vc][tile] &
-            ~|(member_before[vc][tile] & ~first_member[vc]);
-      end
-      open_kept[vc] = ~member[vc] | first_member[vc];
-      open_after_head[vc] = ~(member[vc] & ~first_member[vc]) | second_member[vc];
     end
   end
 
   // Prepare both outcomes of each output VC before the grant is known
   // A free output VC is shown to every tile while none waits, and otherwise
-  // to the oldest waiting tile and to the tiles outside the set, which can
-  // then ask and join.
+  // to the tile whose turn it is and to the tiles outside the set, which can
+  // then ask and join. The open bits let a head through in the next cycle:
+  // from any tile while none waits, and otherwise only from the tile whose
+  // turn it is now, whose request that is. A head winner refused by the
+  // channel keeps the turn and closes the output VC through its ignored cycle.
   always_comb begin
     for (int vc = 0; vc < 4; vc++) begin
       winner_tail[vc] = |(vc_winner[vc] & tail);
       owner_tail[vc] = |(body_request[vc] & tail);
+      head_won[vc] = |vc_winner[vc];
       winner_input_vc[vc] = '0;
       for (int tile = 0; tile < 8; tile++) begin
         winner_input_vc[vc] = winner_input_vc[vc] | ({2{vc_winner[vc][tile]}} & input_vc[tile]);
       end
       if (lock_held[vc]) begin
-        ready_granted[vc] = {8{credit_after_grant[vc]}} & (owner_tail[vc] ? open_kept[vc] : lock_owner[vc]);
-        ready_refused[vc] = {8{credit_without_grant[vc]}} & lock_owner[vc];
+        turn_granted[vc] = owner_tail[vc] ? next_kept[vc] : '0;
+        ready_granted[vc] = owner_tail[vc] ? (~member[vc] | next_kept[vc]) : lock_owner[vc];
+        open_granted[vc] = owner_tail[vc] ? ({8{~|member[vc]}} | turn[vc]) : '0;
+        turn_refused[vc] = '0;
+        ready_refused[vc] = lock_owner[vc];
+        open_refused[vc] = '0;
       end else begin
-        ready_granted[vc] = {8{credit_after_grant[vc]}} & (winner_tail[vc] ? open_after_head[vc] : first_member[vc]);
-        ready_refused[vc] = {8{credit_without_grant[vc]}} & open_kept[vc];
+        turn_granted[vc] = winner_tail[vc] ? next_after_head[vc] : '0;
+        ready_granted[vc] = winner_tail[vc] ? (~(member[vc] & ~vc_winner[vc]) | next_after_head[vc]) : vc_winner[vc];
+        open_granted[vc] = winner_tail[vc] ? ({8{~|(member[vc] & ~vc_winner[vc])}} | turn[vc]) : '0;
+        turn_refused[vc] = head_won[vc] ? vc_winner[vc] : next_kept[vc];
+        ready_refused[vc] = ~member[vc] | turn_refused[vc];
+        open_refused[vc] = head_won[vc] ? '0 : ({8{~|member[vc]}} | turn[vc]);
       end
+      turn_granted[vc] = {8{credit_after_grant[vc]}} & turn_granted[vc];
+      ready_granted[vc] = {8{credit_after_grant[vc]}} & ready_granted[vc];
+      open_granted[vc] = {8{credit_after_grant[vc]}} & open_granted[vc];
+      turn_refused[vc] = {8{credit_without_grant[vc]}} & turn_refused[vc];
+      ready_refused[vc] = {8{credit_without_grant[vc]}} & ready_refused[vc];
+      open_refused[vc] = {8{credit_without_grant[vc]}} & open_refused[vc];
     end
   end
 
@@ -276,18 +288,18 @@ module spp_channel_arbiter (
     end
   end
 
-  // Update the waiting sets
-  // The oldest member is registered as well, so that the head candidates
-  // need not decode it from the order.
+  // Update the waiting sets and the turns
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting <= '0;
       order <= '0;
-      front <= '0;
+      turn <= '0;
+      head_open <= '0;
     end else begin
       for (int vc = 0; vc < 4; vc++) begin
         waiting[vc] <= member[vc] & ~(grant & head_request[vc]);
-        front[vc] <= head_granted[vc] ? second_member[vc] : first_member[vc];
+        turn[vc] <= used[vc] ? turn_granted[vc] : turn_refused[vc];
+        head_open[vc] <= used[vc] ? open_granted[vc] : open_refused[vc];
       end
       order <= order_next;
     end
@@ -340,16 +352,18 @@ module spp_channel_arbiter (
       $onehot0(body_request[vc]));
     a_one_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
       $onehot(oldest[vc]) || waiting[vc] == '0);
-    a_front_is_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
-      front[vc] == oldest[vc]);
+    a_one_turn: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+      $onehot0(turn[vc]) && (turn[vc] & ~waiting[vc]) == '0 && !(lock_held[vc] && turn[vc] != '0));
+    a_turn_passes: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+      turn[vc] != '0 |=> turn[vc] != $past(turn[vc]));
     for (genvar tile = 0; tile < 8; tile++) begin : g_check_tile
       a_ready_matches_state: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         ready[vc][tile] == (has_credit[vc] &&
-          (lock_held[vc] ? lock_owner[vc][tile] : (!waiting[vc][tile] || front[vc][tile]))));
+          (lock_held[vc] ? lock_owner[vc][tile] : (!waiting[vc][tile] || turn[vc][tile]))));
       a_head_needs_free_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && head_request[vc][tile]) |-> !lock_held[vc]);
-      a_head_to_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
-        (grant[tile] && head_request[vc][tile]) |-> (waiting[vc] == '0 || front[vc][tile]));
+      a_head_after_turn: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
+        !turn[vc][tile] |=> !(grant[tile] && head_request[vc][tile] && waiting[vc] != '0));
       a_body_only_to_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
         (grant[tile] && on_vc[vc][tile] && !head[tile]) |->
           (lock_held[vc] && lock_owner[vc][tile] && lock_input_vc[vc] == input_vc[tile]));
