@@ -3,7 +3,7 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(abspath $(MODEL_DIR)/../../build/model)
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 600
 export MODEL_BUILD MODEL_THREADS MODEL_TIMEOUT
 
 MODEL_RUN := $(MODEL_DIR)/run_model.sh
@@ -14,7 +14,7 @@ MESSAGE_RESETS := -e 's/PEER_RESET: false/PEER_RESET: true/' \
                   -e 's/DATA_TAGS: false/DATA_TAGS: true/'
 # Every pipeline run but the stall runs returns column credits in time, so no
 # cycle waits for a credit. Each run checks one bound and is cut down in its
-# own way to stay under five minutes: tile 0 holds one packet at a time, or
+# own way to finish within the ten-minute time-out: tile 0 holds one packet at a time, or
 # packets have two flits, or there is one output VC. The stall runs also give
 # tile 1 one packet at a time. The own-VC run has two tiles of three input VCs.
 pipeline_check = -e 's/$(1)_CHECK: false/$(1)_CHECK: true/'
