@@ -193,16 +193,28 @@ Runs
        one-flit against three-flit packets, seven tiles with packets of 7, 1
        and 3 flits, a tile that starts while two and then four others stream,
        a tile whose VC round robin turns between that output VC and another
-       channel, two tiles with four-flit packets, two and three tiles that
-       stream one-flit packets for 3,000 cycles, and tile 0 with its VC 0 on
-       column 1 and its VCs 1 to 3 on column 0 VC 0 against tiles 1 to 3.
+       channel, two tiles with four-flit packets, streams of equal packets
+       (two and three tiles with one-flit packets for 3,000 cycles, and for
+       1,000 cycles eight tiles with one-flit packets, and two tiles with
+       two-flit and four-flit packets and eight with four-flit packets on all
+       four VCs of each tile), packets of one and two flits on each of the 32
+       output VCs in turn for 150 cycles, from three tiles and then from all
+       eight, one-flit packets from all eight tiles with links stalled nine
+       cycles in ten on each output VC in turn, and tile 0 with
+       its VC 0 on column 1 and its VCs 1 to 3 on column 0 VC 0 against tiles
+       1 to 3.
      - every VC delivers, *w* + 1 leaves before *w*, the other VCs of a tile
        deliver while one VC is stopped, and the repeat limit. In the last
        phases every tile delivers, and no tile whose head waits sees more than
        ``WAIT_PASS_LIMIT`` heads of another tile on the output VC, and in the
-       four-flit pair no more than ``REQUEST_PASS_LIMIT``. Tiles that stream
-       one-flit packets get shares within 2% of each other, at 0.45 flits a
-       cycle or more (0.5 in Interface). Each of tile 0's VCs 1 to 3 gets a
+       four-flit pair and the streams no more than ``REQUEST_PASS_LIMIT``.
+       Streams get shares within 2% or one packet of each other, and the
+       output VC carries at least 0.75 flits a cycle for two one-flit
+       streams, 0.7 for three, 0.95 for eight, 0.65 for two-flit packets and
+       0.78 for four-flit packets, just under the rates of Interface,
+       Fairness, and 0.65 for the short packets on every output VC. With
+       stalled links, no head is granted while a head that could be
+       requested ``ORDER_SLACK`` (4) cycles or more before it still waits. Each of tile 0's VCs 1 to 3 gets a
        quarter of its packets on column 0 VC 0 or more, and no head of theirs
        waits at the front of its VC longer than 100 cycles. When tiles 1 and 2
        present heads on column 1 in
@@ -404,6 +416,28 @@ new draw, tile 5's time-out enable held at 1 on VC 3
 on that VC closes at once with the time-out off. The starve run stopped one
 packet per port with the time-out off, on VC 1 for port 5. It now stops one on
 every VC of every port, and the same check then caught 30 of 30.
+
+One-flit streams on release 1.6's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocation run checks the rate of two tiles that stream one-flit packets
+to one output VC against 0.75 flits a cycle, and of three tiles against 0.7.
+Built in Verilator from release 1.6's RTL (commit db7a48f) with the bench of
+this release before its last four rate phases were added, the allocation run
+fails in both phases with these lines::
+
+    [58930] one-flit pair: packets by tile 1:750 2:750 in 3000 cycles, 0.500 flits a cycle on column 0 VC 0, at most 1 heads of one other tile while a head waited
+    ERROR cycle 58930: one-flit pair: column 0 VC 0 carries 0.500 flits a cycle, less than 0.75
+    [62217] one-flit trio: packets by tile 1:500 2:500 3:500 in 3000 cycles, 0.500 flits a cycle on column 0 VC 0, at most 1 heads of one other tile while a head waited
+    ERROR cycle 62217: one-flit trio: column 0 VC 0 carries 0.500 flits a cycle, less than 0.70
+    BENCH FAIL: 2 errors
+
+On this release's RTL the sign-off's bench check measured, in its allocation
+run, 0.800 flits a cycle for the pair (1,200 packets each), 0.750 for the trio
+(750 each), 1.000 for eight one-flit streams, 0.667 for two two-flit streams
+and 0.800 for two and for eight four-flit streams, all with equal shares and
+with 3,000-cycle windows in every phase; the last four phases now run for
+1,000 cycles.
 
 Mutant 99 of the top
 ~~~~~~~~~~~~~~~~~~~~

@@ -34,6 +34,7 @@ package spp_link_pkg;
     int length_min;
     int length_max;
     int stall_percent;
+    bit stall_at_heads;
     int link_error_percent;
     int packet_error_percent;
     int poison_percent;
@@ -81,6 +82,7 @@ package spp_link_pkg;
       length_min = 1;
       length_max = MAX_FLITS;
       stall_percent = 0;
+      stall_at_heads = 0;
       link_error_percent = 0;
       packet_error_percent = 0;
       poison_percent = 0;
@@ -256,7 +258,15 @@ package spp_link_pkg;
       return credits[vc] > 0;
     endfunction
 
+    // Tell whether a VC has sent part of a packet
+    function bit mid_packet();
+      for (int vc = 0; vc < VCS; vc++)
+        if (vc_mask[vc] && pending[vc].size() > 0 && !pending[vc][0].side[SIDE_HEAD]) return 1;
+      return 0;
+    endfunction
+
     // Choose the flit for the next cycle
+    // With stall_at_heads a stall falls only between packets.
     function void drive();
       int choices [$];
       int vc;
@@ -274,7 +284,7 @@ package spp_link_pkg;
       peer_up = 1;
       if (!lnk_up_seen || !peer_up_last) return;
       refill();
-      if (stall_percent > 0 && rng.chance(stall_percent)) return;
+      if (stall_percent > 0 && !(stall_at_heads && mid_packet()) && rng.chance(stall_percent)) return;
       for (int index = 0; index < VCS; index++) begin
         int candidate = vc_round_robin ? (last_vc + 1 + index) % VCS : index;
         if (can_send(candidate)) choices.push_back(candidate);

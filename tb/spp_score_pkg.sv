@@ -55,6 +55,10 @@ package spp_score_pkg;
     bit wait_reported [PORTS][VCS];
     int longest_wait;
     bit head_check_on;
+    bit order_check_on;
+    int order_slack;
+    int order_checks;
+    int order_failures;
     bit [PORTS-1:0] head_check_ports;
     int heads_passed [PORTS][CHANNELS][VCS][PORTS];
     int heads_passed_total [PORTS][CHANNELS][VCS];
@@ -99,6 +103,7 @@ package spp_score_pkg;
       wait_limit = 16;
       longest_wait = 0;
       head_check_on = 0;
+      order_check_on = 0;
       head_check_ports = '1;
       pass_limit = WAIT_PASS_LIMIT;
       most_passed = 0;
@@ -494,6 +499,53 @@ package spp_score_pkg;
       end
     endfunction
 
+    function void start_order_check(int slack);
+      order_check_on = 1;
+      order_slack = slack;
+      order_checks = 0;
+      order_failures = 0;
+    endfunction
+
+    // First cycle in which a waiting head could have been requested
+    function longint head_eligible(int port, int vc, expect_t item);
+      longint eligible = item.accepted_at + 4;
+      if (last_grant[port][vc] + 1 > eligible) eligible = last_grant[port][vc] + 1;
+      return eligible;
+    endfunction
+
+    // Check that an output VC serves waiting tiles in order
+    // A tile that is not waiting sees the free output VC and asks, so a head asks
+    // at latest one cycle after it could first be requested, and joins the
+    // waiting set if it is refused. A head that could be requested order_slack
+    // cycles or more before the granted head must therefore leave first, as
+    // long as credits return at once and the tile has one VC on the channel.
+    function void check_order(int winner, int winner_vc, int index, int channel, int output_vc, longint now);
+      longint grant = now - GRANT_TO_COLUMN;
+      longint granted_from;
+      if (!order_check_on) return;
+      granted_from = head_eligible(winner, winner_vc, queue[winner][winner_vc][index]);
+      for (int port = 0; port < PORTS; port++) begin
+        if (port == winner) continue;
+        for (int vc = 0; vc < VCS; vc++) begin
+          expect_t item;
+          longint eligible;
+          if (queue[port][vc].size() == 0) continue;
+          item = queue[port][vc][0];
+          if (!item.side[SIDE_HEAD] || item.optional || item.channel != channel
+              || int'(item.side[1:0]) != output_vc) continue;
+          eligible = head_eligible(port, vc, item);
+          if (eligible > grant) continue;
+          order_checks++;
+          if (eligible + order_slack <= granted_from) begin
+            order_failures++;
+            if (order_failures <= 4)
+              fail($sformatf("column %0d VC %0d: port %0d's head, requestable from cycle %0d, is granted in cycle %0d before port %0d's, requestable from cycle %0d",
+                             channel, output_vc, winner, granted_from, grant, port, eligible));
+          end
+        end
+      end
+    endfunction
+
     function void clear_passed(int port, int channel, int output_vc);
       for (int other = 0; other < PORTS; other++) heads_passed[port][channel][output_vc][other] = 0;
       heads_passed_total[port][channel][output_vc] = 0;
@@ -595,6 +647,7 @@ package spp_score_pkg;
                        describe(queue[port][vc][0], flit, side, channel));
         return;
       end
+      check_order(port, vc, index, channel, output_vc, now);
       count_passed_heads(port, channel, output_vc, now);
       count_repeats(port, channel, output_vc, now);
       for (int skip = 0; skip < index; skip++) void'(queue[port][vc].pop_front());

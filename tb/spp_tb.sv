@@ -462,6 +462,7 @@ module spp_tb;
       link.length_min = 1;
       link.length_max = MAX_FLITS;
       link.stall_percent = 0;
+      link.stall_at_heads = 0;
       link.link_error_percent = 0;
       link.packet_error_percent = 0;
       link.poison_percent = 0;
@@ -1906,14 +1907,24 @@ module spp_tb;
     if (board.most_passed_one == 0) fail("four-flit pair: no head waited while the other tile was granted");
   endtask
 
-  // Tiles stream one-flit packets to column 0 VC 0 with prompt column
-  // credits. Equal streams must get equal shares of the output VC, within
-  // 2% over the window. The rate is reported, and held to a floor where one
-  // is given.
-  task automatic one_flit_streams(string what, bit [PORTS-1:0] tiles, real rate_floor);
+  // Count the tails that a tile delivered from the given VCs
+  function automatic longint tails_of(int tile, bit [VCS-1:0] vc_mask);
+    longint total = 0;
+    for (int vc = 0; vc < VCS; vc++) if (vc_mask[vc]) total += board.tails_port[tile][vc];
+    return total;
+  endfunction
+
+  // Tiles stream packets to one output VC, column 0 VC 0 unless given, with
+  // prompt column credits, from VC 0 of each tile unless given. Streams must
+  // get equal shares of the output VC in packets, within 2% over the window
+  // or by one packet, and the output VC must carry at least the rate floor.
+  // Each stream's next head is at the front of its VC when the last one is
+  // granted, so the tiles take turns, one packet each, and no head sees more
+  // than REQUEST_PASS_LIMIT packets of another tile from its arrival.
+  task automatic equal_streams(string what, bit [PORTS-1:0] tiles, int length, real rate_floor,
+                               int window = 3000, int channel = 0, int output_vc = 0, int settle = 200,
+                               bit [VCS-1:0] vc_mask = 4'b0001, int length_max = 0);
     localparam int GROUP = 5;
-    localparam int SETTLE = 200;
-    localparam int WINDOW = 3000;
     longint packets [PORTS];
     longint most = 0;
     longint least = -1;
@@ -1921,26 +1932,27 @@ module spp_tb;
     real rate;
     string line = "";
 
-    progress($sformatf("phase %s: tiles %b on column 0 VC 0", what, tiles));
+    progress($sformatf("phase %s: tiles %b on column %0d VC %0d", what, tiles, channel, output_vc));
     for (int tile = 0; tile < PORTS; tile++) begin
       LinkPartner link = partner[tile];
       if (!tiles[tile]) continue;
-      set_route(tile, GROUP, route_entry(1, 0, 0));
-      link.vc_mask = 4'b0001;
-      link.length_min = 1;
-      link.length_max = 1;
-      link.groups[0] = '{GROUP};
+      set_route(tile, GROUP, route_entry(1, channel, output_vc));
+      link.vc_mask = vc_mask;
+      link.vc_round_robin = 1'b1;
+      link.length_min = length;
+      link.length_max = length_max > length ? length_max : length;
+      for (int vc = 0; vc < VCS; vc++) link.groups[vc] = '{GROUP};
     end
-    board.start_head_check(tiles, WAIT_PASS_LIMIT);
+    board.start_head_check(tiles, REQUEST_PASS_LIMIT);
     for (int tile = 0; tile < PORTS; tile++) if (tiles[tile]) partner[tile].generate_on = 1;
-    wait_cycles(SETTLE);
+    wait_cycles(settle);
 
     // Measure a window of steady streaming
-    foreach (packets[tile]) packets[tile] = board.tails_port[tile][0];
-    flits = board.delivered_channel[0];
-    wait_cycles(WINDOW);
-    foreach (packets[tile]) packets[tile] = board.tails_port[tile][0] - packets[tile];
-    flits = board.delivered_channel[0] - flits;
+    foreach (packets[tile]) packets[tile] = tails_of(tile, vc_mask);
+    flits = board.delivered_channel[channel];
+    wait_cycles(window);
+    foreach (packets[tile]) packets[tile] = tails_of(tile, vc_mask) - packets[tile];
+    flits = board.delivered_channel[channel] - flits;
     stop_traffic();
     drain(what);
     board.head_check_on = 0;
@@ -1952,24 +1964,90 @@ module spp_tb;
       if (packets[tile] > most) most = packets[tile];
       if (least < 0 || packets[tile] < least) least = packets[tile];
     end
-    rate = real'(flits) / real'(WINDOW);
-    progress($sformatf("%s: packets by tile%s in %0d cycles, %.3f flits a cycle on column 0 VC 0, at most %0d heads of one other tile while a head waited",
-                       what, line, WINDOW, rate, board.most_passed_one));
-    if ((most - least) * 50 > most)
-      fail($sformatf("%s: shares of column 0 VC 0 differ by more than 2%%, packets by tile%s", what, line));
+    rate = real'(flits) / real'(window);
+    progress($sformatf("%s: packets by tile%s in %0d cycles, %.3f flits a cycle on column %0d VC %0d, at most %0d heads of one other tile while a head waited",
+                       what, line, window, rate, channel, output_vc, board.most_passed_one));
+    if (most - least > 1 && (most - least) * 50 > most)
+      fail($sformatf("%s: shares of column %0d VC %0d differ by more than 2%%, packets by tile%s", what, channel, output_vc, line));
     if (rate < rate_floor)
-      fail($sformatf("%s: column 0 VC 0 carries %.3f flits a cycle, less than %.2f", what, rate, rate_floor));
+      fail($sformatf("%s: column %0d VC %0d carries %.3f flits a cycle, less than %.2f", what, channel, output_vc, rate, rate_floor));
     reset_traffic_settings();
   endtask
 
-  // One-flit tiles take turns with a grant every other cycle, so the output
-  // VC carries about 0.5 flits a cycle
+  // Two tiles that stream one-flit packets must make the output VC carry at
+  // least 0.75 flits a cycle (Interface, Fairness). The other floors lie
+  // just under the rates of Interface, Fairness: 0.75 for three one-flit
+  // streams, 1.0 for eight, and n of every n + 1 cycles for packets of n flits.
   task automatic one_flit_pair_on_one_vc();
-    one_flit_streams("one-flit pair", 8'b0000_0110, 0.45);
+    equal_streams("one-flit pair", 8'b0000_0110, 1, 0.75);
   endtask
 
   task automatic one_flit_trio_on_one_vc();
-    one_flit_streams("one-flit trio", 8'b0000_1110, 0.45);
+    equal_streams("one-flit trio", 8'b0000_1110, 1, 0.7);
+  endtask
+
+  task automatic stream_rates_on_one_vc();
+    equal_streams("one-flit eight", 8'b1111_1111, 1, 0.95, 1000);
+    equal_streams("two-flit pair", 8'b0000_0011, 2, 0.65, 1000, 0, 0, 200, 4'b1111);
+    equal_streams("four-flit pair rate", 8'b0000_0011, 4, 0.78, 1000, 0, 0, 200, 4'b1111);
+    equal_streams("four-flit eight", 8'b1111_1111, 4, 0.78, 1000, 0, 0, 200, 4'b1111);
+  endtask
+
+  // All eight tiles send packets of one and two flits to each of the 32
+  // output VCs in turn, each link stalling nine cycles in ten between
+  // packets, so that heads arrive at tiles that are outside the waiting set
+  // and have not asked for a while. Every head must leave after the heads
+  // that could be requested at least ORDER_SLACK cycles before it
+  // (Interface, Allocator: the waiting set serves tiles in the order in which
+  // they first asked). The links do not stall inside a packet, because a
+  // late tail would hold the lock, and heads that arrive meanwhile are not
+  // shown the output VC and ask together when it is free.
+  task automatic sporadic_heads_on_every_vc();
+    localparam int GROUP = 5;
+    localparam int ORDER_SLACK = 4;
+    localparam int WINDOW = 150;
+    longint checks = 0;
+    progress("phase sporadic heads on every VC: short packets from all tiles, links stalled 90% between packets");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int output_vc = 0; output_vc < VCS; output_vc++) begin
+        for (int tile = 0; tile < PORTS; tile++) begin
+          LinkPartner link = partner[tile];
+          set_route(tile, GROUP, route_entry(1, channel, output_vc));
+          link.vc_mask = 4'b0001;
+          link.length_min = 1;
+          link.length_max = 2;
+          link.stall_percent = 90;
+          link.stall_at_heads = 1;
+          link.groups[0] = '{GROUP};
+        end
+        board.start_order_check(ORDER_SLACK);
+        for (int tile = 0; tile < PORTS; tile++) partner[tile].generate_on = 1;
+        wait_cycles(WINDOW);
+        stop_traffic();
+        drain("sporadic heads on every VC");
+        checks += board.order_checks;
+        board.order_check_on = 0;
+        reset_traffic_settings();
+      end
+    end
+    progress($sformatf("sporadic heads on every VC: %0d waiting heads compared with granted ones", checks));
+    if (checks == 0) fail("sporadic heads on every VC: no head waited while another was granted");
+  endtask
+
+  // Every output VC of every channel keeps its own waiting set and turn, so
+  // packets of one and two flits stream to each of the 32 in turn for 150
+  // cycles, with equal shares: first from three tiles, whose set empties at
+  // times, tile c + v and the tiles 3 and 6 on from it, and then from all
+  // eight, so that every tile waits on every output VC.
+  task automatic short_packets_on_every_vc();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int output_vc = 0; output_vc < VCS; output_vc++) begin
+        bit [PORTS-1:0] tiles = '0;
+        for (int k = 0; k < 3; k++) tiles[(channel + output_vc + 3 * k) % PORTS] = 1'b1;
+        equal_streams("short-packet trio on every VC", tiles, 1, 0.65, 150, channel, output_vc, 50, 4'b0001, 2);
+        equal_streams("short-packet eight on every VC", '1, 1, 0.65, 150, channel, output_vc, 50, 4'b0001, 2);
+      end
+    end
   endtask
 
   // Tile 0 sends two-flit packets on all four VCs, its partner serving them
@@ -2119,6 +2197,9 @@ module spp_tb;
     four_flit_pair_on_one_vc();
     one_flit_pair_on_one_vc();
     one_flit_trio_on_one_vc();
+    stream_rates_on_one_vc();
+    short_packets_on_every_vc();
+    sporadic_heads_on_every_vc();
     vcs_turn_on_contended_vc();
     refused_winner_keeps_vc();
     for (int tile = 0; tile < PORTS; tile++) reg_read(tile, REG_COUNTER_BASE + COUNT_FLITS_IN);
@@ -2706,7 +2787,7 @@ module spp_tb;
     check_crc_vectors();
 
     if (test_name == "starve") watchdog_cycles = 3 * WATCHDOG_CYCLES;
-    if (test_name == "allocation") watchdog_cycles = 2 * WATCHDOG_CYCLES;
+    if (test_name == "allocation") watchdog_cycles = 3 * WATCHDOG_CYCLES;
     $display("test %s seed %0d core period %.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
