@@ -16,7 +16,8 @@ its layout in its title. Where a table names release 1.2 (commit 3948dc9), its
 figures come from that layout. Release 1.4's figures of timing, clock
 insertion and skew, power and drop are in the run record of release 1.4, and
 its pins in its LEF (Changes in release 1.4). Release 1.5's are in the run
-record of release 1.5, and release 1.6's in the run record of release 1.6.
+record of release 1.5, release 1.6's in the run record of release 1.6, and
+release 1.7's in the run record of release 1.7.
 
 Changes in release 1.7
 ----------------------

@@ -417,6 +417,49 @@ on that VC closes at once with the time-out off. The starve run stopped one
 packet per port with the time-out off, on VC 1 for port 5. It now stops one on
 every VC of every port, and the same check then caught 30 of 30.
 
+Mutants of the turns
+~~~~~~~~~~~~~~~~~~~~
+
+The first mutant checks of this release's RTL, with the bench that measured
+only column 0 VC 0, left three survivors in the new logic. Each is now caught
+by a phase written for it, in the mutant checks of the working tree before
+commit c59a9fb.
+
+Tile mutant 109 holds ``follow`` at 0 for one input VC
+(``spp_tile_request.sv`` line 154, ``~front_head[v][ISSUE]``), so the flit
+after a head on that VC waits for ``xb_ready`` and each of its packets loses a
+cycle. The rate phases streamed from VC 0 alone. Two-flit and four-flit
+streams now use all four VCs of each tile, and the run fails with::
+
+    ERROR cycle 64955: two-flit pair: column 0 VC 0 carries 0.616 flits a cycle, less than 0.65
+    ERROR cycle 66281: four-flit pair rate: column 0 VC 0 carries 0.762 flits a cycle, less than 0.78
+
+Top mutant 29 holds bit 6 of ``~vc_winner`` at 0 where column 3's arbiter
+decides whether a one-flit grant empties the waiting set
+(``spp_channel_arbiter.sv`` line 248), so with tile 6 the only other member
+the output VC opens to every head in the next cycle and a newcomer can go
+before tile 6. Short packets now stream to every output VC, and every stream
+holds a waiting head to one packet of each other tile from its arrival::
+
+    ERROR cycle 84510: port 6 waits for column 3 VC 0 from cycle 84504 while port 3 wins it 2 times, last in cycle 84507
+
+Top mutant 30 holds tile 6's bit at 1 in column 1 VC 0's choice of the next
+turn (``spp_channel_arbiter.sv`` line 216, ``others_kept``). Tile 6, outside
+the set, then sorts ahead of every member and shares the turn after a tail
+or an idle cycle, so a head of tile 6 that arrives just then is granted ahead
+of the waiting tiles. In streams tile 6 is in its ignored cycle whenever that
+happens, so only heads that arrive at idle tiles show it. The phase with
+links that stall between packets compares every waiting head with each
+granted one and fails with::
+
+    ERROR cycle 117375: column 1 VC 0: port 6's head, requestable from cycle 117372, is granted in cycle 117372 before port 5's, requestable from cycle 117365
+
+The order check itself failed on its first draft, which let the links stall
+inside packets: a stalled tail holds the lock, heads that arrive meanwhile
+are not shown the output VC, and they ask together when it frees, so a later
+head can rightly go first. That draft reported 20 errors in the correct RTL,
+and the phase now stalls links only between packets.
+
 One-flit streams on release 1.6's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
