@@ -380,7 +380,7 @@ after each change of the bench.
 Results
 ~~~~~~~
 
-The figures below come from the release run of release 1.6 (commit cb3ebf2),
+The figures below come from the release run of release 1.7 (commit c59a9fb),
 in which the full sign-off of each level ran the bench, coverage and mutants.
 The tile is tested through the same bench.
 
@@ -395,27 +395,24 @@ The tile is tested through the same bench.
    * - ``spp_top``
      - 30 of 30 (1 more proved equivalent)
      - 19 of 20
-     - 100% (755)
-     - 99.6% (255 of 256)
+     - 100% (771)
+     - 99.6% (273 of 274)
    * - ``spp_tile``
      - 29 of 30
-     - 19 of 20 (1 more proved equivalent, 1 set aside)
-     - 100% (506)
+     - 19 of 20 (2 more set aside)
+     - 100% (510)
      - 99.5% (192 of 193)
 
 Both levels pass the bars. The top's run leaves mutant 96 in the control
 draw, and the tile's run leaves mutant 29 in the draw over all modules and
-mutant 90 in the control draw. The tile's control draw also holds
-``flit_in_t3`` stuck at 1, which the sign-off proved equivalent in this run
-(mutant 98 of earlier draws). Mutants 96, 29 and 90 are rows of the table of
-survivors below, with the reason why no run can catch them. The new RTL of
-release 1.6 changed the top's draw. A run of the top's bench, coverage and
-mutant check on the working tree before commit cb3ebf2 left mutant 30 of the
-new draw, tile 5's time-out enable held at 1 on VC 3
-(``spp_framing.sv`` line 151, ``timeout_cycles != 16'd0``), so that a packet
-on that VC closes at once with the time-out off. The starve run stopped one
-packet per port with the time-out off, on VC 1 for port 5. It now stops one on
-every VC of every port, and the same check then caught 30 of 30.
+mutant 90 in the control draw. The tile's control draw also held
+``flit_in_t3`` stuck at 1 (mutant 96 of this draw, proved equivalent in
+release 1.6's run) and ``lnk_valid`` stuck at 1 as the condition in
+``spp_tile_front.sv`` line 93 (mutant 101), which the sign-off set aside by its
+rule, without proof, and replaced. Mutants 96 of the top, 29 and 90 are rows of
+the table of survivors below, with the reason why no run can catch them. The
+mutants that the first checks of this release's RTL left in the new logic
+are described next.
 
 Mutants of the turns
 ~~~~~~~~~~~~~~~~~~~~

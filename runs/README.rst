@@ -502,16 +502,44 @@ Each row is one run that decided something. Times are in ps at SS, areas in um²
      - 2 H, 0 V
      - pass, three draws
      - die 157,862, cells 7,253
+   * - turns, development
+     - 1ba72d9
+     - routed, sign-off slack passes
+     - tile +21.3, top +15.1 (sign-off)
+     - 0
+     - tile +7.4, top +16.7
+     - 2 H, 0 V
+     - tile seeds 2 and 3, top seeds 2 and 3 pass
+     - flat skew 90.9 / 75.1
+   * - release 1.7, tile
+     - c59a9fb
+     - routed GDS, SIGNOFF PASS
+     - +21.3 (sign-off)
+     - 0
+     - +7.4
+     - not counted
+     - pass, three draws
+     - die 11,743, cells 5,747, hold buffers 1.67%
+   * - release 1.7, top
+     - c59a9fb
+     - routed GDS, SIGNOFF PASS
+     - +15.1 (sign-off)
+     - 0
+     - +16.7
+     - 2 H, 0 V
+     - pass, three draws
+     - die 157,862, cells 7,709
 
 Records: first_synthesis.rst, ir_before.rst, grid_and_spine.rst, flat_test_hold.rst, handoff.rst, release_1.0.rst, first_placement.rst, top_placement.rst, top_route.rst, project_checks.rst,
 top_signoff.rst, vt_and_hold.rst, top_setup.rst, release_1.1.rst, outline_1.2.rst, clock_and_supply_1.2.rst,
-release_1.2.rst, release_1.3.rst, release_1.4.rst, release_1.5.rst and release_1.6.rst. The sign-off lines of
-release 1.6's release run are in spp_tile_signoff.txt and spp_top_signoff.txt and its figures in signoff.csv;
-those of release 1.5 are in spp_tile_signoff_1.5.txt and spp_top_signoff_1.5.txt, with its figures in
+release_1.2.rst, release_1.3.rst, release_1.4.rst, release_1.5.rst, release_1.6.rst and release_1.7.rst. The
+sign-off lines of release 1.7's release run are in spp_tile_signoff.txt and spp_top_signoff.txt and its figures
+in signoff.csv; those of release 1.6 are in spp_tile_signoff_1.6.txt and spp_top_signoff_1.6.txt, with its
+figures in signoff.csv at commit db7a48f; those of release 1.5 are in spp_tile_signoff_1.5.txt and spp_top_signoff_1.5.txt, with its figures in
 signoff.csv at commit 2110199; those of release 1.4 are in spp_tile_signoff_1.4.txt and spp_top_signoff_1.4.txt, with its figures in signoff.csv at
 commit e652ea2; those of release 1.2 are in
 spp_tile_signoff_1.2.txt and spp_top_signoff_1.2.txt, and those of the release 1.3 ECO in
 spp_tile_eco_signoff.txt and spp_top_eco_signoff.txt (the figures of release 1.3's run are in signoff.csv at
 commit aeeba8a's record, 32437c7). Those of the outline of release 1.2 are in outline_1.2_signoff.txt and
 outline_1.2_signoff.csv. spp_tile_eco_cells.png shows release 1.3's ECO cells on its routed tile.
-spp_top_spine_use.png is the spine map of release 1.6's final global route.
+spp_top_spine_use.png is the spine map of release 1.7's final global route.

@@ -88,8 +88,8 @@ Every project check passes except the spine check::
     power: peak VSS drop of spp_tile + spp_top 2.164%, limit 3%: PASS
 
 The reset state check and the scan shift of the tile's 8 chains and the group's 68 chains pass. The
-sign-off lines are in ``spp_tile_signoff.txt`` and ``spp_top_signoff.txt``, and the figures in
-``signoff.csv``.
+sign-off lines are in ``spp_tile_signoff_1.6.txt`` and ``spp_top_signoff_1.6.txt``, and the figures in
+``signoff.csv`` at commit db7a48f.
 
 Before and after
 ----------------
